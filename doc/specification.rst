@@ -1,0 +1,247 @@
+==========================================================
+Hollandite-PSW Specification
+==========================================================
+
+.. Datasheet of the position stream writer block
+
+1. Design
+=========
+
+Hollandite-PSW is the compressed position stream writer of one geometry
+front end of the GPU's binning pass. It accepts four transformed vertices
+per cycle, looks up each index in a hashed table of recent indices,
+quantizes and delta-codes the positions of new vertices, and packs them
+into a bit-granular stream. Every vertex also leaves a 16-bit reference on
+the index stream to the binner. The block is one flat level in ASAP7 with
+one clock, ``clk``, at 1.45 GHz (690 ps), 36 SRAM macros and full scan.
+Port formats, stream formats and ordering rules are given in the Hollandite-PSW
+Interface document.
+
+The targets are given in the table below. Timing is at SS, 0.63 V, 100 C
+with 5% on-chip variation, and hold also at FF.
+
+=====================================  ===========================================
+Target                                 Value
+=====================================  ===========================================
+Clock                                  690 ps, one clock, no asynchronous clocks
+Setup and hold uncertainty             20 ps and 8 ps
+Modes                                  ``func`` (690 ps), ``shift`` (10 ns)
+Input delay, vertex input              280 ps
+Output delay, index stream             310 ps
+Output delay, packed stream            380 ps
+Throughput                             0.875 vertices per lane per cycle, sustained
+SLVT share                             at most 35% of cells
+Clock insertion                        at most 380 ps
+Clock skew                             at most 60 ps, flops and SRAM clock pins
+Hold buffers                           under 7% of cell area
+Idle power                             at most 15% of full-load cell power
+Outline                                rectangle, 1.2:1, 62% utilization
+Routing layers                         M1 to M7 signals, M8 and M9 power
+IR drop                                at most 3% per rail, 2 mW for each SRAM
+=====================================  ===========================================
+
+2. Units
+========
+
+A vertex moves west to east. Its index goes through the hash unit while
+its quantized position waits in its lane's position buffer. When the
+result of the beat returns, the emitter drops hits from the position path,
+and the delta coder and packer code the new vertices. The units are listed
+below, one module per file.
+
+=========================  ==========================  ============================================
+Unit                       Module                      Function
+=========================  ==========================  ============================================
+reset synchronizer         ``psw_sync``                two-stage synchronizer, port and logic resets
+input                      ``psw_input``               pin registers, two-entry skid, sideband and
+                                                       draw decode, configuration registers, header
+                                                       queue, position buffer credits
+quantizer (x LANES)        ``psw_quantizer``           three-stage fixed-point quantizer
+position buffer (x LANES)  ``psw_position_buffer``     256 x 64 FIFO in two 128x64 SRAMs
+hash unit                  ``psw_hash``                issue queue, repeat filter, grant, crossbar,
+                                                       resolve, slot assignment, result queue
+hash bank (x16)            ``psw_hash_bank``           crossbar register, SRAM, valid bits, compare,
+                                                       insert
+index builder              ``psw_index_builder``       eight references per beat, pads, index FIFO
+                                                       in four 256x32 SRAMs, output register
+emitter                    ``psw_emitter``             pairs results with positions, compacts up to
+                                                       four new vertices
+delta coder                ``psw_delta``               difference, zigzag, field width, record bits
+packer                     ``psw_packer``              header, four-way length sum, running offset,
+                                                       512-bit accumulator, pad
+stage buffer               ``psw_stage_buffer``        512-word FIFO in eight 256x64 SRAMs, header
+                                                       marks, output register
+wrappers                   ``psw_sram_*``,             macros with their clock gates, register
+                           ``psw_clock_gate``          clock gates
+=========================  ==========================  ============================================
+
+2.1 Internal streams
+--------------------
+
+Every internal stream uses valid/ready. A beat keeps its lane positions
+from the input to the emitter, so that every result beat pairs with one
+row of the position buffers. Empty beats that end a draw pass along both
+paths.
+
+The issue beat runs from ``psw_input`` to ``psw_hash``. The same beat
+enters the quantizers in the cycle of its transfer.
+
+==================================  =====  ===============================================
+Signal                              Width  Meaning
+==================================  =====  ===============================================
+``issue_valid``, ``issue_ready``    1, 1   handshake
+``issue_mask``                      4      lanes that hold a vertex, contiguous from 0
+``issue_first``                     1      the beat starts a draw (its first vertex, or an
+                                           empty draw)
+``issue_last``                      1      the beat ends a draw
+``issue_segment_start``             4      the lane's vertex starts a segment
+``issue_index``                     4x32   vertex indices
+==================================  =====  ===============================================
+
+The position row word of each lane, written three cycles later, is below.
+
+==========  =========================================================
+Bits        Field
+==========  =========================================================
+[47:0]      quantized position {qz, qy, qx}
+[48]        the lane holds a vertex
+[49]        first beat of a draw
+[50]        last beat of a draw
+[63:51]     0
+==========  =========================================================
+
+``psw_input`` accepts a vertex beat only when the hash unit is ready and
+the position buffers have a free row for it, counted by a credit counter
+that returns one credit for every row that the emitter reads.
+
+The result beat runs from ``psw_hash`` to both ``psw_emitter`` and
+``psw_index_builder``, and transfers when both are ready. It carries
+``result_mask`` (4), ``result_first``, ``result_last``, ``result_hit`` (4)
+and ``result_slot`` (4x14) of the same beat. The emitter passes up to four
+new vertices a cycle, compacted, to the delta coder (``emit_count``,
+``emit_position``, ``emit_first``, ``emit_last``), which passes records
+(``record_count``, ``record_length``, ``record_bits``, ``record_first``,
+``record_last``) to the packer. The packer passes 256-bit words with a
+header mark to the stage buffer. The header queue carries one header word
+for each draw from ``psw_input`` to the packer.
+
+3. Hash Unit
+============
+
+3.1 Pipeline
+------------
+
+The hash unit gives every vertex the outcome of the sequential procedure
+of the interface document while it looks up up to four vertices a cycle.
+The pipeline is in program order over a sliding window of ``LANES``
+vertices.
+
+=======  ========  ==============================================================
+Stage    Place     Work
+=======  ========  ==============================================================
+H0       central   bank, set and tag of each vertex as it enters the issue queue;
+                   repeat filter
+H1       central   grant of the longest in-order prefix of the window; crossbar
+                   drive
+H2       bank      crossbar register beside the bank; the SRAM captures the read
+H3       bank      SRAM read (218 ps), valid bit, tag compare; hit and slot registered
+H4       central   return, forwarding, followers, slot assignment
+H5       bank      conditional insert of {tag, slot} and its valid bit
+=======  ========  ==============================================================
+
+3.2 Issue rules
+---------------
+
+A vertex is a *follower* when the newest earlier vertex of its segment
+with the same bank and set (its *leader*) has the same index. A follower
+makes no read. It takes its leader's outcome as a hit with the leader's
+slot. The comparison is made as the vertex enters the issue queue, against
+the queue and the vertices issued in the last four cycles, and is shifted
+with the queue.
+
+A vertex that is not a follower is a *reader*. H1 grants the longest
+prefix of the window in which:
+
+- every reader uses a bank that no other reader of the prefix uses,
+- no reader uses a bank reserved by an earlier issue,
+- no vertex other than the first starts a segment, and
+- every follower's leader issued at most four cycles before, or issues in
+  the same cycle.
+
+A reader reserves its bank for its read capture (end of H2) and for the
+write capture three cycles later (end of H5), hit or miss, so a write
+never meets a read in one bank.
+
+A follower whose leader issued more than four cycles ago has lost the
+forwarding window. It is turned into a reader one cycle before it would be
+granted, and reads the table, which then holds the leader's outcome
+because no other vertex of its segment touched that set since.
+
+3.3 Forwarding and slots
+------------------------
+
+In H4 a reader takes the insert of the youngest of the two older issues
+to the same bank and set, if any, in place of its SRAM result, because
+those inserts are not yet written. Followers take the outcome of their
+leader, from the same issue or from the four-cycle history. A new vertex
+gets the segment's miss count plus the number of new vertices ahead of it
+in the issue.
+
+3.4 Segments
+------------
+
+An issue never spans a segment start: a vertex that starts a segment is
+granted only as the first vertex of its issue. Every operation carries a
+2-bit segment tag. The valid bits of all banks clear in the edge at which
+that issue enters H3, so its reads see an empty table. An insert whose
+segment tag differs from the current one never sets a valid bit, and
+forwarding and followers match only within one segment.
+
+3.5 Flow control
+----------------
+
+The pipeline H1 to H5 does not stall. H1 grants only when the result queue
+has room for every vertex in flight, so a stalled output never stops a
+bank mid-operation.
+
+4. Memories
+===========
+
+All 36 macros are single-port, one read or write a cycle. Each is wrapped
+with the clock gate at its clock pin, opened only in a cycle that accesses
+it, because its Liberty charges 1.35 pJ on every clock edge whether
+enabled or not.
+
+=====================  =====  ===================  ==============  ==========================================
+Role                   Count  Macro                Size (um)       Organization
+=====================  =====  ===================  ==============  ==========================================
+hash table             16     ``fakeram7_256x34``  8.93 x 42.0     one bank each, {tag, slot}, valid in flops
+position buffers       8      ``fakeram7_128x64``  16.72 x 21.6    even and odd entries of a lane's FIFO
+packed staging         8      ``fakeram_256x64``   16.72 x 42.0    512-bit rows, two packed words each
+index buffering        4      ``fakeram7_256x32``  8.36 x 42.0     128-bit rows, one index beat each
+=====================  =====  ===================  ==============  ==========================================
+
+The wrappers are ``psw_sram_256x34``, ``psw_sram_128x64``,
+``psw_sram_256x64`` and ``psw_sram_256x32``. The macro enable and clock
+are held off while ``scan_en`` is 1. The ``fakeram7_128x64`` ships no
+simulation model, so the project has its own for every macro it uses,
+with the same ports, a plain write and the read data of the addressed row
+on the next edge.
+
+5. Clocks, Reset and Test
+=========================
+
+There is one clock, ``clk``. Register groups are gated by their load
+enable through ``psw_clock_gate``, which instantiates an ICG cell with its
+test enable on ``scan_en``. With no vertices every pipeline group and
+every SRAM clock is off.
+
+``rst_n`` passes the synchronizer ``psw_sync``. Every register uses a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+The port handshake registers take the reset one edge before the rest of
+the logic, as the interface document states. Data registers that are
+always loaded before use have no reset.
+
+Scan flops (``SDFHx*``, whose QN output inverts the chains) replace the
+flops after the floorplan and are stitched by location after the first
+global placement into 16 chains of at most about 800 flops.
