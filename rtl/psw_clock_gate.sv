@@ -1,0 +1,18 @@
+// ============================================================================
+// psw_clock_gate.sv  Integrated clock gate wrapper
+// ============================================================================
+module psw_clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic test_enable,
+    output logic gated_clock
+);
+
+    ICGx2_ASAP7_75t_L u_cell (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .GCLK (gated_clock)
+    );
+
+endmodule
