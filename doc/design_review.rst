@@ -1,0 +1,136 @@
+==========================================================
+Hollandite-PSW Design Review
+==========================================================
+
+.. Review findings on the plan and their fixes
+
+1. Scope
+========
+
+The plan was read against the requirements in two rounds by reviewers who
+had no part in it. Each finding below was worked through a concrete case.
+The severity is the reviewers'. Every fix is part of the specification,
+and each finding names the testbench run or flow stage that covers it.
+
+2. Findings
+===========
+
+The findings of both rounds are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A 65-wide grid draw: the first vertices of a new segment follow
+       vertices of the previous segment and leave as hits on old slots
+       (hit 757 where new slot 1 is correct).
+     - high
+     - Every operation, filter entry and forwarded insert carries a
+       segment tag and matches only within its segment. An insert of an
+       earlier segment never sets a valid bit.
+     - ``+test=segment``, ``+test=repeat``
+   * - 2
+     - A sweep of the tag epochs over 256 sets per segment makes every
+       draw last at least 512 cycles, so a 384-vertex draw reaches 0.19
+       vertices per lane per cycle.
+     - high
+     - Valid bits in flops beside each bank, cleared in one edge at a
+       segment start. The sweep is gone.
+     - reference model throughput, ``+test=workload``
+   * - 3
+     - X, Y, X in one bank and set: back to back the second X follows the
+       first although Y replaced it, so the outcome depends on input gaps.
+     - medium
+     - A follower needs the newest earlier vertex of its set to have the
+       same index. Forwarding takes the youngest insert.
+     - ``+test=repeat``
+   * - 4
+     - ``rst_n`` falls between edges and a port completes a transfer at an
+       edge where the logic behind it is in reset.
+     - medium
+     - The port handshake registers take the reset one edge before the
+       logic. The interface document gives the edges and the minimum length.
+     - ``+test=reset``
+   * - 5
+     - The first macro arrangement is about 320 um wide against at most
+       230 um at 62% utilization.
+     - high
+     - Hash banks in four columns of four, staging in two columns of four,
+       index SRAMs above the position buffers, drawn from the LEF sizes.
+     - floorplan stage, early sign-off, floorplan check
+   * - 6
+     - About 2,000 SRAM input pins with a flat 50 ps hold requirement
+       against about 42 ps of clock-to-output need 4 to 14% of the cell
+       area in delay cells.
+     - medium
+     - SRAM clock pins up to 30 ps ahead of the flop mean, the rest by
+       delay cells, counted by sink from the first clock tree.
+     - hold-buffer area script after clock tree synthesis
+   * - 7
+     - The SRAM view charges 1.35 pJ on every clock edge, so free-running
+       SRAM clocks would give 5.9 mW per SRAM to the IR analysis.
+     - medium
+     - Every SRAM clock is gated by its own access enable. The 2 mW of
+       the requirement is added on top.
+     - sign-off power and IR on the first routed layout
+   * - 8
+     - The window advance with a 32-bit filter compare is about 680 ps in
+       LVT.
+     - medium
+     - Filter comparisons are made at queue entry and shifted with the
+       queue, so the loop holds only the grant and the realignment.
+     - placed timing of the trial netlist
+   * - 9
+     - Sizing ``LANES`` to come nearest 80,000 cells can drop a lane that
+       fits.
+     - none
+     - No change: the requirement sets the rule and its throughput target
+       is per lane.
+     - cell count at the first synthesis
+   * - 10
+     - The memory write unit cannot tell a draw header from packed data,
+       so it writes the next draw after the last one instead of at its
+       base.
+     - high
+     - Output ``packed_header``, asserted with each header word. The
+       stage buffer keeps the header positions in a short queue beside
+       the rows.
+     - every run checks ``packed_header``, ``+test=config``
+   * - 11
+     - A draw of eight new vertices fills one index beat without a pad,
+       so the binner takes the next draw's ``hit 0`` as a reference into
+       the previous draw.
+     - high
+     - Every draw ends with at least one pad. A count that is a multiple
+       of eight, zero included, gets a whole beat of pads.
+     - ``+test=config``, ``+test=cases``
+   * - 12
+     - With ``packed_ready`` registered at the pin, a word transfers
+       twice when ready is 0, 1, 1, and a word is lost when ready falls.
+       The index stream has the same fault.
+     - high
+     - ``index_ready`` and ``packed_ready`` control the load of the output
+       registers unregistered, with 380 and 310 ps of the period taken
+       outside.
+     - ``+test=index_stall``, ``+test=packed_stall``, port timing
+   * - 13
+     - Vertices 16,383 and 16,384 of a draw in different banks issue
+       together, and no single clear of the valid bits serves both.
+     - medium
+     - An issue never spans a segment start. The valid bits clear when
+       the issue that starts the segment enters H3.
+     - ``+test=segment``
+   * - 14
+     - A follower marked at queue entry waits 100 cycles behind a stalled
+       output and then issues with its leader's result long gone.
+     - medium
+     - A follower whose leader issued more than four cycles ago is turned
+       into a reader a cycle before its grant. It then reads the table,
+       which holds the leader's outcome.
+     - ``+test=repeat``, ``+test=index_stall``
