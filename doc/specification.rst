@@ -157,7 +157,15 @@ with the same bank and set (its *leader*) has the same index. A follower
 makes no read. It takes its leader's outcome as a hit with the leader's
 slot. The comparison is made as the vertex enters the issue queue, against
 the queue and the vertices issued in the last four cycles, and is shifted
-with the queue.
+with the queue. The search for a leader stops at the newest segment start
+at or before the vertex, by position and not by tag, because draws of one
+or two vertices can place more than four segments in the queue and its
+history at once.
+
+The issue queue holds 12 vertices. Its ready is computed from the
+occupancy at the start of the cycle, so the grant count stays out of the
+input handshake. The cycle model of these rules gives 0.919 vertices per
+lane per cycle or more on meshes (section 8), and 0.741 with 8 entries.
 
 A vertex that is not a follower is a *reader*. H1 grants the longest
 prefix of the window in which:
@@ -180,9 +188,10 @@ because no other vertex of its segment touched that set since.
 3.3 Forwarding and slots
 ------------------------
 
-In H4 a reader takes the insert of the youngest of the two older issues
-to the same bank and set, if any, in place of its SRAM result, because
-those inserts are not yet written. Followers take the outcome of their
+In H4 a reader takes the youngest insert to the same bank and set made
+by the two older issues, if any, in place of its SRAM result, because
+those inserts are not yet written. Hits and followers of those issues
+make no insert and are skipped. Followers take the outcome of their
 leader, from the same issue or from the four-cycle history. A new vertex
 gets the segment's miss count plus the number of new vertices ahead of it
 in the issue.
@@ -191,8 +200,9 @@ in the issue.
 ------------
 
 An issue never spans a segment start: a vertex that starts a segment is
-granted only as the first vertex of its issue. Every operation carries a
-2-bit segment tag. The valid bits of all banks clear in the edge at which
+granted only as the first vertex of its issue. Every operation in the
+pipeline carries a 2-bit segment tag, which is enough from H1 on because
+an insert trails its read by two issues at most. The valid bits of all banks clear in the edge at which
 that issue enters H3, so its reads see an empty table. An insert whose
 segment tag differs from the current one never sets a valid bit, and
 forwarding and followers match only within one segment.
