@@ -1,0 +1,322 @@
+// ============================================================================
+// psw_index_builder.sv  Reference beats, pads and the index FIFO
+// ============================================================================
+module psw_index_builder #(
+    parameter int LANES = 4
+) (
+    input  logic                  clk,
+    input  logic                  scan_en,
+    input  logic                  port_reset,
+    input  logic                  logic_reset,
+
+    input  logic                  result_valid,
+    output logic                  result_ready,
+    input  logic [LANES-1:0]      result_mask,
+    input  logic                  result_last,
+    input  logic [LANES-1:0]      result_hit,
+    input  logic [14*LANES-1:0]   result_slot,
+
+    output logic                  index_valid,
+    input  logic                  index_ready,
+    output logic [127:0]          index_data
+);
+
+    localparam logic [15:0] PAD = 16'hFFFF;
+
+    // ------------------------------------------------------------------------
+    // References of the result beat
+    // ------------------------------------------------------------------------
+    // The lane mask is contiguous from lane 0, so lane l holds a vertex
+    // exactly when the beat holds more than l of them.
+    logic [14:0] reference [LANES];
+    logic [3:0]  arriving;
+
+    always_comb begin
+        arriving = 4'd0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            reference[lane] = {~result_hit[lane], result_slot[14*lane +: 14]};
+            if (result_mask[lane]) begin
+                arriving = 4'(lane + 1);
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Assembly of eight references
+    // ------------------------------------------------------------------------
+    // The assembly register is written as a ring from the fill point, so the
+    // references that overflow a completed beat land in its low slots. A
+    // draw that ends on a full beat, or past one, leaves a second beat to
+    // send, which is done in the next cycles with the result input held.
+    // Bit 15 of a reference is 0 for hits and new vertices, so it is not
+    // stored.
+    logic [14:0]  assembly [8];
+    logic [2:0]   fill;
+    logic         pending_flush;
+    logic         pending_pad;
+    logic         pending;
+    logic [3:0]   total;
+    logic [14:0]  ring [8];
+    logic [7:0]   written;
+    logic [127:0] completed;
+    logic         push;
+    logic         buffer_room;
+    logic         assembly_clock;
+
+    assign pending = pending_flush | pending_pad;
+    assign total   = {1'b0, fill} + (pending ? 4'd0 : arriving);
+
+    always_comb begin
+        logic [2:0] slot_offset;
+        for (int slot = 0; slot < 8; slot++) begin
+            slot_offset = 3'(slot) - fill;
+            ring[slot] = assembly[slot];
+            written[slot] = 1'b0;
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (slot_offset == 3'(lane) && result_mask[lane] && !pending) begin
+                    ring[slot] = reference[lane];
+                    written[slot] = 1'b1;
+                end
+            end
+            if (3'(slot) < fill) begin
+                completed[16*slot +: 16] = {1'b0, assembly[slot]};
+            end else if (written[slot]) begin
+                completed[16*slot +: 16] = {1'b0, ring[slot]};
+            end else begin
+                completed[16*slot +: 16] = PAD;
+            end
+        end
+    end
+
+    assign result_ready = ~pending & buffer_room;
+    assign push = (result_valid & (total[3] | result_last)) | (pending & buffer_room);
+
+    psw_clock_gate u_gate_assembly (
+        .clk         (clk),
+        .enable      (result_valid),
+        .test_enable (scan_en),
+        .gated_clock (assembly_clock)
+    );
+
+    always_ff @(posedge assembly_clock) begin
+        for (int slot = 0; slot < 8; slot++) begin
+            assembly[slot] <= ring[slot];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (logic_reset) begin
+            fill          <= 3'd0;
+            pending_flush <= 1'b0;
+            pending_pad   <= 1'b0;
+        end else if (result_valid) begin
+            if (result_last) begin
+                fill          <= total[3] ? total[2:0] : 3'd0;
+                pending_flush <= total > 4'd8;
+                pending_pad   <= total == 4'd8;
+            end else begin
+                fill <= total[2:0];
+            end
+        end else if (pending & buffer_room) begin
+            fill          <= 3'd0;
+            pending_flush <= 1'b0;
+            pending_pad   <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Beat buffer
+    // ------------------------------------------------------------------------
+    logic [127:0] buffer_beat [2];
+    logic [1:0]   buffer_write;
+    logic [1:0]   buffer_read;
+    logic         buffer_nonempty;
+    logic         buffer_pop;
+    logic [127:0] buffer_head;
+
+    assign buffer_room     = (buffer_write - buffer_read) != 2'd2;
+    assign buffer_nonempty = buffer_write != buffer_read;
+    assign buffer_head     = buffer_beat[buffer_read[0]];
+
+    for (genvar entry = 0; entry < 2; entry++) begin : g_buffer
+        logic         entry_clock;
+        logic [127:0] entry_beat;
+
+        psw_clock_gate u_gate_entry (
+            .clk         (clk),
+            .enable      (push & (buffer_write[0] == 1'(entry))),
+            .test_enable (scan_en),
+            .gated_clock (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            entry_beat <= completed;
+        end
+
+        assign buffer_beat[entry] = entry_beat;
+    end
+
+    always_ff @(posedge clk) begin
+        if (logic_reset) begin
+            buffer_write <= 2'd0;
+            buffer_read  <= 2'd0;
+        end else begin
+            if (push) begin
+                buffer_write <= buffer_write + 2'd1;
+            end
+            if (buffer_pop) begin
+                buffer_read <= buffer_read + 2'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Index SRAMs and port schedule
+    // ------------------------------------------------------------------------
+    // A beat goes straight to the output queue when the SRAMs and the read
+    // in flight are empty. Otherwise it is written, and a write takes the
+    // port before a read so that the beat buffer keeps draining.
+    logic [8:0]   store_write;
+    logic [8:0]   store_read;
+    logic         store_empty;
+    logic         store_full;
+    logic         bypass;
+    logic         memory_write;
+    logic         read_issue;
+    logic         landing;
+    logic         queue_room;
+    logic         memory_enable;
+    logic [7:0]   memory_address;
+    logic [127:0] memory_read_data;
+
+    assign store_empty  = store_write == store_read;
+    assign store_full   = store_write == {~store_read[8], store_read[7:0]};
+    assign bypass       = buffer_nonempty & store_empty & ~landing & queue_room;
+    assign memory_write = buffer_nonempty & ~bypass & ~store_full;
+    assign read_issue   = ~memory_write & ~store_empty & queue_room;
+    assign buffer_pop   = bypass | memory_write;
+
+    assign memory_enable  = memory_write | read_issue;
+    assign memory_address = memory_write ? store_write[7:0] : store_read[7:0];
+
+    for (genvar macro = 0; macro < 4; macro++) begin : g_memory
+        psw_sram_256x32 u_memory (
+            .clk          (clk),
+            .scan_en      (scan_en),
+            .enable       (memory_enable),
+            .write_enable (memory_write),
+            .address      (memory_address),
+            .write_data   (buffer_head[32*macro +: 32]),
+            .read_data    (memory_read_data[32*macro +: 32])
+        );
+    end
+
+    always_ff @(posedge clk) begin
+        if (logic_reset) begin
+            store_write <= 9'd0;
+            store_read  <= 9'd0;
+            landing     <= 1'b0;
+        end else begin
+            if (memory_write) begin
+                store_write <= store_write + 9'd1;
+            end
+            if (read_issue) begin
+                store_read <= store_read + 9'd1;
+            end
+            landing <= read_issue;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output queue
+    // ------------------------------------------------------------------------
+    // queue_fill counts entries reserved by a bypass or a read, queue_land
+    // those whose beat has arrived. Both stay ahead of the output register.
+    logic [127:0] queue_beat [2];
+    logic [1:0]   queue_fill;
+    logic [1:0]   queue_land;
+    logic [1:0]   queue_out;
+    logic         queue_nonempty;
+    logic         output_load;
+
+    assign queue_room     = (queue_fill - queue_out) != 2'd2;
+    assign queue_nonempty = queue_land != queue_out;
+
+    for (genvar entry = 0; entry < 2; entry++) begin : g_queue
+        logic         entry_clock;
+        logic [127:0] entry_beat;
+
+        psw_clock_gate u_gate_entry (
+            .clk         (clk),
+            .enable      ((bypass | landing) & (queue_land[0] == 1'(entry))),
+            .test_enable (scan_en),
+            .gated_clock (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            entry_beat <= landing ? memory_read_data : buffer_head;
+        end
+
+        assign queue_beat[entry] = entry_beat;
+    end
+
+    always_ff @(posedge clk) begin
+        if (logic_reset) begin
+            queue_fill <= 2'd0;
+            queue_land <= 2'd0;
+        end else begin
+            if (bypass | read_issue) begin
+                queue_fill <= queue_fill + 2'd1;
+            end
+            if (bypass | landing) begin
+                queue_land <= queue_land + 2'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output register
+    // ------------------------------------------------------------------------
+    // index_ready arrives late, so it drives only the valid flop and the
+    // enables of two clock gates. The output pointer sits behind one of
+    // them, so that its increment is not merged with the load term.
+    logic output_clock;
+    logic pointer_clock;
+
+    assign output_load = queue_nonempty & (~index_valid | index_ready);
+
+    always_ff @(posedge clk) begin
+        if (port_reset) begin
+            index_valid <= 1'b0;
+        end else if (~index_valid | index_ready) begin
+            index_valid <= queue_nonempty;
+        end
+    end
+
+    psw_clock_gate u_gate_pointer (
+        .clk         (clk),
+        .enable      (output_load | logic_reset),
+        .test_enable (scan_en),
+        .gated_clock (pointer_clock)
+    );
+
+    always_ff @(posedge pointer_clock) begin
+        if (logic_reset) begin
+            queue_out <= 2'd0;
+        end else begin
+            queue_out <= queue_out + 2'd1;
+        end
+    end
+
+    psw_clock_gate u_gate_output (
+        .clk         (clk),
+        .enable      (output_load),
+        .test_enable (scan_en),
+        .gated_clock (output_clock)
+    );
+
+    always_ff @(posedge output_clock) begin
+        index_data <= queue_beat[queue_out[0]];
+    end
+
+endmodule
