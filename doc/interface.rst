@@ -332,8 +332,11 @@ A configuration beat inside an open draw       Ends that draw first
                                                are full, then ``vertex_ready`` falls
 =============================================  ===========================================
 
-No reference, record or word is ever lost, repeated or reordered by a
-stall. The order between the two output streams is free: a reference may
+The staging buffer marks at most 16 header words and the header queue
+holds four more draws, so with ``packed_ready`` low and many short draws
+the input stalls after about 20 draws, before the staging buffer is
+full. No reference, record or word is ever
+lost, repeated or reordered by a stall. The order between the two output streams is free: a reference may
 leave before or after the record of its vertex.
 
 9. Reset

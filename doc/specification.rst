@@ -139,8 +139,8 @@ vertices.
 =======  ========  ==============================================================
 Stage    Place     Work
 =======  ========  ==============================================================
-H0       central   bank, set and tag of each vertex as it enters the issue queue;
-                   repeat filter
+H0       central   bank, set and tag of each vertex, registered, then the repeat
+                   filter as the vertex enters the issue queue
 H1       central   grant of the longest in-order prefix of the window; crossbar
                    drive
 H2       bank      crossbar register beside the bank; the SRAM captures the read
@@ -210,9 +210,26 @@ forwarding and followers match only within one segment.
 3.5 Flow control
 ----------------
 
-The pipeline H1 to H5 does not stall. H1 grants only when the result queue
-has room for every vertex in flight, so a stalled output never stops a
-bank mid-operation.
+The pipeline H1 to H5 does not stall. H1 grants only when the outcome
+queue (32 vertices) has room for four more vertices beyond those in
+flight, so a stalled output never stops a bank mid-operation. Followers
+read their leader's slot from the outcome queue by sequence number. The
+beat queue (16 beats) keeps each beat's lane count and flags and rebuilds
+the result beat from the outcome queue.
+
+3.6 Implementation notes
+------------------------
+
+The following points refine the stages above without changing any
+outcome.
+
+- Each bank samples the valid bit of the read set at the edge that
+  captures the SRAM read, masked by a clear at that same edge.
+- A reader that matches the bank and set of an insert from the two older
+  issues of its segment is new without a tag compare, because a matching
+  index would have made it a follower.
+- The 2-bit segment tags serve only forwarding and the dropping of stale
+  inserts. The filter finds segment boundaries by position.
 
 4. Memories
 ===========
@@ -255,3 +272,92 @@ always loaded before use have no reset.
 Scan flops (``SDFHx*``, whose QN output inverts the chains) replace the
 flops after the floorplan and are stitched by location after the first
 global placement into 16 chains of at most about 800 flops.
+
+6. Timing Budgets
+=================
+
+6.1 Ports
+---------
+
+Every port is registered at the pin except the two output ready inputs.
+The budgets inside the block follow from the external delays of the
+requirement, the 20 ps setup uncertainty and about 25 ps of flop setup
+time, as below.
+
+=======================  ========  ==============================================  ===========
+Path                     External  Inside the block                                Budget (ps)
+=======================  ========  ==============================================  ===========
+vertex input to register 280       pin, input buffer, register                     365
+``vertex_ready``         280       register, output buffer, pin                    390
+``index_ready``          310       pin, fanout tree, load enable of 129 registers  335
+``index_*`` outputs      310       register, output buffer, pin                    360
+``packed_ready``         380       pin, fanout tree, load enable of 258 registers  265
+``packed_*`` outputs     380       register, output buffer, pin                    290
+=======================  ========  ==============================================  ===========
+
+The two ready paths are the only ones that cross the block boundary with
+logic. Their registers are placed beside their pins, so the fanout tree
+is short.
+
+6.2 Internal loops
+------------------
+
+The period leaves about 600 ps of logic between flops at SS in LVT once
+the uncertainty, the 5% derate, the clock-to-output and the setup are
+taken out. Three loops are fixed in the structure:
+
+- the hash window advance, which holds only the prefix grant over
+  registered reader flags and banks and the realignment multiplexer,
+- the H3 read and compare, with 240 ps of SRAM clock-to-output (218 ps and
+  a 10% derate for its typical-only view) followed by the valid bit
+  multiplexer, a 20-bit compare and a register in the bank, and
+- the packer's running offset, a four-way sum of record lengths into the
+  bit offset. The beat length is summed a stage earlier, so the loop is an
+  8-bit add with its carry into the 512-bit accumulator's word select.
+
+6.3 Clock tree
+--------------
+
+The tree has an insertion budget of 380 ps and a skew budget of 60 ps
+over every flop and all 36 SRAM clock pins. It is split into about 100 ps
+of trunk from the clock pin at the south center, 150 ps of balanced tree,
+50 ps in the clock gate and 60 ps at the leaves.
+
+Every SRAM input has a 50 ps hold requirement (55 ps with the derate),
+against about 42 ps of clock-to-output of an LVT flop at FF. The SRAM
+clock pins are therefore placed up to 30 ps ahead of the flop mean,
+within the skew budget, which also gives that time to the H3 read. The
+rest is mended with delay cells, and the hold-repair area is counted by
+sink (SRAM inputs, scan paths, other flops) against the 7% limit.
+
+7. Verification
+===============
+
+The reference model gives the exact index and packed streams for any
+input, following the interface document line by line. A cycle-level model
+of the hash issue rules gives the throughput on meshes before the RTL.
+The top-level testbench is self-checking against its own model of the
+interface document, reads the reference model's cases, and measures the
+throughput in its ``workload`` run, which also gives the activity for
+power. The runs are listed in the testbench's own document.
+
+8. Throughput Estimate
+======================
+
+The cycle model of section 3 was run with one full beat offered each
+cycle and both outputs always ready. The table below gives vertices per
+lane per cycle, the lowest over draws of 384, 1,536, 4,100 and 24,576
+indices.
+
+==============  =======  =====================  ==================
+Order           Widths   With repeat filter     Without the filter
+==============  =======  =====================  ==================
+row             9        1.000                  0.750
+row             17-257   0.956 to 0.997         0.215 to 0.217
+tiled 8 x 8     9        1.000                  0.750
+tiled 8 x 8     17-257   0.919 to 0.924         0.215 to 0.217
+==============  =======  =====================  ==================
+
+Nearly every shortened issue stops at a second reader on one bank. For
+widths of 16n + 1 the vertices (x + 1, y) and (x, y + 1) of every quad
+fall into one bank.
