@@ -1,0 +1,41 @@
+# ============================================================================
+# tools.mk  Tool commands and libraries for the flow
+# ============================================================================
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR        := $(PLATFORM_DIR)/lib/NLDM
+
+# ============================================================================
+# Threads
+# ============================================================================
+NUM_CORES      ?= 8
+SYNTH_THREADS  ?= $(NUM_CORES)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+SYNTH_VTS      := LVT SLVT
+SYNTH_LIBS      = $(foreach vt,$(SYNTH_VTS), \
+                    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+                  $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+SYNTH_SCRIPT   := tools/synth.tcl
+SYNTH_CMD       = gatesyn $(SYNTH_SCRIPT)
+
+# ============================================================================
+# Place and route
+# ============================================================================
+PNR_EXE        := /usr/local/bin/laypnr
+PNR_CMD         = $(PNR_EXE) -threads $(NUM_CORES) -exit
+ORFS_MAKE       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES)
+
+# ============================================================================
+# Pictures
+# ============================================================================
+VIEWER_EXE     := openroad
+VIEWER_CMD      = QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -no_splash -no_init -exit
+SHRINK_CMD      = convert -resize 640x -colors 32
