@@ -1,0 +1,112 @@
+# ============================================================================
+# Makefile  Hollandite-PSW implementation flow
+# ============================================================================
+BUILD        ?= build
+BUILD_DIR    := $(abspath $(BUILD))
+FLOW_HOME    ?= /opt/orfs/flow
+
+include flow/config.mk
+include tools/tools.mk
+
+STAMPS       := $(BUILD_DIR)/stamps
+SYNTH_DIR    := $(BUILD_DIR)/synth
+ORFS_WORK    := $(BUILD_DIR)/orfs
+RESULTS      := $(ORFS_WORK)/results/asap7/psw/base
+REPORTS      := $(ORFS_WORK)/reports/asap7/psw/base
+LOGS         := $(ORFS_WORK)/logs/asap7/psw/base
+
+RTL          := $(sort $(wildcard rtl/*.sv))
+SYNTH_NET    := $(SYNTH_DIR)/psw.v
+SYNTH_SDC    := constraints/psw_func.sdc
+FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb
+PLACE_DB     := $(RESULTS)/3_place.odb
+PLACE_DEF    := $(RESULTS)/3_place.def
+PICTURE      := runs/psw_placed.png
+
+# The platform sets its own list of barred cells after the design's, so the
+# flow's list goes on the command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+       SYNTH_NETLIST_FILES=$(SYNTH_NET) \
+       DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: all synth floorplan place early check-floorplan picture clean
+all: place
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# A stamp changes only when the content of its inputs does, so a stage is
+# redone only then.
+STAMP_synth     = $(RTL) $(SYNTH_SCRIPT) $(SYNTH_SDC) tools/tools.mk
+STAMP_floorplan = $(SYNTH_NET) $(SYNTH_SDC) flow/config.mk flow/outline.tcl flow/floorplan.tcl \
+                  flow/pin_order.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
+STAMP_place     = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/place_report.tcl
+
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(STAMP_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/floorplan.md5: $(SYNTH_NET)
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+synth: $(SYNTH_NET)
+
+$(SYNTH_NET): $(STAMPS)/synth.md5
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_TOP=psw SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_OUT_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -m1 "cells" $(SYNTH_DIR)/cells.rpt
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+floorplan: $(FLOORPLAN_DB)
+
+$(FLOORPLAN_DB): $(STAMPS)/floorplan.md5
+	@mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
+	cp $(SYNTH_NET) $(RESULTS)/1_2_yosys.v
+	cp $(SYNTH_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+# ============================================================================
+# Placement
+# ============================================================================
+place: $(PLACE_DEF)
+
+$(PLACE_DB): $(FLOORPLAN_DB) $(STAMPS)/place.md5
+	rm -f $(RESULTS)/3_*
+	$(ORFS) do-place
+
+$(PLACE_DEF): $(PLACE_DB)
+	STAGE_DB=$< STAGE_DEF=$@ $(PNR_CMD) flow/write_def.tcl > $(LOGS)/3_place_def.log 2>&1
+
+# ============================================================================
+# Checks
+# ============================================================================
+early: $(PLACE_DEF)
+	signoff run signoff/psw.toml -D build=$(BUILD) --early $(PLACE_DEF)
+
+check-floorplan: $(PLACE_DEF)
+	PLACED_DEF=$(PLACE_DEF) $(PNR_CMD) flow/check_floorplan.tcl
+
+# ============================================================================
+# Pictures
+# ============================================================================
+picture: $(PICTURE)
+
+$(PICTURE): $(PLACE_DEF)
+	STAGE_DEF=$< PICTURE=$(LOGS)/3_place_full.png $(VIEWER_CMD) flow/layout_picture.tcl > $(LOGS)/3_place_picture.log 2>&1
+	$(SHRINK_CMD) $(LOGS)/3_place_full.png $@
+
+clean:
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(ORFS_WORK)
