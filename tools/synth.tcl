@@ -42,7 +42,7 @@ set_dont_touch [get_cells -hierarchical *.u_cell]
 # ============================================================================
 # Synthesis
 # ============================================================================
-synthesize
+synthesize -stages $out_dir/stages
 
 write_netlist -flat $out_dir/$top.v
 
