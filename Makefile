@@ -8,6 +8,10 @@ FLOW_HOME    ?= /opt/orfs/flow
 include flow/config.mk
 include tools/tools.mk
 
+PYTHON       ?= python3
+comma        := ,
+space        := $(subst ,, )
+
 STAMPS       := $(BUILD_DIR)/stamps
 SYNTH_DIR    := $(BUILD_DIR)/synth
 ORFS_WORK    := $(BUILD_DIR)/orfs
@@ -110,3 +114,9 @@ $(PICTURE): $(PLACE_DEF)
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(ORFS_WORK)
+
+# ============================================================================
+# Model and equivalence
+# ============================================================================
+include model/model.mk
+include tools/equivalence.mk
