@@ -184,6 +184,7 @@ module psw_hash_bank #(
         slot <= table_read[13:0];
     end
 
-    assert property (@(posedge clk) disable iff (logic_reset) ~(read_h2 & write));
+    // Checked only once the reset has acted, since the pipeline starts unknown
+    assert property (@(posedge clk) disable iff (logic_reset !== 1'b0) ~(read_h2 & write));
 
 endmodule
