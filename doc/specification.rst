@@ -361,3 +361,74 @@ tiled 8 x 8     17-257   0.919 to 0.924         0.215 to 0.217
 Nearly every shortened issue stops at a second reader on one bank. For
 widths of 16n + 1 the vertices (x + 1, y) and (x, y + 1) of every quad
 fall into one bank.
+
+9. Floorplan
+============
+
+The die is a rectangle of 1.2:1 sized for 62% utilization, counting
+cells (every flop at the size of its scan twin), taps and macros over the
+core. The floorplan script derives the core from the synthesized netlist's
+area and from the macro field, whichever is larger, and rounds the rows to
+groups of eight (2.16 um), so that the core edges lie on the M4 track
+pitch. The present figures, from the netlist of section 10, are below.
+
+==========================  ==========================
+Item                        Value
+==========================  ==========================
+Core                        233.28 x 194.40 um
+Die (2.16 um margin)        237.60 x 198.72 um
+Utilization, floorplan      61.9%
+Utilization, placed         64.1%
+Macro area                  15,913 um2
+==========================  ==========================
+
+The macros stand west to east in the order of the data flow. Every macro
+has its pins on its left edge on M4 and faces a channel of at least 14 um,
+mirrored where needed, so that the rows beside it are long enough for
+taps. The regions are listed below.
+
+==============  ==============================================================
+Region          Contents
+==============  ==============================================================
+west band       input registers at the vertex pins
+west block      position buffers as two columns of four about a channel, the
+                index SRAMs as two columns of two above them, under the index
+                pins on the north edge
+lane strip      quantizers, issue queue, repeat filter and grant
+hash field      16 banks in four columns of four, two mirrored column pairs
+                about 14 um bank-slice channels, inner columns back to back
+east strip      resolve, index builder, emitter, delta coder and packer
+staging block   staging SRAMs as two columns of four about a channel
+east band       output registers at the packed pins
+==============  ==============================================================
+
+The pins are placed by interface: the vertex input on the west edge, the
+packed stream on the east edge, the index stream on the north edge above
+the index SRAMs, and clock, reset and scan on the south edge with ``clk``
+at its center. Signals route on M2 to M7. The power grid has M1 and M2
+rails, straps on the middle layers and a mesh on M8 and M9.
+
+10. Size
+========
+
+The first synthesis of the full RTL at ``LANES`` = 4 gave the counts below
+(SS, LVT and SLVT, every register kept by name). The count lies below the
+requirement's estimate of 80,000, so ``LANES`` stays at 4, as the sizing
+rule asks. The corrected estimate of the block is 71,000 cells after
+synthesis and about 79,000 after placement and repair.
+
+==================================  ==========  ==========  ===========
+Unit                                Cells       Registers   Plan
+==================================  ==========  ==========  ===========
+hash unit (16 banks and central)    38,100      7,200       22,000
+input, 4 quantizers, 4 buffers      14,000      4,600       9,500
+emitter, delta, packer              11,600      2,400       17,500
+stage buffer, index builder         6,000       2,550       4,000
+whole block, synthesized            70,932      16,752      54,000
+whole block, placed                 79,133      16,752      (80,000)
+==================================  ==========  ==========  ===========
+
+The unit figures come from trial synthesis of each unit alone and add up
+to a little more than the whole. The hash unit is larger than planned
+because of its 4,096 valid flops with their next-state logic and the
+parallel filter compare of four lanes against 27 candidates.
