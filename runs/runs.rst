@@ -1,0 +1,21 @@
+==========================================================
+Hollandite-PSW Runs
+==========================================================
+
+.. Table of flow runs and their results
+
+1. Run Table
+============
+
+Each run of the flow that decided something is listed below with the
+stage it reached. Slack is setup at SS with 5% OCV and 20 ps uncertainty,
+and hold at FF. Area is standard-cell area without macros.
+
+===  =========  ==========  =========  =========  =========  ========  =====  =========  ==========================
+Run  Commit     Stage       WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC    Area um2   Record
+===  =========  ==========  =========  =========  =========  ========  =====  =========  ==========================
+r01  e762757    placement   +41.7      0.0        n/a        n/a       n/a    12,975     ``r01_trial_placement.rst``
+===  =========  ==========  =========  =========  =========  ========  =====  =========  ==========================
+
+Placement slack uses an ideal clock. Hold is judged only after the clock
+tree.
