@@ -271,7 +271,10 @@ always loaded before use have no reset.
 
 Scan flops (``SDFHx*``, whose QN output inverts the chains) replace the
 flops after the floorplan and are stitched by location after the first
-global placement into 16 chains of at most about 800 flops.
+global placement into 16 chains, one for each pair of scan ports. The
+16,752 flops give chains of about 1,050 flops, more than the plan's 800,
+because the register count came out higher than planned and the port
+count is fixed. Shift at 10 ns leaves ample time for that length.
 
 6. Timing Budgets
 =================
