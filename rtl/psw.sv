@@ -22,7 +22,10 @@ module psw #(
     output logic                 packed_header,
 
     input  logic                 scan_en,
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Read only once the chains are stitched after synthesis
     input  logic [15:0]          scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic [15:0]          scan_out
 );
 

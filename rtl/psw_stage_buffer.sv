@@ -288,11 +288,13 @@ module psw_stage_buffer (
 
     always_ff @(posedge position_clock) begin
         if (logic_reset) begin
-            out_position <= 10'd0;
-            header_read  <= 5'd0;
+            out_position  <= 10'd0;
+            header_read   <= 5'd0;
+            packed_header <= 1'b0;
         end else begin
-            out_position <= out_next;
-            header_read  <= header_next;
+            out_position  <= out_next;
+            header_read   <= header_next;
+            packed_header <= header_match;
         end
     end
 
@@ -304,8 +306,7 @@ module psw_stage_buffer (
     );
 
     always_ff @(posedge output_clock) begin
-        packed_data   <= queue_word[out_position[1:0]];
-        packed_header <= header_match;
+        packed_data <= queue_word[out_position[1:0]];
     end
 
 endmodule
