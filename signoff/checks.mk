@@ -1,0 +1,203 @@
+# ============================================================================
+# checks.mk  Project checks beside the sign-off command
+# ============================================================================
+include tools/checks_tools.mk
+
+CHECKS        := x_after_reset scan_shift clock_report utilization slvt_share hold_buffers idle_power
+CHECKS_BUILD  := $(BUILD_DIR)/checks
+CHECK_TIMEOUT ?= 1800
+CHECK_RUN      = timeout $(CHECK_TIMEOUT)
+CHECK_THREADS ?= 4
+
+$(addprefix check-,$(subst _,-,$(CHECKS))): NUM_CORES = $(CHECK_THREADS)
+$(CHECKS_BUILD)/cases/%: NUM_CORES = $(CHECK_THREADS)
+
+# The routed database by default. CHECK_STAGE=4_cts judges the clock tree
+# before routing, with parasitics estimated from the placement.
+CHECK_STAGE   ?= 6_final
+CHECK_DB      ?= $(RESULTS)/$(CHECK_STAGE).odb
+CHECK_SPEF    ?= $(if $(filter 6_final,$(CHECK_STAGE)),$(RESULTS)/6_final.spef)
+CHECK_SDC     := constraints/psw_func.sdc
+STITCH_LOG    ?= $(LOGS)/3_1_place_gp_skip_io.log
+
+MODEL_LIBS     = $(sort $(wildcard $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)))
+MACRO_MODELS   = $(sort $(wildcard tb/macros/*.sv))
+BENCH_FILES    = $(sort $(wildcard tb/psw_tb*.sv))
+
+# ============================================================================
+# Limits
+# ============================================================================
+# The specification's targets. Utilization may stand one point above its
+# 62% before the outline has to grow.
+UTILIZATION_PCT       := 62
+UTILIZATION_SLACK_PCT := 1
+SLVT_SHARE_PCT        := 35
+HOLD_AREA_PCT         := 7
+INSERTION_PS          := 380
+SKEW_PS               := 60
+IDLE_RATIO_PCT        := 15
+SRAM_CLOCK_PINS       := 36
+
+# ============================================================================
+# Common steps
+# ============================================================================
+# Each check starts from an empty folder, so no earlier result is read. Its
+# steps go on after a failure, and the check's own script then fails on the
+# missing or unfinished result.
+prepare = rm -rf $(CHECKS_BUILD)/$(1) && mkdir -p $(CHECKS_BUILD)/$(1)
+
+# A check passes only on its own PASS line. A crash or a time-out leaves
+# none, and fails. A failure shows the end of the check's log first.
+define verdict
+	@log=$(CHECKS_BUILD)/$(1)/$(1).log; \
+	 line=$$(grep -h "^CHECK $(1) " $$log 2>/dev/null | tail -1); \
+	 case "$$line" in \
+	    "CHECK $(1) PASS "*) echo "$$line";; \
+	    *) grep -sv "^CHECK \|^\[" $$log | tail -8; echo "$${line:-CHECK $(1) FAIL none $(2)}"; exit 1;; \
+	 esac
+endef
+
+# Cell models from Liberty, the netlist of the checked database, and a
+# figure that the testbench prints
+models  = python3 signoff/checks/liberty_models.py $(1)/cell_models.v $(MODEL_LIBS) > $(1)/models.log 2>&1
+netlist = STAGE_DB=$(CHECK_DB) NETLIST=$(1)/netlist.v \
+          $(CHECK_RUN) $(PNR_CMD) signoff/checks/write_netlist.tcl > $(1)/netlist.log 2>&1
+figure  = $$(awk '$$1 == "FIGURE" && $$2 == "$(2)" { print $$3 }' $(1))
+
+.PHONY: checks $(addprefix check-,$(subst _,-,$(CHECKS)))
+checks:
+	@failed=0; \
+	 for check in $(subst _,-,$(CHECKS)); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed=1; \
+	 done; \
+	 exit $$failed
+
+# ============================================================================
+# Four-state reset
+# ============================================================================
+X_DIR      = $(CHECKS_BUILD)/x_after_reset
+X_TB       = signoff/checks/x_after_reset_tb.sv
+X_RTL_DIR ?= rtl
+X_RTL      = $(sort $(wildcard $(X_RTL_DIR)/*.sv) $(wildcard tb/cells/*.sv))
+X_NETLIST ?= $(SYNTH_NET)
+
+check-x-after-reset:
+	@$(call prepare,x_after_reset)
+	@$(call models,$(X_DIR)) || true
+	@$(CHECK_RUN) $(SIM_CMD) $(SIM_TOP) x_after_reset_tb $(X_TB) $(X_RTL) $(MACRO_MODELS) \
+	    > $(X_DIR)/rtl.log 2>&1 || true
+	@$(CHECK_RUN) $(SIM_CMD) $(SIM_NETLIST) $(SIM_TOP) x_after_reset_tb $(X_TB) $(X_NETLIST) \
+	    $(X_DIR)/cell_models.v $(MACRO_MODELS) > $(X_DIR)/netlist.log 2>&1 || true
+	@python3 signoff/checks/x_after_reset.py $(X_DIR)/rtl.log $(X_DIR)/netlist.log > $(X_DIR)/x_after_reset.log 2>&1 || true
+	$(call verdict,x_after_reset,0)
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+SCAN_DIR    = $(CHECKS_BUILD)/scan_shift
+
+# Twice the longest chain, so every chain shows its whole pattern once
+SCAN_CYCLES = $$(awk '/^Scan: chain/ && $$5 > longest { longest = $$5 } END { print 2 * longest + 32 }' $(STITCH_LOG))
+
+check-scan-shift:
+	@$(call prepare,scan_shift)
+	@$(call models,$(SCAN_DIR)) || true
+	@$(call netlist,$(SCAN_DIR)) || true
+	@$(CHECK_RUN) $(SIM_CMD) $(SIM_NETLIST) $(SIM_TOP) scan_shift_tb signoff/checks/scan_shift_tb.sv \
+	    $(SCAN_DIR)/netlist.v $(SCAN_DIR)/cell_models.v $(MACRO_MODELS) +cycles=$(SCAN_CYCLES) \
+	    > $(SCAN_DIR)/shift.log 2>&1 || true
+	@python3 signoff/checks/scan_shift.py $(STITCH_LOG) $(SCAN_DIR)/shift.log > $(SCAN_DIR)/scan_shift.log 2>&1 || true
+	$(call verdict,scan_shift,0)
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+CLOCK_DIR    = $(CHECKS_BUILD)/clock_report
+CLOCK_TABLE  = $(CLOCK_DIR)/psw_clock.txt
+
+check-clock-report:
+	@$(call prepare,clock_report)
+	@for corner in SS FF TT; do \
+	    CORNER=$$corner STAGE_DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) SDC=$(CHECK_SDC) LIB_DIR=$(LIB_DIR) \
+	    MACROS="$(MACROS)" PLATFORM_DIR=$(PLATFORM_DIR) OUTPUT=$(CLOCK_DIR)/$$corner.tsv \
+	    $(CHECK_RUN) $(PNR_CMD) signoff/checks/clock_latency.tcl > $(CLOCK_DIR)/$$corner.log 2>&1 || true; \
+	 done
+	@python3 signoff/checks/clock_report.py --stage $(CHECK_STAGE) --insertion-ps $(INSERTION_PS) \
+	    --skew-ps $(SKEW_PS) --srams $(SRAM_CLOCK_PINS) --table $(CLOCK_TABLE) \
+	    SS=$(CLOCK_DIR)/SS.tsv FF=$(CLOCK_DIR)/FF.tsv TT=$(CLOCK_DIR)/TT.tsv > $(CLOCK_DIR)/clock_report.log 2>&1 || true
+	$(call verdict,clock_report,$(INSERTION_PS)ps/$(SKEW_PS)ps)
+
+# ============================================================================
+# Area and cell mix
+# ============================================================================
+UTILIZATION_DB ?= $(PLACE_DB)
+
+check-utilization:
+	@$(call prepare,utilization)
+	@STAGE_DB=$(UTILIZATION_DB) UTILIZATION_PCT=$(UTILIZATION_PCT) UTILIZATION_SLACK_PCT=$(UTILIZATION_SLACK_PCT) \
+	    $(CHECK_RUN) $(PNR_CMD) signoff/checks/utilization.tcl > $(CHECKS_BUILD)/utilization/utilization.log 2>&1 || true
+	$(call verdict,utilization,$(UTILIZATION_PCT)+$(UTILIZATION_SLACK_PCT))
+
+check-slvt-share:
+	@$(call prepare,slvt_share)
+	@STAGE_DB=$(CHECK_DB) SLVT_SHARE_PCT=$(SLVT_SHARE_PCT) \
+	    $(CHECK_RUN) $(PNR_CMD) signoff/checks/slvt_share.tcl > $(CHECKS_BUILD)/slvt_share/slvt_share.log 2>&1 || true
+	$(call verdict,slvt_share,$(SLVT_SHARE_PCT))
+
+check-hold-buffers:
+	@$(call prepare,hold_buffers)
+	@STAGE_DB=$(CHECK_DB) HOLD_AREA_PCT=$(HOLD_AREA_PCT) \
+	    $(CHECK_RUN) $(PNR_CMD) signoff/checks/hold_buffers.tcl > $(CHECKS_BUILD)/hold_buffers/hold_buffers.log 2>&1 || true
+	$(call verdict,hold_buffers,$(HOLD_AREA_PCT))
+
+# ============================================================================
+# Idle power
+# ============================================================================
+# The testbench runs on the netlist of the checked database. Each run is
+# made twice. The first gives the start of its measured window, and the
+# second records the activity from there to the end of the run, which for
+# the workload includes its drain.
+IDLE_DIR       = $(CHECKS_BUILD)/idle_power
+IDLE_TEST     ?= idle
+WORKLOAD_TEST ?= workload
+SAIF_SCOPE    := psw_tb/dut
+
+bench_run = $(CHECK_RUN) $(SIM_CMD) $(SIM_NETLIST) $(SIM_TOP) psw_tb $(BENCH_FILES) \
+            $(IDLE_DIR)/netlist.v $(IDLE_DIR)/cell_models.v $(MACRO_MODELS) +test=$(1)
+
+check-idle-power:
+	@$(call prepare,idle_power)
+	@$(call models,$(IDLE_DIR)) || true
+	@$(call netlist,$(IDLE_DIR)) || true
+	@$(call bench_run,$(IDLE_TEST)) > $(IDLE_DIR)/idle_window.log 2>&1 || true
+	@$(call bench_run,$(WORKLOAD_TEST)) > $(IDLE_DIR)/workload_window.log 2>&1 || true
+	@start=$(call figure,$(IDLE_DIR)/idle_window.log,$(IDLE_TEST)_start_ns); \
+	 [ -z "$$start" ] || $(call bench_run,$(IDLE_TEST)) \
+	    $(call SIM_ACTIVITY,$(IDLE_DIR)/idle.saif,psw_tb.dut,$$(($$start * 1000))) > $(IDLE_DIR)/idle_bench.log 2>&1 || true
+	@start=$(call figure,$(IDLE_DIR)/workload_window.log,$(WORKLOAD_TEST)_start_ns); \
+	 [ -z "$$start" ] || $(call bench_run,$(WORKLOAD_TEST)) \
+	    $(call SIM_ACTIVITY,$(IDLE_DIR)/workload.saif,psw_tb.dut,$$(($$start * 1000))) > $(IDLE_DIR)/workload_bench.log 2>&1 || true
+	@for run in idle workload; do \
+	    grep -qs "^BENCH PASS" $(IDLE_DIR)/$${run}_bench.log || echo "the $$run run on the netlist did not pass"; \
+	 done > $(IDLE_DIR)/idle_power.log
+	@test -s $(IDLE_DIR)/idle_power.log || \
+	 STAGE_DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) SDC=$(CHECK_SDC) LIB_DIR=$(LIB_DIR) MACROS="$(MACROS)" \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SAIF_SCOPE=$(SAIF_SCOPE) IDLE_SAIF=$(IDLE_DIR)/idle.saif \
+	    WORKLOAD_SAIF=$(IDLE_DIR)/workload.saif IDLE_RATIO_PCT=$(IDLE_RATIO_PCT) \
+	    $(CHECK_RUN) $(PNR_CMD) signoff/checks/idle_power.tcl >> $(IDLE_DIR)/idle_power.log 2>&1 || true
+	$(call verdict,idle_power,$(IDLE_RATIO_PCT))
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+# Each script in tests/cases/checks edits a copy of a database, and each
+# patch a copy of the RTL, so that one check must fail on it.
+CASE_DB ?= $(CHECK_DB)
+
+$(CHECKS_BUILD)/cases/%.rtl: tests/cases/checks/%.patch FORCE
+	rm -rf $@ && mkdir -p $@ && cp $(RTL) $@
+	patch -s -d $@ -p1 < $<
+
+$(CHECKS_BUILD)/cases/%.odb: tests/cases/checks/%.tcl FORCE
+	@mkdir -p $(@D)
+	STAGE_DB=$(CASE_DB) OUTPUT=$@ $(CHECK_RUN) $(PNR_CMD) $< > $(@:.odb=.log) 2>&1 || (tail -5 $(@:.odb=.log); exit 1)

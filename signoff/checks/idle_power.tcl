@@ -1,0 +1,91 @@
+# ============================================================================
+# idle_power.tcl  Idle to full-load standard-cell power ratio
+# ============================================================================
+# Typical corner, and SS at 100 C where leakage is several times larger
+set corners {TT SS}
+define_corners {*}$corners
+foreach corner $corners {
+    foreach vt {LVT SLVT} {
+        foreach library [lsort [glob $::env(LIB_DIR)/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
+            read_liberty -corner $corner $library
+        }
+    }
+    foreach macro $::env(MACROS) {
+        read_liberty -corner $corner $::env(LIB_DIR)/$macro.lib
+    }
+}
+read_db $::env(STAGE_DB)
+read_sdc $::env(SDC)
+
+# Extracted parasitics of the routed layout, else an estimate
+if {$::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    puts "parasitics estimated from the placement"
+}
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Power by run and corner
+# ============================================================================
+proc captured {command} {
+    sta::redirect_string_begin
+    eval $command
+    sta::redirect_string_end
+}
+
+# Standard-cell power is the total less the macro and pad groups. Each
+# figure is returned as total and leakage, in mW.
+proc cell_power_mw {corner} {
+    set report [captured "report_power -corner $corner -digits 5 -format json"]
+    foreach group {Total Macro Pad} {
+        set pattern [string map [list GROUP $group] {"GROUP": \{[^\}]*"leakage": ([-+.e0-9]+),[^\}]*"total": ([-+.e0-9]+)}]
+        if {![regexp $pattern $report -> leakage($group) watts($group)]} {
+            error "report_power gives no $group group at $corner"
+        }
+    }
+    list [expr {1000.0 * ($watts(Total) - $watts(Macro) - $watts(Pad))}] \
+         [expr {1000.0 * ($leakage(Total) - $leakage(Macro) - $leakage(Pad))}]
+}
+
+# Every pin must take its activity from the workload run. A pin left out
+# of the idle run would keep the workload's activity, so that run must
+# annotate exactly as many pins.
+set failures {}
+foreach run {workload idle} {
+    set message [captured "read_saif -scope $::env(SAIF_SCOPE) $::env([string toupper $run]_SAIF)"]
+    if {![regexp {Annotated ([0-9]+) pin} $message -> annotated($run)]} {
+        set annotated($run) 0
+    }
+    foreach corner $corners {
+        set power($run,$corner) [cell_power_mw $corner]
+    }
+}
+set annotation [captured report_activity_annotation]
+if {![regexp {unannotated\s+([0-9]+)} $annotation -> unannotated] || $unannotated > 0} {
+    lappend failures "pins without activity: [string trim $annotation]"
+}
+if {$annotated(idle) != $annotated(workload) || $annotated(idle) == 0} {
+    lappend failures "pins annotated: $annotated(workload) by the workload, $annotated(idle) by the idle run"
+}
+puts "$annotated(workload) pins annotated by each run"
+
+set limit $::env(IDLE_RATIO_PCT)
+set worst 0.0
+puts [format "%-8s %14s %12s %14s %10s" corner "workload mW" "idle mW" "idle leak mW" "ratio %"]
+foreach corner $corners {
+    lassign $power(workload,$corner) workload
+    lassign $power(idle,$corner) idle idle_leakage
+    set ratio [expr {100.0 * $idle / $workload}]
+    set worst [expr {max($worst, $ratio)}]
+    puts [format "%-8s %14.3f %12.3f %14.3f %10.2f" $corner $workload $idle $idle_leakage $ratio]
+}
+
+foreach failure $failures {
+    puts $failure
+}
+set verdict [expr {$worst <= $limit && ![llength $failures] ? "PASS" : "FAIL"}]
+puts [format "CHECK idle_power %s %.2f %s" $verdict $worst $limit]
+exit [expr {$verdict ne "PASS"}]
