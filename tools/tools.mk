@@ -38,4 +38,4 @@ ORFS_MAKE       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # ============================================================================
 VIEWER_EXE     := openroad
 VIEWER_CMD      = QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -no_splash -no_init -exit
-SHRINK_CMD      = convert -resize 640x -colors 32
+SHRINK_CMD      = convert -resize $(1) -colors 32
