@@ -25,7 +25,13 @@ SYNTH_SDC    := constraints/psw_func.sdc
 FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb
 PLACE_DB     := $(RESULTS)/3_place.odb
 PLACE_DEF    := $(RESULTS)/3_place.def
+CTS_DB       := $(RESULTS)/4_cts.odb
+GRT_DB       := $(RESULTS)/5_1_grt.odb
+ROUTE_DB     := $(RESULTS)/5_route.odb
+FINAL_DEF    := $(RESULTS)/6_final.def
+FINAL_GDS    := $(RESULTS)/6_final.gds
 PICTURE      := runs/psw_placed.png
+ROUTED_IMAGE := runs/psw_routed.png
 
 # The platform sets its own list of barred cells after the design's, so the
 # flow's list goes on the command line. DFFHQx4 has no scan twin.
@@ -35,7 +41,7 @@ ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WOR
        SYNTH_NETLIST_FILES=$(SYNTH_NET) \
        DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: all synth floorplan place early check-floorplan picture clean
+.PHONY: all synth floorplan place cts grt route final eco early check-floorplan picture routed-picture clean
 all: place
 
 # ============================================================================
@@ -45,8 +51,13 @@ all: place
 # redone only then.
 STAMP_synth     = $(RTL) $(SYNTH_SCRIPT) $(SYNTH_SDC) tools/tools.mk
 STAMP_floorplan = $(SYNTH_NET) $(SYNTH_SDC) flow/config.mk flow/outline.tcl flow/floorplan.tcl \
-                  flow/pin_order.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
+                  flow/pin_order.tcl flow/scan_swap.tcl flow/scan_timing.tcl flow/tapcell.tcl flow/pdn.tcl
 STAMP_place     = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/place_report.tcl
+STAMP_cts       = $(SYNTH_SDC) flow/closure.mk flow/cts_prepare.tcl flow/cts.tcl flow/reports.tcl \
+                  flow/scan_timing.tcl
+STAMP_grt       = flow/closure.mk flow/route_layers.tcl flow/global_route.tcl flow/reports.tcl
+STAMP_route     = flow/closure.mk
+STAMP_final     = flow/closure.mk flow/final_prepare.tcl flow/final_report.tcl flow/reports.tcl
 
 $(STAMPS)/%.md5: FORCE
 	@mkdir -p $(@D)
@@ -95,6 +106,59 @@ $(PLACE_DEF): $(PLACE_DB)
 	STAGE_DB=$< STAGE_DEF=$@ $(PNR_CMD) flow/write_def.tcl > $(LOGS)/3_place_def.log 2>&1
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+cts: $(CTS_DB)
+
+$(CTS_DB): $(PLACE_DB) $(STAMPS)/cts.md5
+	rm -f $(RESULTS)/4_*
+	$(ORFS) do-cts
+
+# ============================================================================
+# Global route
+# ============================================================================
+grt: $(GRT_DB)
+
+$(GRT_DB): $(CTS_DB) $(STAMPS)/grt.md5
+	rm -f $(RESULTS)/5_*
+	$(ORFS) do-grt
+
+# ============================================================================
+# Detailed route and fill
+# ============================================================================
+route: $(ROUTE_DB)
+
+$(ROUTE_DB): $(GRT_DB) $(STAMPS)/route.md5
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ============================================================================
+# Final layout
+# ============================================================================
+# The final report writes the DEF, netlist and SPEF from the routed database.
+# The GDS is merged from that DEF, in the results folder, since the layer
+# file finds the LEF views relative to the DEF.
+final: $(FINAL_GDS)
+
+$(FINAL_DEF): $(ROUTE_DB) $(STAMPS)/final.md5
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-finish
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(ORFS) do-gds
+
+# ============================================================================
+# ECO
+# ============================================================================
+# Only where the final layout misses setup or hold: the repair reads the final
+# database and its SPEF and writes the routed database again, so 'make eco
+# final' ends on a new final layout. The routed database before it is kept.
+eco:
+	test -f $(RESULTS)/6_final.spef
+	cp $(ROUTE_DB) $(RESULTS)/5_route_pre_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+
+# ============================================================================
 # Checks
 # ============================================================================
 early: $(PLACE_DEF)
@@ -110,7 +174,13 @@ picture: $(PICTURE)
 
 $(PICTURE): $(PLACE_DEF)
 	STAGE_DEF=$< PICTURE=$(LOGS)/3_place_full.png $(VIEWER_CMD) flow/layout_picture.tcl > $(LOGS)/3_place_picture.log 2>&1
-	$(SHRINK_CMD) $(LOGS)/3_place_full.png $@
+	$(call SHRINK_CMD,640x) $(LOGS)/3_place_full.png $@
+
+routed-picture: $(ROUTED_IMAGE)
+
+$(ROUTED_IMAGE): $(FINAL_DEF)
+	STAGE_DEF=$< PICTURE=$(LOGS)/6_final_full.png $(VIEWER_CMD) flow/layout_picture.tcl > $(LOGS)/6_final_picture.log 2>&1
+	$(call SHRINK_CMD,800x) $(LOGS)/6_final_full.png $@
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(ORFS_WORK)

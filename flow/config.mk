@@ -15,6 +15,16 @@ export PLATFORM         = asap7
 export ASAP7_USE_VT     = LVT SLVT
 export CORNER           = WC
 
+# Setup is repaired at SS and hold at FF, with the SRAMs' typical view in both.
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Margins of every timing repair, in ps, and the delay cells of hold repair
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 5
+export HOLD_CELLS         = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
 export HASH_SRAM        = fakeram7_256x34
 export POSITION_SRAM    = fakeram7_128x64
 export STAGE_SRAM       = fakeram_256x64
@@ -27,7 +37,9 @@ export ADDITIONAL_LIBS  = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m
 # Netlist and constraints
 # ============================================================================
 export VERILOG_FILES    = $(SYNTH_NETLIST_FILES)
-export SDC_FILE         = $(PROJECT_DIR)/constraints/psw_func.sdc
+export DESIGN_SDC       = $(PROJECT_DIR)/constraints/psw_func.sdc
+export SDC_FILE         = $(DESIGN_SDC)
+export SCAN_TIMING_TCL  = $(FLOW_DIR)/scan_timing.tcl
 
 # ============================================================================
 # Floorplan
@@ -37,6 +49,7 @@ export CORE_ASPECT              = 1.2
 export CORE_MARGIN_UM           = 2.16
 export MACRO_CHANNEL_UM         = 14.0
 export MACRO_HALO_UM            = 1.0
+export MACRO_STACK_GAP_UM       = 2.16
 export MACRO_PLACE_HALO         = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
 
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/outline.tcl
@@ -60,3 +73,5 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_report.tcl
 
 export PLACE_DENSITY      = 0.60
 export TNS_END_PERCENT    = 100
+
+include $(FLOW_DIR)/closure.mk

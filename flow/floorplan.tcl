@@ -79,13 +79,17 @@ if {$stage_east_x + $width(stage) + $channel > $core_ux + 0.01} {
 # ============================================================================
 # Macro placement
 # ============================================================================
-# The core edges lie on the M4 track pitch, and every macro height is a
-# multiple of it, so the pins of stacked macros stay on track.
+# The core edges lie on the M4 track pitch, and every macro height and the
+# stacking gap are multiples of it, so the pins of stacked macros stay on
+# track. Each SRAM has a pin 48 nm from its lower edge, so abutting macros
+# would leave the router no legal M4 access to it beside the obstruction of
+# the macro below. Stacked macros therefore stand MACRO_STACK_GAP_UM apart.
 proc place_column {names x orient bottom step} {
-    set y $bottom
+    set gap [expr {$step > 0 ? $::env(MACRO_STACK_GAP_UM) : -$::env(MACRO_STACK_GAP_UM)}]
+    set y   $bottom
     foreach name $names {
         place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
-        set y [expr {$y + $step}]
+        set y [expr {$y + $step + $gap}]
     }
 }
 
@@ -172,15 +176,7 @@ place_edge south $south M5 [expr {$centre - [llength $south] / 2.0}] [expr {$cen
 # Scan
 # ============================================================================
 source $::env(SCAN_SWAP_TCL)
-
-# The flow times the shift paths as well, so that they get hold repair.
-# Sign-off holds scan_en by case analysis in each mode.
-unset_case_analysis [get_ports scan_en]
-
-# scan_en only changes ahead of a shift, so its tree is held to the shift
-# cycle less the shift port budget (10 ns - 2 ns), not to the functional
-# clock, which would build it of fast cells for nothing.
-set_max_delay 8000 -from [get_ports scan_en]
+source $::env(SCAN_TIMING_TCL)
 
 puts [format "Floorplan: west band %.1f, lane strip %.1f, east strip %.1f, east band %.1f um" \
           $west_band $lane_strip $east_strip $east_band]

@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_picture.tcl  Picture of the placed block
+# layout_picture.tcl  Picture of the placed or routed block
 # ============================================================================
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -64,10 +64,12 @@ lassign $macro_size($::env(STAGE_SRAM))    stage_width    stage_height
 lassign $macro_size($::env(INDEX_SRAM))    index_width    index_height
 
 # The hash and staging columns hang from the north edge and leave at least a
-# channel below them for the south pins and the clock.
+# channel below them for the south pins and the clock. Stacked macros stand a
+# small gap apart.
+set gap          $::env(MACRO_STACK_GAP_UM)
 set field_width  [expr {2 * $position_width + 4 * $hash_width + 2 * $stage_width + 8 * $channel}]
-set field_height [expr {max(4 * $hash_height + $channel, 4 * $stage_height + $channel, \
-                            4 * $position_height + 2 * $index_height)}]
+set field_height [expr {max(4 * $hash_height + 3 * $gap + $channel, 4 * $stage_height + 3 * $gap + $channel, \
+                            4 * $position_height + 2 * $index_height + 5 * $gap)}]
 
 # ============================================================================
 # Die

@@ -71,3 +71,10 @@ what   = "unread_input"
 names  = ["vertex_side[6]", "vertex_side[7]", "vertex_side[8]", "vertex_side[9]", "vertex_side[10]",
           "vertex_side[11]", "vertex_side[12]", "vertex_side[13]", "vertex_side[14]", "vertex_side[15]"]
 reason = "sideband bits 15 to 6 are reserved and ignored (Hollandite-PSW Interface, section 3.1)"
+
+# ============================================================================
+# Registers that synthesis restructured
+# ============================================================================
+[[retimed]]
+registers = ["u_hash.*"]
+reason    = "synthesis joins and re-encodes the hash unit's queue, outcome and bank registers (equal tag, set and slot copies), so they have no one-to-one partner; the equivalence check proves the flow's netlist equal to the RTL with registers free"

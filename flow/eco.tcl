@@ -1,0 +1,89 @@
+# ============================================================================
+# eco.tcl  Timing repair on the routed and extracted layout
+# ============================================================================
+# Run only where the final layout misses setup or hold. It reads the final
+# database with its extracted parasitics and writes the routed database
+# again, from which the final stage is redone.
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] reports.tcl]
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+report_stage 5_4_eco_before
+
+# ============================================================================
+# Layout before the repair
+# ============================================================================
+# Each signal net is known by its pins and each cell by its master and place,
+# so that only the wires of nets that the repair touched are routed again.
+set block [ord::get_db_block]
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+proc cell_state {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+remove_fillers
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        set pins_before([$net getName]) [net_pins $net]
+    }
+}
+foreach inst [$block getInsts] {
+    set state_before([$inst getName]) [cell_state $inst]
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+global_route -start_incremental
+repair_timing_helper -setup
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing_helper -hold
+set_dont_use $::env(HOLD_CELLS)
+detailed_placement
+
+# ============================================================================
+# Touched nets
+# ============================================================================
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists state_before($name)] && $state_before($name) eq [cell_state $inst]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "ECO: [dict size $touched] nets routed again"
+
+# ============================================================================
+# Route, fill and supplies
+# ============================================================================
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+estimate_parasitics -global_routing
+report_stage 5_4_eco_after
+write_db $::env(RESULTS_DIR)/5_route.odb
