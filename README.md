@@ -10,11 +10,13 @@ reference on a 128-bit index stream to the binner. The block is one flat
 level in ASAP7 at 1.45 GHz (690 ps) with 36 SRAM macros, full scan and
 clock gating.
 
-![Placed layout](runs/psw_placed.png)
+![Routed layout](runs/psw_routed.png)
 
-The block is **not signed off**. The flow reaches placement. Clock tree
-synthesis, routing and the full sign-off run are the next work, and every
-target that they measure is still open.
+The block is **not signed off**. The flow reaches a routed layout with
+GDS. The one full sign-off run on it failed on drop (since fixed by a
+denser grid), on register pairing in the hash unit (now listed as
+restructured) and on the missing record; idle power at SS misses its
+limit. `signoff/pending` lists every open item.
 
 ## Targets
 
@@ -24,16 +26,16 @@ below. Each figure names the commit of the run that gave it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, mesh-ordered | at least 0.875 vertices per lane per cycle | 0.995 (bench `workload`), 0.919 worst mesh in the cycle model | bench `d2d961e`, model `0b7f976` |
-| Clock | 690 ps at SS, 100 C, 5% OCV | placed WNS +41.7 ps, TNS 0 (ideal clock) | placement `e762757` |
-| Cells | about 80,000 (ceiling 160,000) | 70,932 synthesized, 79,133 placed | `e762757` |
-| Utilization | 62%, 1.2:1 outline | 61.9% floorplan, 64.1% placed, core 233.28 x 194.40 um | `e762757` |
-| SLVT share | at most 35% of cells | 19.4% placed | `e762757` |
-| Clock insertion | at most 380 ps | not measured, no clock tree yet | |
-| Clock skew | at most 60 ps, flops and SRAM clock pins | not measured | |
-| Hold buffers | under 7% of cell area | not measured | |
-| Idle power | at most 15% of full-load cell power | not measured | |
-| IR drop | at most 3% per rail | not measured | |
-| Setup and hold, both modes | no negative slack | not measured at sign-off | |
+| Clock | 690 ps at SS, 100 C, 5% OCV | sign-off setup +30.8 ps, hold +1.4 ps (FF) | routed `f9612b2` (r02) |
+| Cells | about 80,000 (ceiling 160,000) | 70,932 synthesized, 90,973 routed | `f9612b2` |
+| Utilization | 62%, 1.2:1 outline | 61.9% floorplan, 65.2% routed, core 233.28 x 194.40 um | `f9612b2` |
+| SLVT share | at most 35% of cells | 17.2% routed | own check, r02 |
+| Clock insertion | at most 380 ps | 318.5 ps at SS | own check, r02 |
+| Clock skew | at most 60 ps, flops and SRAM clock pins | 55.0 ps at SS | own check, r02 |
+| Hold buffers | under 7% of cell area | 5.2 to 5.8% | flow and own check, r02 |
+| Idle power | at most 15% of full-load cell power | 11.9% at TT, **16.9% at SS (miss)** | own check, r02 |
+| IR drop | at most 3% per rail | 4.85% first layout; 1.11% and 1.30% with the denser grid | sign-off, r02 |
+| Scan | 16 chains | 16 chains of 1,047 flops, shift passes | own check, r02 |
 
 ## Contents
 
