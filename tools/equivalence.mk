@@ -4,8 +4,8 @@
 # The checker refuses a path through a link and inputs in its working
 # folder, so it runs in the real build folder with its inputs one below.
 EQ_DIR        = $(realpath $(BUILD))/eq
-EQ_NETLIST   ?= $(PLACE_DB)
-EQ_LIBS       = $(foreach vt,LVT SLVT, \
+EQ_NETLIST   ?= $(ROUTE_DB)
+EQ_LIBS       = $(foreach vt,LVT SLVT RVT, \
                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
@@ -14,8 +14,8 @@ EQ_LIBS       = $(foreach vt,LVT SLVT, \
                 $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 EQ_WALL_S    ?= 1800
 
-.PHONY: eqcheck
-eqcheck: $(EQ_NETLIST) $(SYNTH_NET)
+.PHONY: equivalence
+equivalence: $(EQ_NETLIST) $(SYNTH_NET)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top psw $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
