@@ -27,6 +27,8 @@ PLACE_DB     := $(RESULTS)/3_place.odb
 PLACE_DEF    := $(RESULTS)/3_place.def
 CTS_DB       := $(RESULTS)/4_cts.odb
 GRT_DB       := $(RESULTS)/5_1_grt.odb
+FILLCELL_DB  := $(RESULTS)/5_3_fillcell.odb
+ECO_DB       := $(RESULTS)/5_4_eco.odb
 ROUTE_DB     := $(RESULTS)/5_route.odb
 FINAL_DEF    := $(RESULTS)/6_final.def
 FINAL_GDS    := $(RESULTS)/6_final.gds
@@ -41,7 +43,11 @@ ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WOR
        SYNTH_NETLIST_FILES=$(SYNTH_NET) \
        DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: all synth floorplan place cts grt route final eco early check-floorplan picture routed-picture clean
+# RVT cells enter only with the leakage recovery on the routed layout, so
+# every stage from there on loads their views.
+ORFS_ROUTED = $(ORFS) ASAP7_USE_VT="$(ASAP7_USE_VT) RVT"
+
+.PHONY: all synth floorplan place cts grt route eco leakage final early check-floorplan picture routed-picture clean
 all: place
 
 # ============================================================================
@@ -57,6 +63,8 @@ STAMP_cts       = $(SYNTH_SDC) flow/closure.mk flow/cts_prepare.tcl flow/cts.tcl
                   flow/scan_timing.tcl
 STAMP_grt       = flow/closure.mk flow/route_layers.tcl flow/global_route.tcl flow/reports.tcl
 STAMP_route     = flow/closure.mk
+STAMP_eco       = flow/closure.mk flow/eco.tcl flow/reports.tcl
+STAMP_leakage   = flow/closure.mk flow/leakage.tcl flow/reports.tcl
 STAMP_final     = flow/closure.mk flow/final_prepare.tcl flow/final_report.tcl flow/reports.tcl
 
 $(STAMPS)/%.md5: FORCE
@@ -128,9 +136,34 @@ $(GRT_DB): $(CTS_DB) $(STAMPS)/grt.md5
 # ============================================================================
 route: $(ROUTE_DB)
 
-$(ROUTE_DB): $(GRT_DB) $(STAMPS)/route.md5
-	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FILLCELL_DB): $(GRT_DB) $(STAMPS)/route.md5
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_4_* $(RESULTS)/5_5_* $(RESULTS)/5_route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+# ============================================================================
+# ECO
+# ============================================================================
+# Repairs what the routed, extracted layout misses of setup and hold, and
+# routes the touched nets again. A layout that meets both passes as it is.
+# The stage's log is piped, so its result file tells whether it ended.
+eco: $(ECO_DB)
+
+$(ECO_DB): $(FILLCELL_DB) $(STAMPS)/eco.md5
+	rm -f $(RESULTS)/5_4_* $(RESULTS)/5_5_* $(RESULTS)/5_route.odb $(REPORTS)/5_4_eco_drc.rpt
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	test -s $@
+
+# ============================================================================
+# Leakage recovery
+# ============================================================================
+# Swaps cells with slack to a slower flavour on the routed, extracted layout
+# and writes the routed database.
+leakage: $(ROUTE_DB)
+
+$(ROUTE_DB): $(ECO_DB) $(STAMPS)/leakage.md5
+	rm -f $(RESULTS)/5_5_* $(RESULTS)/5_route.odb
+	$(ORFS_ROUTED) run RUN_SCRIPT=$(abspath flow/leakage.tcl) RUN_LOG_NAME_STEM=5_5_leakage
+	test -s $@
 
 # ============================================================================
 # Final layout
@@ -142,21 +175,10 @@ final: $(FINAL_GDS)
 
 $(FINAL_DEF): $(ROUTE_DB) $(STAMPS)/final.md5
 	rm -f $(RESULTS)/6_*
-	$(ORFS) do-finish
+	$(ORFS_ROUTED) do-finish
 
 $(FINAL_GDS): $(FINAL_DEF)
-	$(ORFS) do-gds
-
-# ============================================================================
-# ECO
-# ============================================================================
-# Only where the final layout misses setup or hold: the repair reads the final
-# database and its SPEF and writes the routed database again, so 'make eco
-# final' ends on a new final layout. The routed database before it is kept.
-eco:
-	test -f $(RESULTS)/6_final.spef
-	cp $(ROUTE_DB) $(RESULTS)/5_route_pre_eco.odb
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_ROUTED) do-gds
 
 # ============================================================================
 # Checks
@@ -166,6 +188,21 @@ early: $(PLACE_DEF)
 
 check-floorplan: $(PLACE_DEF)
 	PLACED_DEF=$(PLACE_DEF) $(PNR_CMD) flow/check_floorplan.tcl
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Every result from the RTL to the GDS, then the sign-off command and the
+# project's own checks. A failure of either fails the target, after both
+# have run. SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff
+signoff: $(FINAL_GDS)
+	@status=0; \
+	 signoff run signoff/psw.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
+	 $(MAKE) --no-print-directory checks || status=1; \
+	 exit $$status
 
 # ============================================================================
 # Pictures
@@ -190,3 +227,5 @@ clean:
 # ============================================================================
 include model/model.mk
 include tools/equivalence.mk
+include signoff/checks.mk
+include flow/check_route.mk

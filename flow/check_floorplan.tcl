@@ -20,6 +20,7 @@ set die   [$block getDieArea]
 set utilization_target 62.0
 set utilization_margin 2.0
 set aspect_target      1.2
+set die_target_um      {237.60 198.72}
 set chain_target       16
 set signal_layers      {M2 M3 M4 M5 M6 M7}
 set power_layers       {M8 M9}
@@ -61,6 +62,12 @@ result utilization [expr {abs($utilization - $utilization_target) <= $utilizatio
     [format "%.1f%% of %.0f um2 core, target %.0f%%" $utilization $core_area $utilization_target]
 result aspect [expr {abs($aspect - $aspect_target) < 0.01}] \
     [format "%.3f:1, target %.1f:1" $aspect $aspect_target]
+
+# The outline was fixed at RTL freeze.
+set die_um [list [um [$die dx]] [um [$die dy]]]
+result outline [expr {abs([lindex $die_um 0] - [lindex $die_target_um 0]) < 0.001
+                      && abs([lindex $die_um 1] - [lindex $die_target_um 1]) < 0.001}] \
+    [format "die %.2f x %.2f um, frozen %.2f x %.2f um" {*}$die_um {*}$die_target_um]
 
 # ============================================================================
 # Macro keep-outs and channels

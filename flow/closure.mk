@@ -27,6 +27,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
 
 # ============================================================================
+# Leakage recovery
+# ============================================================================
+# Cells with setup slack to spare move to a slower flavour on the routed and
+# extracted layout, down to this worst slack at SS.
+export LEAKAGE_SETUP_MARGIN_PS = 10
+
+# ============================================================================
 # Final layout
 # ============================================================================
 export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/final_prepare.tcl

@@ -1,18 +1,29 @@
 # ============================================================================
 # eco.tcl  Timing repair on the routed and extracted layout
 # ============================================================================
-# Run only where the final layout misses setup or hold. It reads the final
-# database with its extracted parasitics and writes the routed database
-# again, from which the final stage is redone.
+# Setup and hold are repaired against the extracted parasitics of the
+# routed layout. Only the nets that the repair touched are routed again, and
+# a layout that meets both is passed on as it is.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] reports.tcl]
-load_design 6_final.odb 6_final.sdc
+load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
 report_stage 5_4_eco_before
+
+set setup_start [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_start  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup_start >= 0 && $hold_start >= 0} {
+    puts [format "ECO: setup %.1f ps and hold %.1f ps met, layout passed on" $setup_start $hold_start]
+    write_db $::env(RESULTS_DIR)/5_4_eco.odb
+    return
+}
 
 # ============================================================================
 # Layout before the repair
@@ -86,4 +97,4 @@ check_placement
 
 estimate_parasitics -global_routing
 report_stage 5_4_eco_after
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
