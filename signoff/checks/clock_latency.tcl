@@ -3,7 +3,7 @@
 # ============================================================================
 # Libraries of one corner
 set corner $::env(CORNER)
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
     foreach library [lsort [glob $::env(LIB_DIR)/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
         read_liberty $library
     }

@@ -5,7 +5,7 @@
 set corners {TT SS}
 define_corners {*}$corners
 foreach corner $corners {
-    foreach vt {LVT SLVT} {
+    foreach vt {LVT SLVT RVT} {
         foreach library [lsort [glob $::env(LIB_DIR)/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
             read_liberty -corner $corner $library
         }

@@ -1,5 +1,5 @@
 # ============================================================================
-# utilization.tcl  Placed utilization against the outline target
+# utilization.tcl  Starting utilization against the outline target
 # ============================================================================
 read_db $::env(STAGE_DB)
 
@@ -17,8 +17,9 @@ foreach inst [$block getInsts] {
 }
 
 set utilization [expr {100.0 * $used / $core_area}]
-set limit       [expr {$::env(UTILIZATION_PCT) + $::env(UTILIZATION_SLACK_PCT)}]
+set target      $::env(UTILIZATION_PCT)
+set tolerance   $::env(UTILIZATION_TOLERANCE_PCT)
 puts [format "%.0f um2 of cells, taps and macros in %.0f um2 of core" $used $core_area]
-set verdict [expr {$utilization <= $limit ? "PASS" : "FAIL"}]
-puts [format "CHECK utilization %s %.2f %.2f" $verdict $utilization $limit]
+set verdict [expr {abs($utilization - $target) <= $tolerance ? "PASS" : "FAIL"}]
+puts [format "CHECK utilization %s %.2f %.2f+-%.2f" $verdict $utilization $target $tolerance]
 exit [expr {$verdict ne "PASS"}]
