@@ -63,8 +63,8 @@ STAMP_cts       = $(SYNTH_SDC) flow/closure.mk flow/cts_prepare.tcl flow/cts.tcl
                   flow/scan_timing.tcl
 STAMP_grt       = flow/closure.mk flow/route_layers.tcl flow/global_route.tcl flow/reports.tcl
 STAMP_route     = flow/closure.mk
-STAMP_eco       = flow/closure.mk flow/eco.tcl flow/reports.tcl
-STAMP_leakage   = flow/closure.mk flow/leakage.tcl flow/reports.tcl
+STAMP_eco       = flow/closure.mk flow/eco.tcl flow/extract.tcl flow/reports.tcl
+STAMP_leakage   = flow/closure.mk flow/leakage.tcl flow/extract.tcl flow/reports.tcl
 STAMP_final     = flow/closure.mk flow/final_prepare.tcl flow/final_report.tcl flow/reports.tcl
 
 $(STAMPS)/%.md5: FORCE

@@ -46,9 +46,8 @@ set_output_delay {*}$outside -min 0    [all_outputs]
 # ============================================================================
 # Reset
 # ============================================================================
-# rst_n is asynchronous to clk and enters only the two-stage synchronizer.
-# Its port budget keeps the wire to the first stage short and leaves that
-# stage a timed endpoint. Hold is not checked on an asynchronous input.
-set_input_delay  {*}$outside -max 2000 [get_ports rst_n]
-set_input_delay  {*}$outside -min 0    [get_ports rst_n]
+# rst_n is asynchronous to clk and enters only the two-stage synchronizer, so
+# it has no input delay. The bound is the shift-mode port budget, and hold is
+# not checked on an asynchronous input.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

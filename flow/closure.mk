@@ -27,11 +27,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
 
 # ============================================================================
-# Leakage recovery
+# Routed layout
 # ============================================================================
-# Cells with setup slack to spare move to a slower flavour on the routed and
-# extracted layout, down to this worst slack at SS.
-export LEAKAGE_SETUP_MARGIN_PS = 10
+# The ECO repairs setup up to this worst slack at SS, and the threshold swap
+# then moves cells with slack to spare down to it. Against sign-off's
+# extraction the flow's read 4 ps less slack on average, but up to 10 ps more
+# at one endpoint in a thousand and 23 ps more at the worst, on long nets of
+# high fanout, so the margin is 30 ps.
+export ROUTED_SETUP_MARGIN_PS = 30
 
 # ============================================================================
 # Final layout

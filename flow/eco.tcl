@@ -9,92 +9,85 @@ source [file join [file dirname [info script]] reports.tcl]
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
-}
+set ::env(EXTRACTED_SPEF) $::env(RESULTS_DIR)/5_4_eco.spef
+source [file join [file dirname [info script]] extract.tcl]
+
+# The port delays count from the mean clock arrival of the routed tree, as
+# sign-off reads them, so the SDC is read again.
+set ::clock_tree_built 1
+source $::env(DESIGN_SDC)
 report_stage 5_4_eco_before
 
+# Setup is repaired up to the margin that the threshold swap keeps.
+set ::env(SETUP_SLACK_MARGIN) $::env(ROUTED_SETUP_MARGIN_PS)
 set setup_start [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_start  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_start >= 0 && $hold_start >= 0} {
+if {$setup_start >= $::env(SETUP_SLACK_MARGIN) && $hold_start >= 0} {
     puts [format "ECO: setup %.1f ps and hold %.1f ps met, layout passed on" $setup_start $hold_start]
-    write_db $::env(RESULTS_DIR)/5_4_eco.odb
-    return
-}
-
-# ============================================================================
-# Layout before the repair
-# ============================================================================
-# Each signal net is known by its pins and each cell by its master and place,
-# so that only the wires of nets that the repair touched are routed again.
-set block [ord::get_db_block]
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
-}
-proc cell_state {inst} {
-    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
-}
-
-remove_fillers
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        set pins_before([$net getName]) [net_pins $net]
+} else {
+    # Layout before the repair
+    # Each signal net is known by its pins and each cell by its master and place,
+    # so that only the wires of nets that the repair touched are routed again.
+    set block [ord::get_db_block]
+    proc net_pins {net} {
+        lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
     }
-}
-foreach inst [$block getInsts] {
-    set state_before([$inst getName]) [cell_state $inst]
-}
+    proc cell_state {inst} {
+        list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+    }
 
-# ============================================================================
-# Repair
-# ============================================================================
-global_route -start_incremental
-repair_timing_helper -setup
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing_helper -hold
-set_dont_use $::env(HOLD_CELLS)
-detailed_placement
-
-# ============================================================================
-# Touched nets
-# ============================================================================
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists state_before($name)] && $state_before($name) eq [cell_state $inst]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+    remove_fillers
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            set pins_before([$net getName]) [net_pins $net]
         }
     }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
-        dict set touched $name $net
+    foreach inst [$block getInsts] {
+        set state_before([$inst getName]) [cell_state $inst]
     }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+
+    # Repair
+    global_route -start_incremental
+    repair_timing_helper -setup
+    unset_dont_use $::env(HOLD_CELLS)
+    repair_timing_helper -hold
+    set_dont_use $::env(HOLD_CELLS)
+    detailed_placement
+
+    # Touched nets
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists state_before($name)] && $state_before($name) eq [cell_state $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
     }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+            dict set touched $name $net
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "ECO: [dict size $touched] nets routed again"
+
+    # Route, fill and supplies
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+
+    estimate_parasitics -global_routing
+    report_stage 5_4_eco_after
 }
-puts "ECO: [dict size $touched] nets routed again"
-
-# ============================================================================
-# Route, fill and supplies
-# ============================================================================
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-estimate_parasitics -global_routing
-report_stage 5_4_eco_after
 write_db $::env(RESULTS_DIR)/5_4_eco.odb

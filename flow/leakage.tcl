@@ -11,20 +11,18 @@ load_design 5_4_eco.odb 5_route.sdc
 read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 set_propagated_clock [all_clocks]
 
-# ============================================================================
-# Extraction
-# ============================================================================
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_5_leakage.spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_5_leakage.spef
-}
+set ::env(EXTRACTED_SPEF) $::env(RESULTS_DIR)/5_5_leakage.spef
+source [file join [file dirname [info script]] extract.tcl]
+
+# The port delays count from the mean clock arrival of the routed tree, as
+# sign-off reads them, so the SDC is read again.
+set ::clock_tree_built 1
+source $::env(DESIGN_SDC)
 
 # ============================================================================
 # Figures
 # ============================================================================
-set setup_margin $::env(LEAKAGE_SETUP_MARGIN_PS)
+set setup_margin $::env(ROUTED_SETUP_MARGIN_PS)
 
 proc worst_setup_ps {} {
     sta::time_sta_ui [sta::worst_slack_cmd max]
@@ -160,10 +158,10 @@ proc try_swaps {entries} {
 }
 
 # Each pass moves a cell one flavour slower, from the largest slack down.
-# A last pass down to the margin itself gave 8% less leakage for three times
-# the run time, so the passes stop 20 ps above it.
+# A last pass down to the margin itself gave 8% less leakage and more than
+# doubled the run time, so the passes stop 10 ps above it.
 set swapped 0
-foreach threshold [list [expr {$setup_margin + 80}] [expr {$setup_margin + 40}] [expr {$setup_margin + 20}]] {
+foreach threshold [list [expr {$setup_margin + 70}] [expr {$setup_margin + 30}] [expr {$setup_margin + 10}]] {
     set list  [candidates $threshold]
     set batch [expr {max(1, [llength $list] / 16)}]
     for {set first 0} {$first < [llength $list]} {incr first $batch} {
