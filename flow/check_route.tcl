@@ -98,6 +98,7 @@ if {[info exists ::env(ROUTE_SESSION)]} {
 
     set counted {}
     set held_endpoints 0
+    set bounded_endpoints 0
     set unloaded_inputs 0
     foreach name $endpoints {
         set pin [get_pins -quiet $name]
@@ -139,12 +140,20 @@ if {[info exists ::env(ROUTE_SESSION)]} {
             incr held_endpoints
             continue
         }
+
+        # An endpoint that only a path delay bounds, as the first stage of the
+        # reset synchronizer is, counts as timed when a bounded path ends there.
+        if {[llength [find_timing_paths -to $pin -path_delay max -group_path_count 1]]} {
+            incr bounded_endpoints
+            continue
+        }
         lappend counted $name
     }
     puts "SESSION unconstrained [llength $counted]"
     puts "SESSION unconstrained_first [lindex $counted 0]"
     puts "SESSION held [array size held] $held_endpoints"
     puts "SESSION unloaded_inputs $unloaded_inputs"
+    puts "SESSION bounded $bounded_endpoints"
 
     # Slack, in ps
     foreach {side option} {setup -max hold -min} {
@@ -468,6 +477,10 @@ measure unconstrained {
         lassign [session_value slow $mode held] registers endpoints
         if {$endpoints} {
             lappend parts "[plural $endpoints {endpoint}] of $mode held behind [plural $registers {stopped clock}]"
+        }
+        set bounded [session_value slow $mode bounded]
+        if {$bounded} {
+            lappend parts "[plural $bounded {endpoint}] of $mode bounded by a path delay only"
         }
         if {$count && $first eq ""} {
             set first [session_value slow $mode unconstrained_first]
