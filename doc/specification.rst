@@ -333,6 +333,23 @@ within the skew budget, which also gives that time to the H3 read. The
 rest is mended with delay cells, and the hold-repair area is counted by
 sink (SRAM inputs, scan paths, other flops) against the 7% limit.
 
+6.4 Threshold flavours
+----------------------
+
+Synthesis and repair use LVT and SLVT. Leakage at SS, 100 C is several
+times that at TT, and SLVT leaks about six times as much as LVT, so leakage
+would set a third of the idle power at SS. The routed layout is extracted,
+and a timing ECO repairs setup at SS up to 30 ps and hold at FF. Then every
+cell outside the clock tree whose setup slack exceeds 40 ps is moved one
+flavour slower (SLVT to LVT, then LVT to RVT), in batches from the largest
+slack down. A batch is undone where the extracted setup slack falls below
+30 ps, hold below 5 ps, or a slew or capacitance limit breaks. The 30 ps
+cover the flow's extraction, which read up to 23 ps more slack than
+sign-off's on long nets of high fanout. The flavours have the same
+footprint and pin shapes, so the routing and the parasitics stay as they
+are. Clock buffers and gates keep their flavour, so that the tree's
+balance is not disturbed.
+
 7. Verification
 ===============
 
@@ -373,15 +390,17 @@ cells (every flop at the size of its scan twin), taps and macros over the
 core. The floorplan script derives the core from the synthesized netlist's
 area and from the macro field, whichever is larger, and rounds the rows to
 groups of eight (2.16 um), so that the core edges lie on the M4 track
-pitch. The present figures, from the netlist of section 10, are below.
+pitch. The outline was fixed at RTL freeze (section 11). Its figures, from
+the frozen netlist, are below.
 
 ==========================  ==========================
 Item                        Value
 ==========================  ==========================
 Core                        233.28 x 194.40 um
 Die (2.16 um margin)        237.60 x 198.72 um
-Utilization, floorplan      61.9%
-Utilization, placed         64.1%
+Utilization, floorplan      62.2%
+Utilization, placed         63.4%
+Utilization, routed         65.2%
 Macro area                  15,913 um2
 ==========================  ==========================
 
@@ -431,7 +450,23 @@ whole block, synthesized            70,932      16,752      54,000
 whole block, placed                 79,133      16,752      (80,000)
 ==================================  ==========  ==========  ===========
 
+The frozen netlist of section 11 has 71,375 cells after synthesis and
+90,973 on the routed layout, after placement, the clock tree and hold
+repair (taps and fill not counted), of which 10,654 are hold buffers.
+
 The unit figures come from trial synthesis of each unit alone and add up
 to a little more than the whole. The hash unit is larger than planned
 because of its 4,096 valid flops with their next-state logic and the
 parallel filter compare of four lanes against 27 candidates.
+
+11. RTL Freeze
+==============
+
+The RTL is frozen. The first routed layout and the checks run on it
+called for one RTL change, a reset on the ``packed_header`` output
+register, which was made before the freeze. Later RTL changes need a
+reason from a report, a review or a failing test.
+
+The outline is fixed with the RTL at a die of 237.60 x 198.72 um
+(47,215.9 um2), sized for 62% utilization of the frozen netlist as
+section 9 describes.

@@ -18,7 +18,8 @@ r01  e762757    placement   +41.7      0.0        n/a        n/a       n/a    12
 ===  =========  ==========  =========  =========  =========  ========  =====  =========  ==========================
 
 Placement slack uses an ideal clock. Hold is judged only after the clock
-tree.
+tree. The r03 overflow counts global-route edges over their adjusted
+capacity, all of which still had free tracks.
 
 Later runs are listed below.
 
@@ -26,4 +27,5 @@ Later runs are listed below.
 Run  Commit     Stage       WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC    Area um2   Record
 ===  =========  ==========  =========  =========  =========  ========  =====  =========  ==========================
 r02  f9612b2    sign-off    +30.8      0.0        +1.4       0         0      13,698     ``r02_first_signoff.rst``
+r03  3b340e2    sign-off    +30.4      0.0        +7.4       4         0      13,670     ``r03_eco_and_leakage.rst``
 ===  =========  ==========  =========  =========  =========  ========  =====  =========  ==========================

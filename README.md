@@ -12,30 +12,39 @@ clock gating.
 
 ![Routed layout](runs/psw_routed.png)
 
-The block is **not signed off**. The flow reaches a routed layout with
-GDS. The one full sign-off run on it failed on drop (since fixed by a
-denser grid), on register pairing in the hash unit (now listed as
-restructured) and on the missing record; idle power at SS misses its
-limit. `signoff/pending` lists every open item.
+The RTL is frozen, and with it the outline: a die of 237.60 x 198.72 um
+(47,215.9 um2), sized for 62% utilization of the frozen netlist
+(Hollandite-PSW Specification, section 11). Later RTL changes need a
+reason from a report, a review or a failing test.
+
+The routed layout r03 is **signed off**: a full run of the sign-off
+command on it in both modes and all corners gave SIGNOFF PASS (28 checks
+passed, the rest not applicable), and every own check passed on the same
+build. Its figures are recorded in `runs/signoff.csv`, and
+`signoff/pending` is empty. The command and the own checks were run one
+after the other rather than through a single `make signoff`. Figures that
+involve the SRAMs rest on their typical-only timing views and on 2 mW of
+power for each macro, and are estimates.
 
 ## Targets
 
 The targets of the specification are compared with the measured figures
-below. Each figure names the commit of the run that gave it.
+below. Each figure names the run that gave it; r03 is the routed layout
+of the frozen netlist (`runs/r03_eco_and_leakage.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, mesh-ordered | at least 0.875 vertices per lane per cycle | 0.995 (bench `workload`), 0.919 worst mesh in the cycle model | bench `d2d961e`, model `0b7f976` |
-| Clock | 690 ps at SS, 100 C, 5% OCV | sign-off setup +30.8 ps, hold +1.4 ps (FF) | routed `f9612b2` (r02) |
-| Cells | about 80,000 (ceiling 160,000) | 70,932 synthesized, 90,973 routed | `f9612b2` |
-| Utilization | 62%, 1.2:1 outline | 61.9% floorplan, 65.2% routed, core 233.28 x 194.40 um | `f9612b2` |
-| SLVT share | at most 35% of cells | 17.2% routed | own check, r02 |
-| Clock insertion | at most 380 ps | 318.5 ps at SS | own check, r02 |
-| Clock skew | at most 60 ps, flops and SRAM clock pins | 55.0 ps at SS | own check, r02 |
-| Hold buffers | under 7% of cell area | 5.2 to 5.8% | flow and own check, r02 |
-| Idle power | at most 15% of full-load cell power | 11.9% at TT, **16.9% at SS (miss)** | own check, r02 |
-| IR drop | at most 3% per rail | 4.85% first layout; 1.11% and 1.30% with the denser grid | sign-off, r02 |
-| Scan | 16 chains | 16 chains of 1,047 flops, shift passes | own check, r02 |
+| Clock | 690 ps at SS, 100 C, 5% OCV | sign-off setup +30.4 ps (SS), hold +7.4 ps (FF) | sign-off, r03 |
+| Cells | about 80,000 (ceiling 160,000) | 71,375 synthesized, 90,973 routed (10,654 of them hold buffers) | r03 |
+| Utilization | 62% at the start, 1.2:1 outline | 62.19% floorplan, 63.4% placed, 65.2% routed | r03 |
+| SLVT share | at most 35% of cells | 7.36% routed | own check, r03 |
+| Clock insertion | at most 380 ps | 325.6 ps at SS | own check, r03 |
+| Clock skew | at most 60 ps, flops and SRAM clock pins | 55.7 ps at SS | own check, r03 |
+| Hold buffers | under 7% of cell area | 5.18% (SRAM inputs 0.75, scan 3.19, other 1.24) | own check, r03 |
+| Idle power | at most 15% of full-load cell power | 10.72% at TT, 13.36% at SS, 100 C | own check, r03 |
+| IR drop | at most 3% per rail | 1.30% (9.1 mV), worst rail, static | sign-off, r03 |
+| Scan | 16 chains | 16 chains of 1,047 flops, shift passes | own check, r03 |
 
 ## Contents
 
@@ -63,11 +72,14 @@ tools named in `tools/README.rst`.
 |---|---|
 | `make synth` | synthesized netlist in `build/synth/` |
 | `make place` | floorplan and placement in `build/orfs/` |
+| `make final` | clock tree, routing, timing ECO, threshold swap, extraction and GDS |
+| `make signoff` | every result to the GDS, then the sign-off command and the own checks |
+| `make checks` | the own checks on the final layout |
 | `make early` | early sign-off of the placed DEF |
-| `make check-floorplan` | floorplan and scan targets of the placed design |
-| `make eqcheck` | equivalence of the placed netlist with the RTL |
+| `make check-floorplan` | floorplan, outline and scan targets of the placed design |
+| `make check-route`, `make check-route-cases` | routed-layout gate and its bad inputs |
+| `make equivalence` | equivalence of the routed netlist with the RTL |
 | `make model-test`, `make model-throughput` | reference model tests, throughput table |
-| `signoff run signoff/psw.toml --only lock,design,bench` | testbench on the RTL |
 | `bash .ci/run` | the CI steps in order |
 
 A stage is redone only when the content of its inputs changes. `build/`
