@@ -187,7 +187,7 @@ early: $(PLACE_DEF)
 	signoff run signoff/psw.toml -D build=$(BUILD) --early $(PLACE_DEF)
 
 check-floorplan: $(PLACE_DEF)
-	PLACED_DEF=$(PLACE_DEF) $(PNR_CMD) flow/check_floorplan.tcl
+	FLOW_HOME=$(FLOW_HOME) PLACED_DEF=$(PLACE_DEF) $(PNR_CMD) flow/check_floorplan.tcl
 
 # ============================================================================
 # Sign-off
@@ -210,13 +210,13 @@ signoff: $(FINAL_GDS)
 picture: $(PICTURE)
 
 $(PICTURE): $(PLACE_DEF)
-	STAGE_DEF=$< PICTURE=$(LOGS)/3_place_full.png $(VIEWER_CMD) flow/layout_picture.tcl > $(LOGS)/3_place_picture.log 2>&1
+	FLOW_HOME=$(FLOW_HOME) STAGE_DEF=$< PICTURE=$(LOGS)/3_place_full.png $(VIEWER_CMD) flow/layout_picture.tcl > $(LOGS)/3_place_picture.log 2>&1
 	$(call SHRINK_CMD,640x) $(LOGS)/3_place_full.png $@
 
 routed-picture: $(ROUTED_IMAGE)
 
 $(ROUTED_IMAGE): $(FINAL_DEF)
-	STAGE_DEF=$< PICTURE=$(LOGS)/6_final_full.png $(VIEWER_CMD) flow/layout_picture.tcl > $(LOGS)/6_final_picture.log 2>&1
+	FLOW_HOME=$(FLOW_HOME) STAGE_DEF=$< PICTURE=$(LOGS)/6_final_full.png $(VIEWER_CMD) flow/layout_picture.tcl > $(LOGS)/6_final_picture.log 2>&1
 	$(call SHRINK_CMD,800x) $(LOGS)/6_final_full.png $@
 
 clean:
