@@ -75,3 +75,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_lane_throughput"
 min = 0.875
+
+# Outline fixed at RTL freeze: 237.60 x 198.72 um die, 1.2:1, from 62%
+# utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 47216
