@@ -54,7 +54,8 @@ all: place
 # Content stamps
 # ============================================================================
 # A stamp changes only when the content of its inputs does, so a stage is
-# redone only then.
+# redone only then. Inputs in the build folder are named relative to it, so
+# that a copy of the build elsewhere keeps its stamps.
 STAMP_synth     = $(RTL) $(SYNTH_SCRIPT) $(SYNTH_SDC) tools/tools.mk
 STAMP_floorplan = $(SYNTH_NET) $(SYNTH_SDC) flow/config.mk flow/outline.tcl flow/floorplan.tcl \
                   flow/pin_order.tcl flow/scan_swap.tcl flow/scan_timing.tcl flow/tapcell.tcl flow/pdn.tcl
@@ -69,7 +70,7 @@ STAMP_final     = flow/closure.mk flow/final_prepare.tcl flow/final_report.tcl f
 
 $(STAMPS)/%.md5: FORCE
 	@mkdir -p $(@D)
-	@md5sum $(STAMP_$*) > $@.new
+	@md5sum $(STAMP_$*) | sed "s|  $(BUILD_DIR)/|  build/|" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/floorplan.md5: $(SYNTH_NET)
@@ -192,9 +193,10 @@ check-floorplan: $(PLACE_DEF)
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Every result from the RTL to the GDS, then the sign-off command and the
-# project's own checks. A failure of either fails the target, after both
-# have run. SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
+# Every result from the RTL to the GDS, then the sign-off command, the
+# project's own checks and the hand-off views. A failure of any fails the
+# target, after all have run. SIGNOFF_ARGS=--record renews the figures in
+# runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
@@ -202,6 +204,7 @@ signoff: $(FINAL_GDS)
 	@status=0; \
 	 signoff run signoff/psw.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	 $(MAKE) --no-print-directory checks || status=1; \
+	 $(MAKE) --no-print-directory handoff || status=1; \
 	 exit $$status
 
 # ============================================================================
@@ -229,3 +232,4 @@ include model/model.mk
 include tools/equivalence.mk
 include signoff/checks.mk
 include flow/check_route.mk
+include flow/handoff.mk

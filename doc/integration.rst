@@ -85,3 +85,63 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Its grid has
 M1 and M2 rails, straps on the middle layers and a mesh on M8 and M9, on
 which the top connects. Signals use M1 to M7 only. For IR analysis each
 SRAM counts as 2 mW on top of its own Liberty power, as an estimate.
+
+7. Views
+========
+
+Every view is written from the final routed database by ``make handoff``
+into ``build/handoff/``, and ``make signoff`` builds them after the GDS.
+Each timing view is written in a session that loads the LVT, SLVT and RVT
+libraries of one corner and the SRAM macros' Liberty. The views are listed
+below.
+
+=======================  =========  ===========  ===================================  ===================================
+File                     Corner     Mode         Made by                              Leaves out
+=======================  =========  ===========  ===================================  ===================================
+``psw.gds``              all        all          copy of the flow's merged GDS        nothing
+``psw.lef``              all        all          abstract of the routed database      every shape inside the block, as M1
+                                                                                      to M9 are blocked over the whole
+                                                                                      die
+``psw_SS.lib``           SS         ``func``     timing model of the extracted        ``shift`` mode, the bound on
+                                                 layout, clock propagated             ``rst_n``, OCV on clock to output
+``psw_FF.lib``           FF         ``func``     as ``psw_SS.lib``                    as ``psw_SS.lib``
+``psw.v``                all        all          netlist of the routed database       taps, fill, decap and supplies
+``psw_physical.v``       all        all          netlist with every cell and the      nothing
+                                                 supply connections
+``psw_SS.spef``,         SS, TT,    all          extraction of the routed layout      nothing
+``psw_TT.spef``,         FF
+``psw_FF.spef``
+``psw_func.sdc``,        SS         ``func``,    constraints of the mode, written     nothing
+``psw_shift.sdc``                   ``shift``    as read after the tree
+=======================  =========  ===========  ===================================  ===================================
+
+The LEF abstract holds the die outline (237.60 x 198.72 um), every signal
+pin on its edge and layer (M4 on the west and east edges, M5 on the north
+and south edges), and ``VDD`` and ``VSS`` as M9 straps. The order of its
+pins is checked against the floorplan's pin order by ``make handoff``.
+
+The kit's extraction rules hold a single process corner, so the three SPEF
+files carry the same parasitics under the name of each corner.
+
+The Liberty models are written from a copy of the ``func`` constraints
+without ``set_driving_cell``, because the model would otherwise count the
+clock port's driver into every arc. Their arcs are indexed by slew and
+load, so the top applies its own drivers and loads. The SDC views keep
+the driver, and their port delays count from the register nearest the
+mean clock arrival (``-reference_pin``), as inside the block.
+
+Every setup and hold arc of the models equals flat timing of the routed
+block at the same corner to within 0.01 ps. The clock-to-output arcs carry
+no OCV derate. The late arcs are up to 25.9 ps short of flat timing at SS
+(14.7 ps at FF), and the early arcs up to 24.5 ps long (14.4 ps at FF).
+They equal flat timing without derates to within 0.6 ps, so a top that
+applies the derates of the Hollandite-PSW Specification to the model's
+cell arcs times the outputs as flat timing does. The models time
+``rst_n`` as a setup check against the synchronizer's clock, since a
+Liberty arc cannot hold its ``set_max_delay`` bound, so the top must bound
+the reset as the block's constraints do.
+
+No port path starts or ends at an SRAM. The SRAM macros have a typical
+view only, so the clock figures of the models (insertion delay and
+minimum period), which include the SRAM clock pins and paths, are
+estimates.

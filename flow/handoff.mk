@@ -1,0 +1,145 @@
+# ============================================================================
+# handoff.mk  Views of the routed block for chip integration
+# ============================================================================
+HANDOFF_DIR       ?= $(BUILD_DIR)/handoff
+HANDOFF_WORK       = $(HANDOFF_DIR)/work
+HANDOFF_DB        ?= $(RESULTS)/6_final.odb
+HANDOFF_THREADS   ?= 4
+HANDOFF_TIMEOUT   ?= 900
+HANDOFF_RUN        = timeout $(HANDOFF_TIMEOUT)
+HANDOFF_RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
+TCLSH             ?= tclsh
+
+SPEF_CORNERS      := SS TT FF
+MODEL_CORNERS     := SS FF
+HANDOFF_MODES     := func shift
+
+HANDOFF_VIEWS  = $(addprefix $(HANDOFF_DIR)/,psw.gds psw.lef psw.v psw_physical.v \
+                   $(MODEL_CORNERS:%=psw_%.lib) $(SPEF_CORNERS:%=psw_%.spef) $(HANDOFF_MODES:%=psw_%.sdc))
+MODEL_REPORTS  = $(MODEL_CORNERS:%=$(HANDOFF_DIR)/model_compare_%.txt)
+
+# write_timing_model counts the clock port's driving cell into every arc, so
+# the model and its comparison read a copy of the functional constraints
+# without set_driving_cell.
+MODEL_SDC      = $(HANDOFF_WORK)/psw_func_model.sdc
+
+$(HANDOFF_DIR)/%: NUM_CORES = $(HANDOFF_THREADS)
+
+.PHONY: handoff check-pin-order check-pin-order-case
+
+handoff: $(HANDOFF_VIEWS) $(MODEL_REPORTS) check-pin-order
+	@for corner in $(MODEL_CORNERS); do \
+	    grep -H "^Differences over" $(HANDOFF_DIR)/model_compare_$$corner.txt; \
+	 done
+
+# The routed database is written with the final DEF.
+$(HANDOFF_DB): $(FINAL_DEF) ;
+
+# ============================================================================
+# Session of one view
+# ============================================================================
+# A view is made only when its file is written and not empty. A failed or
+# timed-out run removes the file, so that a later make does not take it as
+# done. The end of the log is shown on a failure.
+define view_run
+	@mkdir -p $(HANDOFF_WORK)
+	@rm -f $@
+	@$(1) $(HANDOFF_RUN) $(PNR_CMD) $(2) > $(HANDOFF_WORK)/$(notdir $@).log 2>&1 || \
+	 { tail -8 $(HANDOFF_WORK)/$(notdir $@).log; rm -f $@; echo "$(notdir $@) failed"; exit 1; }
+	@test -s $@ || { tail -8 $(HANDOFF_WORK)/$(notdir $@).log; rm -f $@; echo "$(notdir $@) missing or empty"; exit 1; }
+	@echo "wrote $@"
+endef
+
+# Libraries of one corner, the extracted layout and one mode's constraints
+session = CORNER=$(1) SPEF=$(2) SDC=$(3) STAGE_DB=$(HANDOFF_DB) LIB_DIR=$(LIB_DIR) MACROS="$(MACROS)"
+
+# ============================================================================
+# Layout
+# ============================================================================
+$(HANDOFF_DIR)/psw.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	@rm -f $@
+	cp $< $@
+	@test -s $@ || { rm -f $@; echo "psw.gds missing or empty"; exit 1; }
+
+$(HANDOFF_DIR)/psw.lef: $(HANDOFF_DB) flow/handoff_abstract.tcl
+	$(call view_run,STAGE_DB=$(HANDOFF_DB) LEF=$@,flow/handoff_abstract.tcl)
+
+# ============================================================================
+# Netlists
+# ============================================================================
+# Without taps, fill and decap, and with them and the supply connections
+$(HANDOFF_DIR)/psw.v: $(HANDOFF_DB) signoff/checks/write_netlist.tcl
+	$(call view_run,STAGE_DB=$(HANDOFF_DB) NETLIST=$@,signoff/checks/write_netlist.tcl)
+
+$(HANDOFF_DIR)/psw_physical.v: $(HANDOFF_DB) flow/handoff_netlist.tcl
+	$(call view_run,STAGE_DB=$(HANDOFF_DB) NETLIST=$@,flow/handoff_netlist.tcl)
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+$(HANDOFF_DIR)/psw_%.spef: $(HANDOFF_DB) flow/handoff_extract.tcl
+	$(call view_run,STAGE_DB=$(HANDOFF_DB) RCX_RULES=$(HANDOFF_RCX_RULES) SPEF=$@,flow/handoff_extract.tcl)
+
+# ============================================================================
+# Constraints
+# ============================================================================
+# Each mode as the timer reads it after the tree, at SS, with the port
+# budgets bound to the register nearest the mean clock arrival.
+$(HANDOFF_DIR)/psw_%.sdc: constraints/psw_%.sdc $(HANDOFF_DIR)/psw_SS.spef $(HANDOFF_DB) \
+                          flow/handoff_session.tcl flow/handoff_sdc.tcl
+	$(call view_run,$(call session,SS,$(HANDOFF_DIR)/psw_SS.spef,$<) OUTPUT_SDC=$@,flow/handoff_sdc.tcl)
+
+$(MODEL_SDC): constraints/psw_func.sdc
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	@! grep -q set_driving_cell $@ || { rm -f $@; echo "set_driving_cell left in $@"; exit 1; }
+
+# ============================================================================
+# Timing model
+# ============================================================================
+# One corner in each session. With several loaded, the fast model takes
+# the slow clock to output.
+$(HANDOFF_DIR)/psw_%.lib: $(HANDOFF_DIR)/psw_%.spef $(MODEL_SDC) $(HANDOFF_DB) \
+                          flow/handoff_session.tcl flow/handoff_model.tcl
+	$(call view_run,$(call session,$*,$<,$(MODEL_SDC)) LIBERTY=$@,flow/handoff_model.tcl)
+
+$(HANDOFF_WORK)/port_timing_%.tsv: $(HANDOFF_DIR)/psw_%.spef $(MODEL_SDC) $(HANDOFF_DB) \
+                                   flow/handoff_session.tcl flow/port_timing.tcl
+	$(call view_run,$(call session,$*,$<,$(MODEL_SDC)) OUTPUT=$@,flow/port_timing.tcl)
+
+.SECONDARY: $(MODEL_CORNERS:%=$(HANDOFF_WORK)/port_timing_%.tsv)
+
+$(HANDOFF_DIR)/model_compare_%.txt: $(HANDOFF_DIR)/psw_%.lib $(HANDOFF_WORK)/port_timing_%.tsv flow/model_compare.py
+	@rm -f $@
+	@$(PYTHON) flow/model_compare.py --corner $* $(HANDOFF_DIR)/psw_$*.lib $(HANDOFF_WORK)/port_timing_$*.tsv > $@.new || \
+	 { rm -f $@.new; echo "model_compare_$*.txt failed"; exit 1; }
+	@mv $@.new $@
+	@echo "wrote $@"
+
+# ============================================================================
+# Pin order
+# ============================================================================
+PIN_CHECK_LEF ?= $(HANDOFF_DIR)/psw.lef
+
+check-pin-order: $(PIN_CHECK_LEF)
+	@$(TCLSH) flow/check_pin_order.tcl $(PIN_CHECK_LEF) flow/pin_order.tcl
+
+# The case passes only when the check passes on the written LEF and fails
+# on the copy with two pins exchanged.
+PIN_CASE_DIR = $(HANDOFF_DIR)/cases
+
+$(PIN_CASE_DIR)/pin_order_swap.lef: $(HANDOFF_DIR)/psw.lef tests/cases/checks/pin_order_swap.tcl
+	@mkdir -p $(@D)
+	$(TCLSH) tests/cases/checks/pin_order_swap.tcl $< $@
+
+check-pin-order-case: $(PIN_CASE_DIR)/pin_order_swap.lef
+	@$(TCLSH) flow/check_pin_order.tcl $(HANDOFF_DIR)/psw.lef flow/pin_order.tcl > $(PIN_CASE_DIR)/layout.txt 2>&1; \
+	 layout=$$?; \
+	 $(TCLSH) flow/check_pin_order.tcl $< flow/pin_order.tcl > $(PIN_CASE_DIR)/pin_order_swap.txt 2>&1; \
+	 status=$$?; \
+	 line=$$(grep -h "^CHECK pin_order " $(PIN_CASE_DIR)/pin_order_swap.txt); \
+	 case "$$layout $$status $$line" in \
+	    "0 1 CHECK pin_order FAIL "*) echo "CASE pin_order_swap caught: $$line";; \
+	    *) cat $(PIN_CASE_DIR)/layout.txt; echo "CASE pin_order_swap not caught: $${line:-no line}"; exit 1;; \
+	 esac
