@@ -124,9 +124,17 @@ check-clock-report:
 	    $(CHECK_RUN) $(PNR_CMD) signoff/checks/clock_latency.tcl > $(CLOCK_DIR)/$$corner.log 2>&1 || true; \
 	 done
 	@python3 signoff/checks/clock_report.py --stage $(CHECK_STAGE) --insertion-ps $(INSERTION_PS) \
-	    --skew-ps $(SKEW_PS) --srams $(SRAM_CLOCK_PINS) --table $(CLOCK_TABLE) \
+	    --skew-ps $(SKEW_PS) --srams $(SRAM_CLOCK_PINS) --table $(CLOCK_TABLE) --run "$(LAYOUT_RUN)" \
 	    SS=$(CLOCK_DIR)/SS.tsv FF=$(CLOCK_DIR)/FF.tsv TT=$(CLOCK_DIR)/TT.tsv > $(CLOCK_DIR)/clock_report.log 2>&1 || true
 	$(call verdict,clock_report,$(INSERTION_PS)ps/$(SKEW_PS)ps)
+
+# The hand-off copy of the table, committed with the run that made it
+LAYOUT_RUN   ?= commit $(shell git rev-parse --short HEAD 2>/dev/null)
+CLOCK_REPORT := runs/psw_clock_report.txt
+
+.PHONY: clock-report
+clock-report: check-clock-report
+	cp $(CLOCK_TABLE) $(CLOCK_REPORT)
 
 # ============================================================================
 # Area and cell mix

@@ -8,11 +8,17 @@ import sys
 
 
 def read_arrivals(path):
-    arrivals = {"flop": {}, "sram": {}}
+    arrivals = {"flop": {}, "sram": {}, "sram_cells": {}}
     with open(path) as table:
         for line in table:
-            kind, pin, latency = line.rstrip("\n").split("\t")
-            arrivals[kind][pin] = float(latency)
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "flop" and len(fields) == 3:
+                arrivals["flop"][fields[1]] = float(fields[2])
+            elif fields[0] == "sram" and len(fields) == 5:
+                arrivals["sram"][fields[1]] = float(fields[2])
+                arrivals["sram_cells"][fields[1]] = (fields[3], fields[4])
+            else:
+                raise ValueError(f"unparsed line: {line.strip()}")
     return arrivals
 
 
@@ -23,6 +29,7 @@ def main():
     parser.add_argument("--skew-ps", type=float, required=True)
     parser.add_argument("--srams", type=int, required=True, help="SRAM clock pins expected")
     parser.add_argument("--table", required=True, help="hand-off table to write")
+    parser.add_argument("--run", default="", help="run that made the layout")
     parser.add_argument("arrivals", nargs="+", help="CORNER=FILE from clock_latency.tcl")
     args = parser.parse_args()
 
@@ -51,34 +58,47 @@ def main():
     for corner, found in corners.items():
         flops = list(found["flop"].values())
         every = flops + list(found["sram"].values())
-        summary[corner] = {"min": min(flops), "mean": statistics.fmean(flops), "max": max(flops),
+        mean = statistics.fmean(flops)
+        srams = list(found["sram"].values())
+        summary[corner] = {"min": min(flops), "mean": mean, "max": max(flops),
+                           "spread": max(flops) - min(flops),
+                           "sram_min": min(srams) - mean, "sram_max": max(srams) - mean,
                            "insertion": max(every), "skew": max(every) - min(every)}
 
     names = list(corners)
-    width = max(len(pin) for pin in corners[names[0]]["sram"])
-    lines = [f"Clock insertion and skew of psw at {args.stage}, in ps. Insertion is the late",
-             "rising arrival with propagated clocks and the constraints' derates. The skew",
-             "of an SRAM clock pin is its insertion less the mean flop insertion.", ""]
-    heading = f"{'SRAM clock pin':<{width}}" + "".join(f"  {corner + ' insertion':>12}  {corner + ' skew':>8}"
-                                                      for corner in names)
+    first = corners[names[0]]
+    instance = {pin: pin.rsplit("/", 1)[0] for pin in first["sram"]}
+    width = max(len(name) for name in instance.values())
+    macro_width = max(len(cells[0]) for cells in first["sram_cells"].values())
+    gate_width = max(len(cells[1]) for cells in first["sram_cells"].values())
+    run = f" of run {args.run}" if args.run else ""
+    lines = [f"Clock insertion and skew of psw at {args.stage}{run}, in ps. Made by make",
+             "clock-report (signoff/checks/clock_report.py). Insertion is the late rising",
+             "arrival with propagated clocks and the constraints' derates. Against mean is",
+             "an SRAM clock pin's insertion less the mean flop insertion (negative: the",
+             "SRAM leads). The SRAM pins load the tree with their typical-only view.", ""]
+    heading = (f"{'SRAM instance':<{width}}  {'macro':<{macro_width}}  {'clock gate':<{gate_width}}"
+               + "".join(f"  {corner + ' arrival':>10}  {corner + ' vs mean':>10}" for corner in names))
     lines += [heading, "-" * len(heading)]
-    for pin in sorted(corners[names[0]]["sram"]):
-        row = f"{pin:<{width}}"
+    for pin in sorted(first["sram"]):
+        macro, gate = first["sram_cells"][pin]
+        row = f"{instance[pin]:<{width}}  {macro:<{macro_width}}  {gate:<{gate_width}}"
         for corner in names:
             arrival = corners[corner]["sram"][pin]
-            row += f"  {arrival:12.1f}  {arrival - summary[corner]['mean']:8.1f}"
+            row += f"  {arrival:10.1f}  {arrival - summary[corner]['mean']:10.1f}"
         lines.append(row)
     lines.append("")
     lines.append(f"{'':<28}" + "".join(f"{corner:>10}" for corner in names))
     for key, label in (("min", "flop insertion, least"), ("mean", "flop insertion, mean"),
-                       ("max", "flop insertion, most"), ("insertion", "insertion, flops and SRAMs"),
-                       ("skew", "skew, flops and SRAMs")):
+                       ("max", "flop insertion, most"), ("spread", "flop spread"),
+                       ("sram_min", "SRAM against mean, least"), ("sram_max", "SRAM against mean, most"),
+                       ("insertion", "insertion, flops and SRAMs"), ("skew", "skew, flops and SRAMs")):
         lines.append(f"{label:<28}" + "".join(f"{summary[corner][key]:10.1f}" for corner in names))
     flop_count = len(corners[names[0]]["flop"])
     lines.append(f"\n{flop_count} flops and {args.srams} SRAM clock pins.")
     with open(args.table, "w") as table:
         table.write("\n".join(lines) + "\n")
-    print("\n".join(lines[-8:]))
+    print("\n".join(lines[-11:]))
     print(f"table written to {args.table}")
 
     insertion = max(figures["insertion"] for figures in summary.values())
