@@ -121,7 +121,7 @@ cts: $(CTS_DB)
 
 $(CTS_DB): $(PLACE_DB) $(STAMPS)/cts.md5
 	rm -f $(RESULTS)/4_*
-	$(ORFS) do-cts
+	$(ORFS) do-cts CORNERS="$(CTS_CORNERS)"
 
 # ============================================================================
 # Global route
@@ -233,3 +233,4 @@ include tools/equivalence.mk
 include signoff/checks.mk
 include flow/check_route.mk
 include flow/handoff.mk
+include flow/extraction.mk

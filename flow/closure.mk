@@ -11,11 +11,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export CLOCK_WIRE_LAYER       = M5
+export CTS_ARGS               = -buf_list $(CTS_BUF_LIST)
 
-# SRAM clock pins lead the flop mean by SRAM_CLOCK_LEAD ps, set with
-# buffers in front of their gates.
-export SRAM_CLOCK_LEAD        = 20
-export SRAM_CLOCK_PAD_CELL    = BUFx2_ASAP7_75t_L
+# The tree is built with the slow corner's libraries alone. With the fast
+# corner loaded too, the tree builder balanced the one-pin SRAM branches
+# 40 to 100 ps early and the flops over 32 ps at placement, against 19 ps
+# for the SRAM pins and 26 ps for the flops from the slow corner alone.
+# Hold at FF is repaired from global route on, with both corners.
+CTS_CORNERS                   = slow
 
 # ============================================================================
 # Global route
@@ -29,12 +32,19 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
 # ============================================================================
 # Routed layout
 # ============================================================================
-# The ECO repairs setup up to this worst slack at SS, and the threshold swap
-# then moves cells with slack to spare down to it. Against sign-off's
-# extraction the flow's read 4 ps less slack on average, but up to 10 ps more
-# at one endpoint in a thousand and 23 ps more at the worst, on long nets of
-# high fanout, so the margin is 30 ps.
+# The ECO repairs setup at SS up to ROUTED_SETUP_MARGIN_PS, and hold in
+# both corners up to ROUTED_HOLD_MARGIN_PS at the ends that miss it, in up
+# to ECO_ROUNDS rounds of repair, routing and extraction. The threshold
+# swap then keeps both margins. Timed with sign-off's parasitics in place
+# of the flow's, the endpoints of layout r03 read 3.9 ps more setup slack
+# on average but up to 10.0 ps less, and hold 0.9 ps less on average and
+# up to 7.4 ps less. An earlier layout read 23 ps less setup slack on one
+# long net of high fanout, so setup keeps 30 ps. Hold keeps 10 ps, so
+# that the worst endpoint difference still leaves sign-off a positive
+# hold slack.
 export ROUTED_SETUP_MARGIN_PS = 30
+export ROUTED_HOLD_MARGIN_PS  = 10
+export ECO_ROUNDS             = 3
 
 # ============================================================================
 # Final layout

@@ -3,7 +3,7 @@
 # ============================================================================
 # Setup and hold are repaired against the extracted parasitics of the
 # routed layout. Only the nets that the repair touched are routed again, and
-# a layout that meets both is passed on as it is.
+# a layout that meets both margins is passed on as it is.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] reports.tcl]
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -18,25 +18,41 @@ set ::clock_tree_built 1
 source $::env(DESIGN_SDC)
 report_stage 5_4_eco_before
 
-# Setup is repaired up to the margin that the threshold swap keeps.
+# Setup is repaired up to the margin that the threshold swap keeps, and hold
+# up to its own margin at the ends that miss it. By default hold repair also
+# pads ends that meet the margin, which once cost 3,083 cells for 29
+# failing ends. A round that reroutes nets is extracted again, for up to
+# ECO_ROUNDS rounds.
 set ::env(SETUP_SLACK_MARGIN) $::env(ROUTED_SETUP_MARGIN_PS)
-set setup_start [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_start  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_start >= $::env(SETUP_SLACK_MARGIN) && $hold_start >= 0} {
-    puts [format "ECO: setup %.1f ps and hold %.1f ps met, layout passed on" $setup_start $hold_start]
-} else {
-    # Layout before the repair
-    # Each signal net is known by its pins and each cell by its master and place,
-    # so that only the wires of nets that the repair touched are routed again.
-    set block [ord::get_db_block]
-    proc net_pins {net} {
-        lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+set ::env(HOLD_SLACK_MARGIN)  $::env(ROUTED_HOLD_MARGIN_PS)
+set block [ord::get_db_block]
+
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+proc cell_state {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+for {set round 1} {1} {incr round} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(HOLD_SLACK_MARGIN)} {
+        puts [format "ECO: setup %.1f ps and hold %.1f ps met after %d repair rounds" $setup $hold [expr {$round - 1}]]
+        break
     }
-    proc cell_state {inst} {
-        list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+    if {$round > $::env(ECO_ROUNDS)} {
+        puts [format "ECO: setup %.1f ps and hold %.1f ps after %d repair rounds" $setup $hold $::env(ECO_ROUNDS)]
+        break
     }
 
+    # Layout before the repair
+    # Each signal net is known by its pins and each cell by its master and
+    # place, so that only the wires of nets that the repair touched are
+    # routed again.
     remove_fillers
+    array unset pins_before
+    array unset state_before
     foreach net [$block getNets] {
         if {![$net isSpecial]} {
             set pins_before([$net getName]) [net_pins $net]
@@ -50,7 +66,7 @@ if {$setup_start >= $::env(SETUP_SLACK_MARGIN) && $hold_start >= 0} {
     global_route -start_incremental
     repair_timing_helper -setup
     unset_dont_use $::env(HOLD_CELLS)
-    repair_timing_helper -hold
+    repair_timing_helper -hold -hold_missed_only
     set_dont_use $::env(HOLD_CELLS)
     detailed_placement
 
@@ -78,7 +94,7 @@ if {$setup_start >= $::env(SETUP_SLACK_MARGIN) && $hold_start >= 0} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "ECO: [dict size $touched] nets routed again"
+    puts "ECO: round $round, [dict size $touched] nets routed again"
 
     # Route, fill and supplies
     global_route -end_incremental
@@ -86,8 +102,7 @@ if {$setup_start >= $::env(SETUP_SLACK_MARGIN) && $hold_start >= 0} {
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement
-
-    estimate_parasitics -global_routing
-    report_stage 5_4_eco_after
+    source [file join [file dirname [info script]] extract.tcl]
+    report_stage 5_4_eco_round$round
 }
 write_db $::env(RESULTS_DIR)/5_4_eco.odb

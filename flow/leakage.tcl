@@ -50,7 +50,7 @@ set start_hold       [worst_hold_ps]
 set start_electrical [electrical_violations]
 set start_leakage    [leakage_mw]
 set setup_floor      [expr {min($start_setup, $setup_margin)}]
-set hold_floor       [expr {min($start_hold, $::env(HOLD_SLACK_MARGIN))}]
+set hold_floor       [expr {min($start_hold, $::env(ROUTED_HOLD_MARGIN_PS))}]
 puts [format "leakage recovery start: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations, leakage %.3f mW" \
           $start_setup $start_hold $start_electrical $start_leakage]
 
