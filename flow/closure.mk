@@ -36,12 +36,12 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
 # both corners up to ROUTED_HOLD_MARGIN_PS at the ends that miss it, in up
 # to ECO_ROUNDS rounds of repair, routing and extraction. The threshold
 # swap then keeps both margins. Timed with sign-off's parasitics in place
-# of the flow's, the endpoints of layout r03 read 3.9 ps more setup slack
-# on average but up to 10.0 ps less, and hold 0.9 ps less on average and
-# up to 7.4 ps less. An earlier layout read 23 ps less setup slack on one
-# long net of high fanout, so setup keeps 30 ps. Hold keeps 10 ps, so
-# that the worst endpoint difference still leaves sign-off a positive
-# hold slack.
+# of the flow's, the endpoints of layouts r03 and r04 read about 4 ps more
+# setup slack on average but up to 10.9 ps less, and hold 0.8 to 0.9 ps
+# less on average and up to 7.9 ps less (make compare-extraction). An
+# earlier layout read 23 ps less setup slack on one long net of high
+# fanout, so setup keeps 30 ps. Hold keeps 10 ps, so that the worst
+# endpoint difference still leaves sign-off a positive hold slack.
 export ROUTED_SETUP_MARGIN_PS = 30
 export ROUTED_HOLD_MARGIN_PS  = 10
 export ECO_ROUNDS             = 3
