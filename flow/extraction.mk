@@ -28,3 +28,20 @@ compare-extraction: $(FINAL_DEF)
 	        $(COMPARE_DIR)/$${item}_signoff.txt 2>&1; \
 	 done | tee $(COMPARE_DIR)/summary.txt
 	@test $$(grep -c "^COMPARE .* endpoints " $(COMPARE_DIR)/summary.txt) -eq $(words $(COMPARE_ITEMS))
+
+# The case passes only when the comparison fails on a report with a line it
+# cannot read and on one that lacks an endpoint.
+.PHONY: compare-extraction-case
+compare-extraction-case:
+	@mkdir -p $(COMPARE_DIR)/cases
+	@report=$(COMPARE_DIR)/hold-FF-func_signoff.txt; test -s $$report || { echo "run make compare-extraction first"; exit 1; }; \
+	 { cat $$report; echo "slack table ends here"; } > $(COMPARE_DIR)/cases/unparsed.txt; \
+	 awk '!done && / \(MET\)$$/ { done = 1; next } { print }' $$report > $(COMPARE_DIR)/cases/missing.txt; \
+	 for case in unparsed missing; do \
+	    line=$$($(PYTHON) flow/compare_extraction.py --label $$case $(COMPARE_DIR)/hold-FF-func_flow.txt \
+	            $(COMPARE_DIR)/cases/$$case.txt 2>&1 | tail -1); \
+	    case "$$line" in \
+	       "COMPARE $$case FAIL "*) echo "CASE $$case caught: $$line";; \
+	       *) echo "CASE $$case not caught: $$line"; exit 1;; \
+	    esac; \
+	 done
