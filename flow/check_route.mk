@@ -14,7 +14,7 @@ ROUTE_CHECK_THREADS   ?= 4
 ROUTE_CHECK_TIMEOUT   ?= 1800
 ROUTE_CHECK_RUN        = timeout $(ROUTE_CHECK_TIMEOUT)
 
-check-route: NUM_CORES = $(ROUTE_CHECK_THREADS)
+check-route: private NUM_CORES = $(ROUTE_CHECK_THREADS)
 
 .PHONY: check-route check-route-cases
 
@@ -53,7 +53,7 @@ ROUTE_CASE_DIR  = $(ROUTE_CHECK_DIR)/cases
 ROUTE_CASES     = $(patsubst tests/cases/checks/route_%.tcl,%,$(sort $(wildcard tests/cases/checks/route_*.tcl)))
 ROUTE_CASE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-route
 
-$(ROUTE_CASE_DIR)/%/inputs: NUM_CORES = $(ROUTE_CHECK_THREADS)
+$(ROUTE_CASE_DIR)/%/inputs: private NUM_CORES = $(ROUTE_CHECK_THREADS)
 $(ROUTE_CASE_DIR)/%/inputs: tests/cases/checks/route_%.tcl FORCE
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@STAGE_DB=$(ROUTE_CHECK_DB) FUNC_SDC=$(ROUTE_CHECK_FUNC_SDC) SHIFT_SDC=$(ROUTE_CHECK_SHIFT_SDC) \

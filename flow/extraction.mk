@@ -10,7 +10,7 @@ COMPARE_THREADS  ?= 4
 COMPARE_ITEMS    := setup-SS-func setup-SS-shift hold-FF-func hold-FF-shift
 
 .PHONY: compare-extraction
-compare-extraction: NUM_CORES = $(COMPARE_THREADS)
+compare-extraction: private NUM_CORES = $(COMPARE_THREADS)
 compare-extraction: $(FINAL_DEF)
 	@rm -rf $(COMPARE_DIR) && mkdir -p $(COMPARE_DIR)
 	@for item in $(COMPARE_ITEMS); do \

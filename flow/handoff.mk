@@ -23,7 +23,7 @@ MODEL_REPORTS  = $(MODEL_CORNERS:%=$(HANDOFF_DIR)/model_compare_%.txt)
 # without set_driving_cell.
 MODEL_SDC      = $(HANDOFF_WORK)/psw_func_model.sdc
 
-$(HANDOFF_DIR)/%: NUM_CORES = $(HANDOFF_THREADS)
+$(HANDOFF_DIR)/%: private NUM_CORES = $(HANDOFF_THREADS)
 
 .PHONY: handoff check-pin-order check-pin-order-case
 

@@ -9,8 +9,8 @@ CHECK_TIMEOUT ?= 1800
 CHECK_RUN      = timeout $(CHECK_TIMEOUT)
 CHECK_THREADS ?= 4
 
-$(addprefix check-,$(subst _,-,$(CHECKS))): NUM_CORES = $(CHECK_THREADS)
-$(CHECKS_BUILD)/cases/%: NUM_CORES = $(CHECK_THREADS)
+$(addprefix check-,$(subst _,-,$(CHECKS))): private NUM_CORES = $(CHECK_THREADS)
+$(CHECKS_BUILD)/cases/%: private NUM_CORES = $(CHECK_THREADS)
 
 # The routed database by default. CHECK_STAGE=4_cts judges the clock tree
 # before routing, with parasitics estimated from the placement.
