@@ -40,9 +40,11 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
 # setup slack on average but up to 10.9 ps less, and hold 0.8 to 0.9 ps
 # less on average and up to 7.9 ps less (make compare-extraction). An
 # earlier layout read 23 ps less setup slack on one long net of high
-# fanout, so setup keeps 30 ps. Hold keeps 10 ps, so that the worst
-# endpoint difference still leaves sign-off a positive hold slack.
-export ROUTED_SETUP_MARGIN_PS = 30
+# fanout. With a 30 ps margin sign-off read +26.6 ps on r04, on the reset
+# fanout from u_sync, so setup keeps 34 ps (+30.4 ps at sign-off). Hold
+# keeps 10 ps, so that the worst endpoint difference still leaves
+# sign-off a positive hold slack.
+export ROUTED_SETUP_MARGIN_PS = 34
 export ROUTED_HOLD_MARGIN_PS  = 10
 export ECO_ROUNDS             = 3
 
