@@ -69,9 +69,11 @@ The findings of both rounds are listed in the table below.
        against about 42 ps of clock-to-output need 4 to 14% of the cell
        area in delay cells.
      - medium
-     - SRAM clock pins up to 30 ps ahead of the flop mean, the rest by
-       delay cells, counted by sink from the first clock tree.
-     - hold-buffer area script after clock tree synthesis
+     - Delay cells, counted by sink from the first clock tree. A lead of
+       the SRAM clock pins was used up to r03 and dropped with the tree of
+       r04, which balances them within 13 ps of the flop mean.
+     - hold-buffer check on every layout (r05: 1.16% of cell area at the
+       SRAM inputs, 4.34% in all)
    * - 7
      - The SRAM view charges 1.35 pJ on every clock edge, so free-running
        SRAM clocks would give 5.9 mW per SRAM to the IR analysis.

@@ -31,8 +31,18 @@ east     ``packed_valid``, ``packed_ready``, ``packed_header``,      memory writ
 south    ``scan_in``, ``scan_en``, ``clk``, ``rst_n``, ``scan_out``  clock and test
 =======  ==========================================================  ===================
 
-The pin order is set by the floorplan script and held by the project's
-floorplan check.
+The pins per edge and their layers are listed below. The pin order is
+set by the floorplan script, held by the project's floorplan check, and
+checked again in the LEF abstract by ``make handoff``.
+
+=======  ======  =======
+Edge     Pins    Layer
+=======  ======  =======
+west     530     M4
+north    130     M5
+east     259     M4
+south    35      M5
+=======  ======  =======
 
 3. Clock and Reset
 ==================
@@ -40,7 +50,19 @@ floorplan check.
 ``clk`` enters at the center of the south edge. The block's tree is built
 inside it, and the Liberty views give the insertion delay of each
 registered port, so the top's tree should balance to the block's clock
-pin with that latency. There is no asynchronous clock.
+pin with that latency. There is no asynchronous clock. The insertion
+delays of the released layout (r05) are listed below. The chip-level tree
+should treat the ``clk`` pin as a sink with the mean flop insertion as its
+latency, so that the block's registers meet the top's at the same time.
+
+==========================  ==========  ==========
+Insertion from ``clk``      SS (ps)     FF (ps)
+==========================  ==========  ==========
+flops, least                262.8       151.2
+flops, mean                 275.2       162.3
+flops, most                 297.9       177.1
+skew with the SRAM pins     35.2        25.9
+==========================  ==========  ==========
 
 ``rst_n`` is asynchronous at the pin and is synchronized inside. It must
 be held low for at least three cycles of ``clk``. The port handshakes go
@@ -66,13 +88,17 @@ clock, reset and scan               345                   BUFx4, 4 fF
 ==================================  ====================  ========================
 
 In the ``shift`` mode the clock runs at 10 ns with 2 ns of external delay
-on every port.
+on every port, and ``rst_n`` is bounded by a 2,000 ps path delay in place
+of the 345 ps of the ``func`` mode. Inside the block the port budgets are
+those of the Hollandite-PSW Specification, section 6.1, and count from the
+mean flop insertion of the table in section 3.
 
 5. Scan
 =======
 
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and shift on the
-rising edge of ``clk`` while ``scan_en`` is 1. Every register clock gate
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,047 flops
+each, and shift on the rising edge of ``clk`` while ``scan_en`` is 1, at
+the ``shift`` mode's 10 ns period. Every register clock gate
 is open during shift and every SRAM is held off. The chains are stitched
 by location, so their order changes with each layout. The scan flops
 (``SDFHx*``) have an inverting output, so a chain passes its pattern
@@ -83,8 +109,15 @@ inverted or not according to the number of flops on it.
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Its grid has
 M1 and M2 rails, straps on the middle layers and a mesh on M8 and M9, on
-which the top connects. Signals use M1 to M7 only. For IR analysis each
-SRAM counts as 2 mW on top of its own Liberty power, as an estimate.
+which the top connects. For IR analysis each SRAM counts as 2 mW on top
+of its own Liberty power, as an estimate. The static drop inside the
+block was 1.42% (9.9 mV) on the worst rail in r05, of the 3% limit, so the top
+keeps the rest of the limit for its own grid.
+
+Signals are routed on M1 to M7 and the supply mesh fills M8 and M9, so
+the top routes nothing over the block. The LEF abstract blocks M1 to M9
+over the whole die. The core lies 2.16 um inside the die edge on every
+side, and the block asks for no keep-out beyond its outline.
 
 7. Views
 ========
@@ -132,11 +165,11 @@ mean clock arrival (``-reference_pin``), as inside the block.
 
 Every setup and hold arc of the models equals flat timing of the routed
 block at the same corner to within 0.01 ps. The clock-to-output arcs carry
-no OCV derate. The late arcs are up to 25.9 ps short of flat timing at SS
-(14.7 ps at FF), and the early arcs up to 24.5 ps long (14.4 ps at FF).
-They equal flat timing without derates to within 0.6 ps, so a top that
-applies the derates of the Hollandite-PSW Specification to the model's
-cell arcs times the outputs as flat timing does. The models time
+no OCV derate. On r05 the late arcs are up to 23.6 ps short of flat timing
+at SS (13.4 ps at FF), and the early arcs up to 23.0 ps long (13.0 ps at
+FF). On r03 they equalled flat timing without derates to within 0.6 ps, so
+a top that applies the derates of the Hollandite-PSW Specification to the
+model's cell arcs times the outputs as flat timing does. The models time
 ``rst_n`` as a setup check against the synchronizer's clock, since a
 Liberty arc cannot hold its ``set_max_delay`` bound, so the top must bound
 the reset as the block's constraints do.

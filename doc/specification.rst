@@ -255,6 +255,18 @@ simulation model, so the project has its own for every macro it uses,
 with the same ports, a plain write and the read data of the addressed row
 on the next edge.
 
+Each row of a lane's position buffer belongs to a beat that the hash unit
+has accepted and whose result the emitter has not yet taken, so the fill
+is bounded by the hash unit's 16-beat queue and its result register, 17
+rows. With full four-vertex beats the input stops at 13 rows, once the
+32-vertex outcome queue, the 12-vertex issue queue and the staging
+register hold 12 beats. The 256-row credit counter therefore never stops
+the input, and a 128-row macro holds at most 9 unread entries. The bench's
+fill monitor measured 17 rows in the ``repeat`` run, 13 in the stall runs
+and 6 in ``workload``, the same in every lane (testbench commit
+``6ad357e``). The buffers are sized for the plan's 256 rows and are used
+to about 7% of them, which the rest of the design cannot change.
+
 5. Clocks, Reset and Test
 =========================
 
@@ -322,33 +334,72 @@ taken out. Three loops are fixed in the structure:
 --------------
 
 The tree has an insertion budget of 380 ps and a skew budget of 60 ps
-over every flop and all 36 SRAM clock pins. It is split into about 100 ps
-of trunk from the clock pin at the south center, 150 ps of balanced tree,
-50 ps in the clock gate and 60 ps at the leaves.
+over every flop and all 36 SRAM clock pins. The plan split the insertion
+into about 100 ps of trunk from the clock pin at the south center, 150 ps
+of balanced tree, 50 ps in the clock gate and 60 ps at the leaves.
 
+The tree is built by the tree builder from one cell type, BUFx12f, with
+the slow corner's libraries alone. With the fast corner loaded as well,
+the builder balanced the branches by the fast corner's delays and clocked
+the SRAM branches up to 100 ps early, which took 89 pad buffers after
+the tree and still left 55.7 ps of skew at SS. Every register and SRAM
+clock pin lies behind one of the RTL's 250 clock gates (ICGx2), except
+508 flops on the free tree. The routed tree of run r04 is summarized
+below.
+
+==============================  ============================================
+Item                            Value
+==============================  ============================================
+buffers                         1,268 BUFx12f, none added after the tree
+levels                          port, 4 trunk levels to the first gates,
+                                then 1 to 3 levels to the gates and 1 to 2
+                                below them, 6 to 8 cells in all
+clock gates                     250 ICGx2 (36 of them at the SRAMs), clock
+                                input at 134 to 248 ps
+wiring                          45.0 mm on M2 to M7 (42% on M6 and M7)
+rules                           double spacing on the 62 nets of the root
+                                levels, from the tree builder
+==============================  ============================================
+
+The insertion splits as below, along the mean path to a flop at SS with
+the routed layout's parasitics (r04). The tree balances gates of many
+sizes by depth, so a gate with 500 flops spread over 100 x 180 um is
+clocked 130 ps before them and a gate with one SRAM 60 ps before it.
+
+=======================================  ===========  ===================
+Part                                     Budget (ps)  Measured at SS (ps)
+=======================================  ===========  ===================
+clock pin to the root buffer             100          27
+trunk and tree to the clock gate input   150          152
+clock gate and leaf tree to the flop     110          96
+mean insertion of the flops              360          275
+latest flop or SRAM pin                  380          298
+=======================================  ===========  ===================
+
+The SRAM clock pins lie within 13 ps of the flop mean, on either side.
 Every SRAM input has a 50 ps hold requirement (55 ps with the derate),
-against about 42 ps of clock-to-output of an LVT flop at FF. The SRAM
-clock pins are therefore placed up to 30 ps ahead of the flop mean,
-within the skew budget, which also gives that time to the H3 read. The
-rest is mended with delay cells, and the hold-repair area is counted by
-sink (SRAM inputs, scan paths, other flops) against the 7% limit.
+against about 42 ps of clock-to-output of an LVT flop at FF, which is
+mended with delay cells. The hold-repair area is counted by sink (SRAM
+inputs, scan paths, other flops) against the 7% limit.
 
 6.4 Threshold flavours
 ----------------------
 
 Synthesis and repair use LVT and SLVT. Leakage at SS, 100 C is several
-times that at TT, and SLVT leaks about six times as much as LVT, so leakage
-would set a third of the idle power at SS. The routed layout is extracted,
-and a timing ECO repairs setup at SS up to 30 ps and hold at FF. Then every
-cell outside the clock tree whose setup slack exceeds 40 ps is moved one
-flavour slower (SLVT to LVT, then LVT to RVT), in batches from the largest
-slack down. A batch is undone where the extracted setup slack falls below
-30 ps, hold below 5 ps, or a slew or capacitance limit breaks. The 30 ps
-cover the flow's extraction, which read up to 23 ps more slack than
-sign-off's on long nets of high fanout. The flavours have the same
-footprint and pin shapes, so the routing and the parasitics stay as they
-are. Clock buffers and gates keep their flavour, so that the tree's
-balance is not disturbed.
+times that at TT, and SLVT leaks about six times as much as LVT, so
+leakage would set a third of the idle power at SS. The routed layout is
+extracted, and a timing ECO repairs setup at SS up to 34 ps and hold at SS
+and FF up to 10 ps, at the ends that miss these margins only. It routes
+the touched nets again and repeats from the extraction, up to three
+rounds. Then every cell outside the clock tree whose setup slack exceeds
+44 ps is moved one flavour slower (SLVT to LVT, then LVT to RVT), in
+batches from the largest slack down. A batch is undone where the extracted
+setup slack falls below 34 ps, hold below 10 ps, or a slew or capacitance
+limit breaks. The margins cover the difference between the flow's
+extraction and sign-off's, which section 12 gives endpoint by endpoint.
+The flavours have the same footprint and pin shapes, so the routing and
+the parasitics stay as they are. Clock buffers and gates keep their
+flavour, so that the tree's balance is not disturbed.
 
 7. Verification
 ===============
@@ -360,6 +411,14 @@ The top-level testbench is self-checking against its own model of the
 interface document, reads the reference model's cases, and measures the
 throughput in its ``workload`` run, which also gives the activity for
 power. The runs are listed in the testbench's own document.
+
+Sign-off's mutant run catches every planted fault but one. The mutant
+that holds address bit 4 of a position buffer macro stuck survives,
+because that bit differs from its neighbours only once a macro holds more
+than 16 unread entries, and section 4 shows that no input fills a macro
+past 9. Both pointers of the FIFO alias in the same way, so the stuck bit
+cannot change the data order in any reachable state. It is listed as a
+known weakness of the bench, within sign-off's allowance of survivors.
 
 8. Throughput Estimate
 ======================
@@ -400,7 +459,7 @@ Core                        233.28 x 194.40 um
 Die (2.16 um margin)        237.60 x 198.72 um
 Utilization, floorplan      62.2%
 Utilization, placed         63.4%
-Utilization, routed         65.2%
+Utilization, routed         65.1%
 Macro area                  15,913 um2
 ==========================  ==========================
 
@@ -450,9 +509,11 @@ whole block, synthesized            70,932      16,752      54,000
 whole block, placed                 79,133      16,752      (80,000)
 ==================================  ==========  ==========  ===========
 
-The frozen netlist of section 11 has 71,375 cells after synthesis and
-90,973 on the routed layout, after placement, the clock tree and hold
-repair (taps and fill not counted), of which 10,654 are hold buffers.
+The frozen netlist of section 11 has 71,375 cells after synthesis by
+synthesis's own report, which counts the 36 SRAM macros with the 71,339
+standard cells that sign-off counts (r05). The released routed layout has
+89,237 cells after placement, the clock tree and hold repair (taps and
+fill not counted), of which 8,712 are hold buffers (r05).
 
 The unit figures come from trial synthesis of each unit alone and add up
 to a little more than the whole. The hash unit is larger than planned
@@ -470,3 +531,83 @@ reason from a report, a review or a failing test.
 The outline is fixed with the RTL at a die of 237.60 x 198.72 um
 (47,215.9 um2), sized for 62% utilization of the frozen netlist as
 section 9 describes.
+
+12. Margins and Extraction
+==========================
+
+The flow extracts the routed layout with the platform's rules, and
+sign-off extracts it again with its own. The flow's repair margins cover
+the difference, which was measured endpoint by endpoint on two layouts
+(``make compare-extraction``). Each endpoint is timed twice in the same
+session, once with each SPEF, and the table gives sign-off's slack less
+the flow's. A negative value means that sign-off reads less slack.
+
+======  ==================  ==========  ===========  ===========  ===========
+Layout  Check               Endpoints   Mean (ps)    1 in 1,000   Least (ps)
+======  ==================  ==========  ===========  ===========  ===========
+r03     setup, SS, func     36,102      +3.9         -5.2         -10.0
+r03     hold, FF, func      36,101      -0.9         -5.4         -7.4
+r03     hold, FF, shift     32,769      -0.9         -5.4         -7.4
+r04     setup, SS, func     36,102      +3.8         -5.5         -10.9
+r04     setup, SS, shift    32,770      +3.9         -5.6         -10.9
+r04     hold, FF, func      36,101      -0.8         -5.4         -7.9
+r04     hold, FF, shift     32,769      -0.8         -5.1         -7.1
+======  ==================  ==========  ===========  ===========  ===========
+
+The largest setup differences lie on long nets of high fanout, such as
+the ``u_input`` entry registers and the reset fanout from ``u_sync``, and
+an earlier layout of r03 read 23 ps less there. With a routed setup
+margin of 30 ps, sign-off read +26.6 ps on r04, so the ECO repairs setup
+up to 34 ps at SS, which gave +30.4 ps at sign-off. The largest hold
+differences lie at SRAM data inputs and scan paths. Hold is repaired up to
+10 ps in both corners, so that the worst endpoint difference of 7.9 ps
+still leaves sign-off a positive slack. Sign-off read +8.1 ps of hold at
+FF in both modes on the released layout (r05).
+
+13. Idle Power
+==============
+
+The idle power is the standard-cell power with the clock running and no
+vertices, as a share of the standard-cell power at full load. The own
+check simulates the routed netlist, with functional models of the cells
+and no delays, in the four-state simulator over two runs of the testbench.
+The ``workload`` run gives full load, with one beat offered every cycle
+and both outputs ready, and the ``idle`` run gives 3,000 cycles after
+reset with no vertex. The switching activity of every net inside ``psw``
+is recorded from the start of each run's measurement window, and the timer
+prices it with the routed layout's parasitics at TT and at SS, 100 C.
+Standard-cell power is the timer's total less its macro and pad groups, so
+the SRAMs' clock and access energy are left out. The check fails unless
+both runs annotate the same pins and none is left without activity. The
+figures of r05 are below.
+
+=======  ===============  ===============  ===============  ==========
+Corner   Full load (mW)   Idle (mW)        Leakage (mW)     Ratio
+=======  ===============  ===============  ===============  ==========
+TT       36.01            3.63             0.13             10.08%
+SS       29.77            3.80             0.99             12.75%
+=======  ===============  ===============  ===============  ==========
+
+At idle the clock gates hold every register group and SRAM clock off, so
+the idle power is the tree above the gates, the 508 flops on the free
+tree and leakage. The cell figures rest on the kit's Liberty and are
+measured. The SRAMs have a typical-only view, so any figure that adds
+their power is an estimate, and none is added here.
+
+14. Known Weaknesses
+====================
+
+The weaknesses below are known and not closed. Each names the run or
+test that measured it.
+
+- Mutant 14 of sign-off's mutant run (address bit 4 of a position buffer
+  macro stuck at 1) survives, for the reason given in sections 4 and 7.
+  It is the only survivor of 30 (r05).
+- The position buffers use at most 17 of their 256 rows (section 4,
+  testbench fill monitor at commit ``6ad357e``).
+- Hold after sign-off's extraction is +8.1 ps at FF in both modes (r05),
+  and the flow's extraction differs from sign-off's by up to 10.9 ps of
+  setup and 7.9 ps of hold at single endpoints (section 12). The routed
+  margins rest on the comparison of two layouts.
+- The cell count is 71,375 in synthesis's report and 71,339 in
+  sign-off's, since only synthesis counts the 36 SRAM macros (r05).
