@@ -18,7 +18,7 @@ r01  e762757    placement   +41.7      0.0        n/a        n/a       n/a    12
 ===  =========  ==========  =========  =========  =========  ========  =====  =========  ==========================
 
 Placement slack uses an ideal clock. Hold is judged only after the clock
-tree. The r03 overflow counts global-route edges over their adjusted
+tree. From r03 on, overflow counts global-route edges over their adjusted
 capacity, all of which still had free tracks.
 
 Later runs are listed below.
@@ -28,4 +28,11 @@ Run  Commit     Stage       WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC    Ar
 ===  =========  ==========  =========  =========  =========  ========  =====  =========  ==========================
 r02  f9612b2    sign-off    +30.8      0.0        +1.4       0         0      13,698     ``r02_first_signoff.rst``
 r03  3b340e2    sign-off    +30.4      0.0        +7.4       4         0      13,670     ``r03_eco_and_leakage.rst``
+r04  c335373    sign-off    +26.6      0.0        +8.2       5         0      13,594     ``r04_clock_tree.rst``
+r05  4838e06    sign-off    +30.4      0.0        +8.1       5         0      13,593     ``r05_release.rst``
 ===  =========  ==========  =========  =========  =========  ========  =====  =========  ==========================
+
+The r04 row is the tree of the slow corner with a routed setup margin of
+30 ps, signed off in full. Its trials are listed in its record. r05 is the
+release: one ``make signoff`` from a fresh clone with an empty build
+folder, on the routed setup margin of 34 ps.
