@@ -562,7 +562,8 @@ up to 34 ps at SS, which gave +30.4 ps at sign-off. The largest hold
 differences lie at SRAM data inputs and scan paths. Hold is repaired up to
 10 ps in both corners, so that the worst endpoint difference of 7.9 ps
 still leaves sign-off a positive slack. Sign-off read +8.1 ps of hold at
-FF in both modes on the released layout (r05).
+FF in both modes on the released layout (r05), whose comparison gave the
+figures of r04 within 0.2 ps.
 
 13. Idle Power
 ==============
