@@ -87,5 +87,5 @@ from flat timing by up to 23.6 ps at SS and 13.4 ps at FF, as the integration no
 The routed-layout gate, its bad-input cases and the equivalence of the
 routed netlist are CI steps and were not part of this run. CI ran them
 on commit ``8684064``, whose flow files equal those of ``4838e06``, from
-a fresh clone (section 5 of the run table's document). The layout picture was made
+a fresh clone (the CI time section of the run table). The layout picture was made
 from this build with ``make routed-picture``.

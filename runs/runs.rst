@@ -36,3 +36,31 @@ The r04 row is the tree of the slow corner with a routed setup margin of
 30 ps, signed off in full. Its trials are listed in its record. r05 is the
 release: one ``make signoff`` from a fresh clone with an empty build
 folder, on the routed setup margin of 34 ps.
+
+2. CI Time
+==========
+
+CI (``.ci/run``) was timed on commit ``8684064`` from a fresh clone, with
+an empty ``HOME`` and no other environment than the search path, at
+eight threads on an otherwise idle machine. All nine steps passed in
+1,523 s (25.4 minutes), within the aim of 30 minutes. The steps took the
+times below.
+
+================  ==========================================================  ========
+Step              Command                                                     Time (s)
+================  ==========================================================  ========
+model             ``make model-test``                                         1
+model-cases       ``make model-cases``                                        0
+function          sign-off of lock, design, bench, coverage and mutants       215
+flow              ``make final``, synthesis to GDS                            986
+early             ``make early``                                              187
+floorplan         ``make check-floorplan``                                    1
+route             ``make check-route``                                        13
+route-cases       ``make check-route-cases``                                  97
+equivalence       ``make equivalence``                                        23
+================  ==========================================================  ========
+
+The flow step costs the most, and within it the threshold swap on the
+routed layout (14 minutes of the 16). Synthesis to the ECO took under
+three minutes. CI stays within its aim, so the swap was left as it is,
+and no step was dropped.
