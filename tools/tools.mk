@@ -33,6 +33,10 @@ PNR_CMD         = $(PNR_EXE) -threads $(NUM_CORES) -exit
 ORFS_MAKE       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES)
 
+# Hold repair mends only the ends that miss the margin. By default the tool
+# also pads the ends that meet it.
+export HOLD_REPAIR_ARGS := -hold_missed_only
+
 # ============================================================================
 # Pictures
 # ============================================================================
