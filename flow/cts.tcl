@@ -25,7 +25,7 @@ repair_timing_helper -setup
 # repair gets them back, because they give about twice the delay of a buffer
 # for the area, and most hold paths here need 30 to 50 ps.
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing_helper -hold -hold_missed_only
+repair_timing_helper -hold {*}$::env(HOLD_REPAIR_ARGS)
 set_dont_use $::env(HOLD_CELLS)
 
 detailed_placement

@@ -66,7 +66,7 @@ for {set round 1} {1} {incr round} {
     global_route -start_incremental
     repair_timing_helper -setup
     unset_dont_use $::env(HOLD_CELLS)
-    repair_timing_helper -hold -hold_missed_only
+    repair_timing_helper -hold {*}$::env(HOLD_REPAIR_ARGS)
     set_dont_use $::env(HOLD_CELLS)
     detailed_placement
 

@@ -19,7 +19,7 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt_routed
 repair_timing_helper -setup
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing_helper -hold -hold_missed_only
+repair_timing_helper -hold {*}$::env(HOLD_REPAIR_ARGS)
 set_dont_use $::env(HOLD_CELLS)
 global_route -start_incremental
 detailed_placement
