@@ -299,16 +299,16 @@ The budgets inside the block follow from the external delays of the
 requirement, the 20 ps setup uncertainty and about 25 ps of flop setup
 time, as below.
 
-=======================  ========  ==============================================  ===========
-Path                     External  Inside the block                                Budget (ps)
-=======================  ========  ==============================================  ===========
-vertex input to register 280       pin, input buffer, register                     365
-``vertex_ready``         280       register, output buffer, pin                    390
-``index_ready``          310       pin, fanout tree, load enable of 129 registers  335
-``index_*`` outputs      310       register, output buffer, pin                    360
-``packed_ready``         380       pin, fanout tree, load enable of 258 registers  265
-``packed_*`` outputs     380       register, output buffer, pin                    290
-=======================  ========  ==============================================  ===========
+=========================  ========  ==============================================  ===========
+Path                       External  Inside the block                                Budget (ps)
+=========================  ========  ==============================================  ===========
+vertex input to register   280       pin, input buffer, register                     365
+``vertex_ready``           280       register, output buffer, pin                    390
+``index_ready``            310       pin, fanout tree, load enable of 129 registers  335
+``index_*`` outputs        310       register, output buffer, pin                    360
+``packed_ready``           380       pin, fanout tree, load enable of 258 registers  265
+``packed_*`` outputs       380       register, output buffer, pin                    290
+=========================  ========  ==============================================  ===========
 
 The two ready paths are the only ones that cross the block boundary with
 logic. Their registers are placed beside their pins, so the fanout tree

@@ -1,6 +1,6 @@
-==========================================================
+============================================================
 r04 Clock Tree Built in the Slow Corner, Hold Repair by Miss
-==========================================================
+============================================================
 
 .. Study of the r03 clock tree, the trials that followed and the new layout
 
@@ -46,18 +46,18 @@ the builder then balanced the branches with the fast corner's delays.
 Built again on the placed r03 netlist with estimated wires, the same
 command gave the results below.
 
-================================  =========  ===========  =========  =========  ==========
-Session and options               Buffers    Flop spread  SRAM lead  Skew       Insertion
-================================  =========  ===========  =========  =========  ==========
-slow and fast (r03)               1,044      32.0 ps      29 to 102  120.4 ps   329.4 ps
-fast and slow, reversed           1,242      35.0 ps      38 to 115  135.4 ps   329.7 ps
-slow alone                        1,268      25.7 ps      -10 to 7   25.7 ps    300.3 ps
-slow alone, ``-max_skew 25``      1,047      23.8 ps      -12 to 10  23.8 ps    327.8 ps
-slow alone, ``-max_skew 20``      1,500      17.3 ps      -12 to 4   18.3 ps    335.2 ps
-slow alone, four buffer sizes     1,179      30.1 ps      -15 to 108 122.7 ps   308.3 ps
-slow alone, BUFx24 root           1,017      28.8 ps      -8 to 102  119.2 ps   314.9 ps
-slow alone, BUFx16f tree          964        30.3 ps      -10 to 65  81.0 ps    319.6 ps
-================================  =========  ===========  =========  =========  ==========
+================================  =========  ===========  ==========  =========  ==========
+Session and options               Buffers    Flop spread  SRAM lead   Skew       Insertion
+================================  =========  ===========  ==========  =========  ==========
+slow and fast (r03)               1,044      32.0 ps      29 to 102   120.4 ps   329.4 ps
+fast and slow, reversed           1,242      35.0 ps      38 to 115   135.4 ps   329.7 ps
+slow alone                        1,268      25.7 ps      -10 to 7    25.7 ps    300.3 ps
+slow alone, skew limit 25 ps      1,047      23.8 ps      -12 to 10   23.8 ps    327.8 ps
+slow alone, skew limit 20 ps      1,500      17.3 ps      -12 to 4    18.3 ps    335.2 ps
+slow alone, four buffer sizes     1,179      30.1 ps      -15 to 108  122.7 ps   308.3 ps
+slow alone, BUFx24 root           1,017      28.8 ps      -8 to 102   119.2 ps   314.9 ps
+slow alone, BUFx16f tree          964        30.3 ps      -10 to 65   81.0 ps    319.6 ps
+================================  =========  ===========  ==========  =========  ==========
 
 The SRAM lead is the SRAM pin's arrival before the flop mean, in ps. In
 the r03 session the one-pin SRAM branches came 29 to 102 ps early, which
@@ -81,8 +81,8 @@ Tree                           Setup     Hold      Hold cells  Skew        Inser
 =============================  ========  ========  ==========  ==========  ==========
 r03                            +21.9     +7.3      5.18%       59.6 ps     329.3 ps
 slow alone (t1)                +21.7     +7.3      4.34%       40.8 ps     299.2 ps
-``-max_skew 20`` (t2)          +19.4     +5.0      5.26%       33.0 ps     325.4 ps
-``-max_skew 25`` (t3)          +19.9     +5.3      4.73%       37.6 ps     318.5 ps
+skew limit 20 ps (t2)          +19.4     +5.0      5.26%       33.0 ps     325.4 ps
+skew limit 25 ps (t3)          +19.9     +5.3      4.73%       37.6 ps     318.5 ps
 t1 with trunk rule (t4)        +18.9     +7.2      4.08%       44.1 ps     307.1 ps
 =============================  ========  ========  ==========  ==========  ==========
 
@@ -100,7 +100,8 @@ Taken through routing, the plain tree (t1) read -8.1 ps of hold at FF
 after extraction, at 29 ends. The ECO's hold repair then added 3,083
 delay cells, since it pads by default every end near the margin as well,
 and hold cells rose from 4.34% to 5.59% of cell area, above r03's 5.18%.
-With ``-hold_missed_only`` the same ECO added 24 cells (t5). Applied to
+With hold repair limited to the ends that miss the margin (a tool
+option, set in ``tools/tools.mk``) the same ECO added 24 cells (t5). Applied to
 the clock tree and global route stages as well (t6), the repair left
 3.21% of hold cells at global route instead of 4.34%.
 

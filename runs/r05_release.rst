@@ -36,7 +36,6 @@ The verdict and the figures of the sign-off command are below.
    PASS  slack        33 of 33 items passed, 359 s
    PASS  drc          3 of 3 items passed, 1150 s
    PASS  goals        2 of 2 items passed, 0 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   record       20 figures were written to runs/signoff.csv, not compared
    figures: synth_cells=71339 die_area_um2=47216 cell_area_um2=13593 power_mw=161.73
             period_ns=0.69 setup_slack_ns=0.030443 hold_slack_ns=0.008107
