@@ -88,3 +88,8 @@ routed netlist are CI steps and were not part of this run. CI ran them
 on commit ``8684064``, whose flow files equal those of ``4838e06``, from
 a fresh clone (the CI time section of the run table). The layout picture was made
 from this build with ``make routed-picture``.
+
+After the run, the hold-repair option of the flow scripts was moved into
+``tools/tools.mk`` (commits ``5775472`` and ``d386097``). The global-route
+database built from those commits has the same checksum as r05's, so the
+layout is unchanged.
