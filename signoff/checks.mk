@@ -196,6 +196,23 @@ check-idle-power:
 	    $(CHECK_RUN) $(PNR_CMD) signoff/checks/idle_power.tcl >> $(IDLE_DIR)/idle_power.log 2>&1 || true
 	$(call verdict,idle_power,$(IDLE_RATIO_PCT))
 
+# Standard-cell power by group, on the activity that the idle-power check
+# recorded, so that check runs first
+POWER_DIR = $(CHECKS_BUILD)/power_groups
+
+.PHONY: power-groups
+power-groups: private NUM_CORES = $(CHECK_THREADS)
+power-groups:
+	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
+	@test -s $(IDLE_DIR)/idle.saif && test -s $(IDLE_DIR)/workload.saif || \
+	    (echo "no activity in $(IDLE_DIR): run make check-idle-power first"; exit 1)
+	STAGE_DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) SDC=$(CHECK_SDC) LIB_DIR=$(LIB_DIR) MACROS="$(MACROS)" \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SAIF_SCOPE=$(SAIF_SCOPE) IDLE_SAIF=$(IDLE_DIR)/idle.saif \
+	    WORKLOAD_SAIF=$(IDLE_DIR)/workload.saif \
+	    $(CHECK_RUN) $(PNR_CMD) signoff/checks/power_groups.tcl > $(POWER_DIR)/power_groups.log 2>&1 || \
+	    (tail -5 $(POWER_DIR)/power_groups.log; exit 1)
+	@sed -n '/ run, /,/^POWER GROUPS/p' $(POWER_DIR)/power_groups.log
+
 # ============================================================================
 # Bad inputs
 # ============================================================================
