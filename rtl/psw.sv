@@ -85,6 +85,16 @@ module psw #(
     logic [255:0]          word_data;
     logic                  word_header;
 
+    logic                  input_occupied;
+    logic [LANES-1:0]      quantizer_occupied;
+    logic [LANES-1:0]      position_occupied;
+    logic                  hash_occupied;
+    logic                  index_occupied;
+    logic                  emitter_occupied;
+    logic                  delta_occupied;
+    logic                  packer_occupied;
+    logic                  stage_occupied;
+
     // Scan chains are stitched after synthesis
     assign scan_out = '0;
 
@@ -96,11 +106,63 @@ module psw #(
     );
 
     // ------------------------------------------------------------------------
+    // Unit clock enables
+    // ------------------------------------------------------------------------
+    // Each unit clock is enabled one cycle ahead from a flop on the free
+    // clock, so the enable reaches its gate straight from a register. A unit
+    // wakes for any reset edge, for its own held work, and for work held in
+    // the units that can send it a transfer within the next two edges.
+    logic             in_reset;
+    logic             input_wake;
+    logic [LANES-1:0] lane_wake;
+    logic             hash_wake;
+    logic             index_wake;
+    logic             emitter_wake;
+    logic             packer_wake;
+    logic             stage_wake;
+
+    logic             input_awake;
+    logic [LANES-1:0] lane_awake;
+    logic             hash_awake;
+    logic             index_awake;
+    logic             emitter_awake;
+    logic             packer_awake;
+    logic             stage_awake;
+
+    assign in_reset = port_reset | logic_reset;
+
+    // A beat offered on the pins is taken on the free clock and counted at
+    // the next edge, which is the first one that needs the unit clock.
+    assign input_wake = in_reset | input_occupied | vertex_valid;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_wake
+        assign lane_wake[lane] = in_reset | quantizer_occupied[lane] | position_occupied[lane] | input_occupied;
+    end
+
+    assign hash_wake    = in_reset | hash_occupied | input_occupied;
+    assign index_wake   = in_reset | index_occupied | hash_occupied;
+    assign emitter_wake = in_reset | emitter_occupied | delta_occupied | hash_occupied;
+    assign packer_wake  = in_reset | packer_occupied | delta_occupied;
+    assign stage_wake   = in_reset | stage_occupied | packer_occupied;
+
+    always_ff @(posedge clk) begin
+        input_awake   <= input_wake;
+        lane_awake    <= lane_wake;
+        hash_awake    <= hash_wake;
+        index_awake   <= index_wake;
+        emitter_awake <= emitter_wake;
+        packer_awake  <= packer_wake;
+        stage_awake   <= stage_wake;
+    end
+
+    // ------------------------------------------------------------------------
     // Input and quantizers
     // ------------------------------------------------------------------------
     psw_input #(.LANES(LANES)) u_input (
         .clk                 (clk),
         .scan_en             (scan_en),
+        .unit_enable         (input_awake),
+        .occupied            (input_occupied),
         .port_reset          (port_reset),
         .logic_reset         (logic_reset),
         .vertex_valid        (vertex_valid),
@@ -129,6 +191,8 @@ module psw #(
         psw_quantizer u_quantizer (
             .clk         (clk),
             .scan_en     (scan_en),
+            .unit_enable (lane_awake[lane]),
+            .occupied    (quantizer_occupied[lane]),
             .logic_reset (logic_reset),
             .in_valid    (issue_take),
             .in_position (issue_position[96*lane+:96]),
@@ -142,6 +206,8 @@ module psw #(
         psw_position_buffer u_position_buffer (
             .clk         (clk),
             .scan_en     (scan_en),
+            .unit_enable (lane_awake[lane]),
+            .occupied    (position_occupied[lane]),
             .logic_reset (logic_reset),
             .write_valid (quant_valid[lane]),
             .write_data  (quant_word[64*lane+:64]),
@@ -157,6 +223,8 @@ module psw #(
     psw_hash #(.LANES(LANES)) u_hash (
         .clk                 (clk),
         .scan_en             (scan_en),
+        .unit_enable         (hash_awake),
+        .occupied            (hash_occupied),
         .logic_reset         (logic_reset),
         .issue_valid         (issue_valid),
         .issue_ready         (issue_ready),
@@ -184,6 +252,8 @@ module psw #(
     psw_index_builder #(.LANES(LANES)) u_index_builder (
         .clk          (clk),
         .scan_en      (scan_en),
+        .unit_enable  (index_awake),
+        .occupied     (index_occupied),
         .port_reset   (port_reset),
         .logic_reset  (logic_reset),
         .result_valid (result_take),
@@ -203,6 +273,8 @@ module psw #(
     psw_emitter #(.LANES(LANES)) u_emitter (
         .clk            (clk),
         .scan_en        (scan_en),
+        .unit_enable    (emitter_awake),
+        .occupied       (emitter_occupied),
         .logic_reset    (logic_reset),
         .result_valid   (result_take),
         .result_ready   (emitter_result_ready),
@@ -225,6 +297,8 @@ module psw #(
     psw_delta #(.LANES(LANES)) u_delta (
         .clk           (clk),
         .scan_en       (scan_en),
+        .unit_enable   (emitter_awake),
+        .occupied      (delta_occupied),
         .logic_reset   (logic_reset),
         .emit_valid    (emit_valid),
         .emit_ready    (emit_ready),
@@ -244,6 +318,8 @@ module psw #(
     psw_packer #(.LANES(LANES)) u_packer (
         .clk           (clk),
         .scan_en       (scan_en),
+        .unit_enable   (packer_awake),
+        .occupied      (packer_occupied),
         .logic_reset   (logic_reset),
         .record_valid  (record_valid),
         .record_ready  (record_ready),
@@ -264,6 +340,8 @@ module psw #(
     psw_stage_buffer u_stage_buffer (
         .clk           (clk),
         .scan_en       (scan_en),
+        .unit_enable   (stage_awake),
+        .occupied      (stage_occupied),
         .port_reset    (port_reset),
         .logic_reset   (logic_reset),
         .word_valid    (word_valid),

@@ -6,6 +6,8 @@ module psw_delta #(
 ) (
     input  logic                  clk,
     input  logic                  scan_en,
+    input  logic                  unit_enable,
+    output logic                  occupied,
     input  logic                  logic_reset,
 
     input  logic                  emit_valid,
@@ -23,6 +25,18 @@ module psw_delta #(
     output logic                  record_first,
     output logic                  record_last
 );
+
+    // ------------------------------------------------------------------------
+    // Unit clock
+    // ------------------------------------------------------------------------
+    logic unit_clock;
+
+    psw_clock_gate u_gate_unit (
+        .clk         (clk),
+        .enable      (unit_enable),
+        .test_enable (scan_en),
+        .gated_clock (unit_clock)
+    );
 
     // ------------------------------------------------------------------------
     // Handshake
@@ -57,7 +71,7 @@ module psw_delta #(
     end
 
     psw_clock_gate u_gate_previous (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (take),
         .test_enable (scan_en),
         .gated_clock (previous_clock)
@@ -108,7 +122,7 @@ module psw_delta #(
     logic                code_last;
     logic                code_clock;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             code_valid <= 1'b0;
         end else if (emit_ready) begin
@@ -117,7 +131,7 @@ module psw_delta #(
     end
 
     psw_clock_gate u_gate_code (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (take),
         .test_enable (scan_en),
         .gated_clock (code_clock)
@@ -165,7 +179,7 @@ module psw_delta #(
     // ------------------------------------------------------------------------
     logic output_clock;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             record_valid <= 1'b0;
         end else if (output_free) begin
@@ -174,7 +188,7 @@ module psw_delta #(
     end
 
     psw_clock_gate u_gate_output (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (advance),
         .test_enable (scan_en),
         .gated_clock (output_clock)
@@ -187,5 +201,10 @@ module psw_delta #(
         record_first  <= code_first;
         record_last   <= code_last;
     end
+
+    // ------------------------------------------------------------------------
+    // Occupancy
+    // ------------------------------------------------------------------------
+    assign occupied = code_valid | record_valid;
 
 endmodule

@@ -6,6 +6,8 @@ module psw_emitter #(
 ) (
     input  logic                  clk,
     input  logic                  scan_en,
+    input  logic                  unit_enable,
+    output logic                  occupied,
     input  logic                  logic_reset,
 
     input  logic                  result_valid,
@@ -29,6 +31,18 @@ module psw_emitter #(
     output logic                  emit_first,
     output logic                  emit_last
 );
+
+    // ------------------------------------------------------------------------
+    // Unit clock
+    // ------------------------------------------------------------------------
+    logic unit_clock;
+
+    psw_clock_gate u_gate_unit (
+        .clk         (clk),
+        .enable      (unit_enable),
+        .test_enable (scan_en),
+        .gated_clock (unit_clock)
+    );
 
     // ------------------------------------------------------------------------
     // Handshake
@@ -79,7 +93,7 @@ module psw_emitter #(
     // Beats without new vertices pass only when they carry a draw flag
     assign load = result_valid & (fresh_any | result_first | result_last);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             emit_valid <= 1'b0;
         end else if (output_free) begin
@@ -88,7 +102,7 @@ module psw_emitter #(
     end
 
     psw_clock_gate u_gate_output (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (load),
         .test_enable (scan_en),
         .gated_clock (output_clock)
@@ -100,5 +114,10 @@ module psw_emitter #(
         emit_first    <= result_first;
         emit_last     <= result_last;
     end
+
+    // ------------------------------------------------------------------------
+    // Occupancy
+    // ------------------------------------------------------------------------
+    assign occupied = emit_valid;
 
 endmodule

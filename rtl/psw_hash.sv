@@ -6,6 +6,8 @@ module psw_hash #(
 ) (
     input  logic                clk,
     input  logic                scan_en,
+    input  logic                unit_enable,
+    output logic                occupied,
     input  logic                logic_reset,
 
     // Issue beat
@@ -26,6 +28,18 @@ module psw_hash #(
     output logic [LANES-1:0]    result_hit,
     output logic [14*LANES-1:0] result_slot
 );
+
+    // ========================================================================
+    // Unit clock
+    // ========================================================================
+    logic unit_clock;
+
+    psw_clock_gate u_gate_unit (
+        .clk         (clk),
+        .enable      (unit_enable),
+        .test_enable (scan_en),
+        .gated_clock (unit_clock)
+    );
 
     // ========================================================================
     // Sizes
@@ -181,7 +195,7 @@ module psw_hash #(
     end
 
     psw_clock_gate u_gate_stage (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (stage_load),
         .test_enable (scan_en),
         .gated_clock (stage_clock)
@@ -464,7 +478,7 @@ module psw_hash #(
     assign queue_load = (queue_count != 4'd0) | stage_move;
 
     psw_clock_gate u_gate_queue (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (queue_load),
         .test_enable (scan_en),
         .gated_clock (queue_clock)
@@ -491,7 +505,7 @@ module psw_hash #(
     assign queue_count_next = queue_count + 4'(move_count) - 4'(grant_count);
     assign issue_segment    = segment + 2'(queue_start[0]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             queue_count    <= '0;
             head_seq       <= '0;
@@ -525,7 +539,7 @@ module psw_hash #(
     logic issue_clock;
 
     psw_clock_gate u_gate_issue (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (granted[0]),
         .test_enable (scan_en),
         .gated_clock (issue_clock)
@@ -553,7 +567,7 @@ module psw_hash #(
     logic stage3_clock;
 
     psw_clock_gate u_gate_stage3 (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (h2_valid[0]),
         .test_enable (scan_en),
         .gated_clock (stage3_clock)
@@ -602,7 +616,7 @@ module psw_hash #(
     logic stage4_clock;
 
     psw_clock_gate u_gate_stage4 (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (h3_valid[0]),
         .test_enable (scan_en),
         .gated_clock (stage4_clock)
@@ -623,7 +637,7 @@ module psw_hash #(
     end
 
     // Stage valids and reservations
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             h2_valid <= '0;
             h3_valid <= '0;
@@ -670,7 +684,7 @@ module psw_hash #(
         psw_hash_bank #(
             .LANES (LANES)
         ) u_bank (
-            .clk          (clk),
+            .clk          (unit_clock),
             .scan_en      (scan_en),
             .logic_reset  (logic_reset),
             .read_load    (read_load[bank]),
@@ -763,7 +777,7 @@ module psw_hash #(
     // table; a clear in the same edge as the write wins at the bank.
     assign insert_allowed = ~(h3_valid[0] & h3_start) & ~(h2_valid[0] & h2_start);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             miss_count <= '0;
             h5_new     <= '0;
@@ -783,7 +797,7 @@ module psw_hash #(
     logic stage5_clock;
 
     psw_clock_gate u_gate_stage5 (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (h4_valid[0]),
         .test_enable (scan_en),
         .gated_clock (stage5_clock)
@@ -821,7 +835,7 @@ module psw_hash #(
         end
 
         psw_clock_gate u_gate_entry (
-            .clk         (clk),
+            .clk         (unit_clock),
             .enable      (|write_lane),
             .test_enable (scan_en),
             .gated_clock (entry_clock)
@@ -842,7 +856,7 @@ module psw_hash #(
     logic beat_clock;
 
     psw_clock_gate u_gate_beat (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (accept),
         .test_enable (scan_en),
         .gated_clock (beat_clock)
@@ -882,7 +896,7 @@ module psw_hash #(
     end
 
     psw_clock_gate u_gate_result (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (result_load),
         .test_enable (scan_en),
         .gated_clock (result_clock)
@@ -910,7 +924,7 @@ module psw_hash #(
     assign beat_count_next  = beat_count + 5'(accept) - 5'(result_load);
     assign stage_valid_next = stage_load | (stage_valid & ~stage_move);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             issue_ready      <= 1'b0;
             stage_valid      <= 1'b0;
@@ -934,5 +948,22 @@ module psw_hash #(
             outcome_reserved <= outcome_reserved + 6'(grant_count) - 6'(popped);
         end
     end
+
+    // ========================================================================
+    // Occupancy
+    // ========================================================================
+    assign occupied = stage_valid
+                    | (queue_count != 4'd0)
+                    | (|h2_valid)
+                    | (|h3_valid)
+                    | (|h4_valid)
+                    | (|h5_new)
+                    | (|h5_insert)
+                    | (|read_h2)
+                    | (|read_h3)
+                    | (outcome_avail != 6'd0)
+                    | (outcome_reserved != 6'd0)
+                    | (beat_count != 5'd0)
+                    | result_valid;
 
 endmodule

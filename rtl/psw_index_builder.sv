@@ -6,6 +6,8 @@ module psw_index_builder #(
 ) (
     input  logic                  clk,
     input  logic                  scan_en,
+    input  logic                  unit_enable,
+    output logic                  occupied,
     input  logic                  port_reset,
     input  logic                  logic_reset,
 
@@ -22,6 +24,18 @@ module psw_index_builder #(
 );
 
     localparam logic [15:0] PAD = 16'hFFFF;
+
+    // ------------------------------------------------------------------------
+    // Unit clock
+    // ------------------------------------------------------------------------
+    logic unit_clock;
+
+    psw_clock_gate u_gate_unit (
+        .clk         (clk),
+        .enable      (unit_enable),
+        .test_enable (scan_en),
+        .gated_clock (unit_clock)
+    );
 
     // ------------------------------------------------------------------------
     // References of the result beat
@@ -92,7 +106,7 @@ module psw_index_builder #(
     assign push = (result_valid & (total[3] | result_last)) | (pending & buffer_room);
 
     psw_clock_gate u_gate_assembly (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (result_valid),
         .test_enable (scan_en),
         .gated_clock (assembly_clock)
@@ -104,7 +118,7 @@ module psw_index_builder #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             fill          <= 3'd0;
             pending_flush <= 1'b0;
@@ -143,7 +157,7 @@ module psw_index_builder #(
         logic [127:0] entry_beat;
 
         psw_clock_gate u_gate_entry (
-            .clk         (clk),
+            .clk         (unit_clock),
             .enable      (push & (buffer_write[0] == 1'(entry))),
             .test_enable (scan_en),
             .gated_clock (entry_clock)
@@ -156,7 +170,7 @@ module psw_index_builder #(
         assign buffer_beat[entry] = entry_beat;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             buffer_write <= 2'd0;
             buffer_read  <= 2'd0;
@@ -201,7 +215,7 @@ module psw_index_builder #(
 
     for (genvar macro = 0; macro < 4; macro++) begin : g_memory
         psw_sram_256x32 u_memory (
-            .clk          (clk),
+            .clk          (unit_clock),
             .scan_en      (scan_en),
             .enable       (memory_enable),
             .write_enable (memory_write),
@@ -211,7 +225,7 @@ module psw_index_builder #(
         );
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             store_write <= 9'd0;
             store_read  <= 9'd0;
@@ -247,7 +261,7 @@ module psw_index_builder #(
         logic [127:0] entry_beat;
 
         psw_clock_gate u_gate_entry (
-            .clk         (clk),
+            .clk         (unit_clock),
             .enable      ((bypass | landing) & (queue_land[0] == 1'(entry))),
             .test_enable (scan_en),
             .gated_clock (entry_clock)
@@ -260,7 +274,7 @@ module psw_index_builder #(
         assign queue_beat[entry] = entry_beat;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             queue_fill <= 2'd0;
             queue_land <= 2'd0;
@@ -285,7 +299,7 @@ module psw_index_builder #(
 
     assign output_load = queue_nonempty & (~index_valid | index_ready);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (port_reset) begin
             index_valid <= 1'b0;
         end else if (~index_valid | index_ready) begin
@@ -294,7 +308,7 @@ module psw_index_builder #(
     end
 
     psw_clock_gate u_gate_pointer (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (output_load | logic_reset),
         .test_enable (scan_en),
         .gated_clock (pointer_clock)
@@ -309,7 +323,7 @@ module psw_index_builder #(
     end
 
     psw_clock_gate u_gate_output (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (output_load),
         .test_enable (scan_en),
         .gated_clock (output_clock)
@@ -318,5 +332,16 @@ module psw_index_builder #(
     always_ff @(posedge output_clock) begin
         index_data <= queue_beat[queue_out[0]];
     end
+
+    // ------------------------------------------------------------------------
+    // Occupancy
+    // ------------------------------------------------------------------------
+    assign occupied = pending
+                    | buffer_nonempty
+                    | ~store_empty
+                    | landing
+                    | (queue_fill != queue_out)
+                    | queue_nonempty
+                    | index_valid;
 
 endmodule

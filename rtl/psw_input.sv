@@ -6,6 +6,8 @@ module psw_input #(
 ) (
     input  logic                 clk,
     input  logic                 scan_en,
+    input  logic                 unit_enable,
+    output logic                 occupied,
     input  logic                 port_reset,
     input  logic                 logic_reset,
 
@@ -43,11 +45,25 @@ module psw_input #(
     localparam int POSITION_ROWS = 256;
 
     // ========================================================================
+    // Unit clock
+    // ========================================================================
+    logic unit_clock;
+
+    psw_clock_gate u_gate_unit (
+        .clk         (clk),
+        .enable      (unit_enable),
+        .test_enable (scan_en),
+        .gated_clock (unit_clock)
+    );
+
+    // ========================================================================
     // Pin registers
     // ========================================================================
     // The two entries are loaded straight from the pins. A beat written at
     // the last edge is counted through transfer_last, so that vertex_valid
-    // reaches only the entry clock gates and the transfer flop.
+    // reaches only the entry clock gates and the transfer flop. These three
+    // stay on the free clock, since the unit clock is enabled a cycle ahead
+    // and cannot follow a beat offered in this cycle.
     logic                       transfer_last;
     logic                       write_slot_base;
     logic                       write_slot;
@@ -91,13 +107,19 @@ module psw_input #(
 
     always_ff @(posedge clk) begin
         if (logic_reset) begin
-            transfer_last   <= 1'b0;
+            transfer_last <= 1'b0;
+        end else begin
+            transfer_last <= vertex_valid & vertex_ready;
+        end
+    end
+
+    always_ff @(posedge unit_clock) begin
+        if (logic_reset) begin
             write_slot_base <= 1'b0;
             read_slot       <= 1'b0;
             read_slot_data  <= 1'b0;
             count_base      <= 2'd0;
         end else begin
-            transfer_last   <= vertex_valid & vertex_ready;
             write_slot_base <= write_slot;
             read_slot       <= read_slot ^ take;
             read_slot_data  <= read_slot ^ take;
@@ -181,7 +203,7 @@ module psw_input #(
     end
 
     // Draw and segment state
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             draw_open    <= 1'b0;
             vertex_count <= 14'd0;
@@ -194,7 +216,7 @@ module psw_input #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             draw_number <= 16'd0;
         end else if (configuration_load) begin
@@ -214,7 +236,7 @@ module psw_input #(
         assign segment_start[lane] = head_mask[lane] & ((vertex_count + 14'(lane)) == 14'd0);
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             issue_valid <= 1'b0;
         end else begin
@@ -223,7 +245,7 @@ module psw_input #(
     end
 
     // A configuration that closes a draw issues an empty last beat
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (issue_load) begin
             issue_mask          <= draw_beat ? head_mask : '0;
             issue_first         <= opens_draw;
@@ -233,7 +255,7 @@ module psw_input #(
     end
 
     psw_clock_gate u_gate_issue (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (data_load),
         .test_enable (scan_en),
         .gated_clock (issue_clock)
@@ -255,7 +277,7 @@ module psw_input #(
     logic        configuration_clock;
 
     psw_clock_gate u_gate_configuration (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (configuration_load | logic_reset),
         .test_enable (scan_en),
         .gated_clock (configuration_clock)
@@ -283,7 +305,7 @@ module psw_input #(
     logic [77:0] minimum_next;
     logic        minimum_clock;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         minimum_update <= configuration_load | logic_reset;
     end
 
@@ -296,7 +318,7 @@ module psw_input #(
     end
 
     psw_clock_gate u_gate_minimum (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (minimum_update),
         .test_enable (scan_en),
         .gated_clock (minimum_clock)
@@ -332,7 +354,7 @@ module psw_input #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             header_write_slot <= 2'd0;
             header_read_slot  <= 2'd0;
@@ -349,7 +371,7 @@ module psw_input #(
         logic [199:0] header_word;
 
         psw_clock_gate u_gate_header (
-            .clk         (clk),
+            .clk         (unit_clock),
             .enable      (header_push & (header_write_slot == slot[1:0])),
             .test_enable (scan_en),
             .gated_clock (header_clock)
@@ -384,12 +406,24 @@ module psw_input #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             credits <= 9'(POSITION_ROWS);
         end else begin
             credits <= credits_next;
         end
     end
+
+    // ========================================================================
+    // Occupancy
+    // ========================================================================
+    // A beat on the pins wakes the unit in psw, so only held work counts
+    // here. Credits count as held until every row has been read.
+    assign occupied = transfer_last
+                    | (count_base != 2'd0)
+                    | issue_valid
+                    | (header_count != 3'd0)
+                    | (credits != 9'(POSITION_ROWS))
+                    | minimum_update;
 
 endmodule

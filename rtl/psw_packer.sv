@@ -6,6 +6,8 @@ module psw_packer #(
 ) (
     input  logic                  clk,
     input  logic                  scan_en,
+    input  logic                  unit_enable,
+    output logic                  occupied,
     input  logic                  logic_reset,
 
     input  logic                  record_valid,
@@ -29,6 +31,18 @@ module psw_packer #(
     localparam int BUNDLE = 53 * LANES;
     localparam int PAIRS  = (LANES + 1) / 2;
     localparam int SPREAD = BUNDLE + 255;
+
+    // ------------------------------------------------------------------------
+    // Unit clock
+    // ------------------------------------------------------------------------
+    logic unit_clock;
+
+    psw_clock_gate u_gate_unit (
+        .clk         (clk),
+        .enable      (unit_enable),
+        .test_enable (scan_en),
+        .gated_clock (unit_clock)
+    );
 
     // ------------------------------------------------------------------------
     // Stage valids and advances
@@ -72,7 +86,7 @@ module psw_packer #(
 
     assign skid_load = take & ~sum_free;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             skid_valid <= 1'b0;
         end else if (skid_load) begin
@@ -83,7 +97,7 @@ module psw_packer #(
     end
 
     psw_clock_gate u_gate_skid (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (skid_load),
         .test_enable (scan_en),
         .gated_clock (skid_clock)
@@ -138,7 +152,7 @@ module psw_packer #(
     logic [BUNDLE-1:0]   shifted [PAIRS];
     logic [BUNDLE-1:0]   bundle;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             sum_valid <= 1'b0;
         end else if (sum_free) begin
@@ -147,7 +161,7 @@ module psw_packer #(
     end
 
     psw_clock_gate u_gate_sum (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (sum_load),
         .test_enable (scan_en),
         .gated_clock (sum_clock)
@@ -227,7 +241,7 @@ module psw_packer #(
 
     assign offset_sum = {1'b0, offset} + {1'b0, sum_total};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             offset <= 8'd0;
         end else if (bundle_load) begin
@@ -246,7 +260,7 @@ module psw_packer #(
     logic              bundle_last;
     logic              bundle_clock;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             bundle_valid <= 1'b0;
         end else if (bundle_free) begin
@@ -255,7 +269,7 @@ module psw_packer #(
     end
 
     psw_clock_gate u_gate_bundle (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (bundle_load),
         .test_enable (scan_en),
         .gated_clock (bundle_clock)
@@ -280,7 +294,7 @@ module psw_packer #(
     logic              place_last;
     logic              place_clock;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             place_valid <= 1'b0;
         end else if (place_free) begin
@@ -289,7 +303,7 @@ module psw_packer #(
     end
 
     psw_clock_gate u_gate_place (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (place_load),
         .test_enable (scan_en),
         .gated_clock (place_clock)
@@ -342,7 +356,7 @@ module psw_packer #(
     assign accumulator_load = crossing_step | flush_step | place_retire;
     assign header_ready     = want_header & output_free;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             header_sent   <= 1'b0;
             crossing_sent <= 1'b0;
@@ -357,7 +371,7 @@ module psw_packer #(
 
     // The accumulator is cleared at reset because the first draw merges into it
     psw_clock_gate u_gate_accumulator (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (accumulator_load | logic_reset),
         .test_enable (scan_en),
         .gated_clock (accumulator_clock)
@@ -376,7 +390,7 @@ module psw_packer #(
     // ------------------------------------------------------------------------
     // Output register
     // ------------------------------------------------------------------------
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             word_valid <= 1'b0;
         end else if (output_free) begin
@@ -385,7 +399,7 @@ module psw_packer #(
     end
 
     psw_clock_gate u_gate_word (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (word_load),
         .test_enable (scan_en),
         .gated_clock (word_clock)
@@ -401,5 +415,16 @@ module psw_packer #(
         end
         word_header <= header_step;
     end
+
+    // ------------------------------------------------------------------------
+    // Occupancy
+    // ------------------------------------------------------------------------
+    assign occupied = skid_valid
+                    | sum_valid
+                    | bundle_valid
+                    | place_valid
+                    | header_sent
+                    | crossing_sent
+                    | word_valid;
 
 endmodule

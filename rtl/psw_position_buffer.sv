@@ -4,6 +4,8 @@
 module psw_position_buffer (
     input  logic        clk,
     input  logic        scan_en,
+    input  logic        unit_enable,
+    output logic        occupied,
     input  logic        logic_reset,
 
     input  logic        write_valid,
@@ -15,6 +17,18 @@ module psw_position_buffer (
 );
 
     // ========================================================================
+    // Unit clock
+    // ========================================================================
+    logic unit_clock;
+
+    psw_clock_gate u_gate_unit (
+        .clk         (clk),
+        .enable      (unit_enable),
+        .test_enable (scan_en),
+        .gated_clock (unit_clock)
+    );
+
+    // ========================================================================
     // Bank selection
     // ========================================================================
     // Even entries live in bank 0 and odd entries in bank 1, so each bank
@@ -24,12 +38,13 @@ module psw_position_buffer (
     logic             pop;
     logic [1:0]       bank_valid;
     logic [1:0][63:0] bank_data;
+    logic [1:0]       bank_occupied;
 
     assign read_valid = bank_valid[read_bank];
     assign read_data  = bank_data[read_bank];
     assign pop        = read_pop & read_valid;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             write_bank <= 1'b0;
             read_bank  <= 1'b0;
@@ -90,7 +105,7 @@ module psw_position_buffer (
         assign hold_load   = incoming & ~bypass;
         assign output_load = capture | bypass;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge unit_clock) begin
             if (logic_reset) begin
                 hold_valid    <= 1'b0;
                 parked        <= 1'b0;
@@ -108,7 +123,7 @@ module psw_position_buffer (
 
         // Holding register
         psw_clock_gate u_gate_hold (
-            .clk         (clk),
+            .clk         (unit_clock),
             .enable      (hold_load),
             .test_enable (scan_en),
             .gated_clock (hold_clock)
@@ -120,7 +135,7 @@ module psw_position_buffer (
 
         // Macro
         psw_sram_128x64 u_sram (
-            .clk          (clk),
+            .clk          (unit_clock),
             .scan_en      (scan_en),
             .enable       (prefetch | write_access),
             .write_enable (write_access),
@@ -131,7 +146,7 @@ module psw_position_buffer (
 
         // Output register
         psw_clock_gate u_gate_output (
-            .clk         (clk),
+            .clk         (unit_clock),
             .enable      (output_load),
             .test_enable (scan_en),
             .gated_clock (output_clock)
@@ -143,6 +158,13 @@ module psw_position_buffer (
 
         assign bank_valid[bank] = output_valid;
         assign bank_data[bank]  = output_data;
+
+        assign bank_occupied[bank] = hold_valid | parked | output_valid | ~stored_empty;
     end
+
+    // ========================================================================
+    // Occupancy
+    // ========================================================================
+    assign occupied = |bank_occupied;
 
 endmodule

@@ -4,6 +4,8 @@
 module psw_quantizer (
     input  logic        clk,
     input  logic        scan_en,
+    input  logic        unit_enable,
+    output logic        occupied,
     input  logic        logic_reset,
 
     input  logic        in_valid,
@@ -16,6 +18,18 @@ module psw_quantizer (
     output logic        out_valid,
     output logic [63:0] out_word
 );
+
+    // ========================================================================
+    // Unit clock
+    // ========================================================================
+    logic unit_clock;
+
+    psw_clock_gate u_gate_unit (
+        .clk         (clk),
+        .enable      (unit_enable),
+        .test_enable (scan_en),
+        .gated_clock (unit_clock)
+    );
 
     // ========================================================================
     // Stage 1: coordinates to fixed point
@@ -38,7 +52,7 @@ module psw_quantizer (
 
     assign stage1_load = in_valid & in_flags[0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             stage1_valid <= 1'b0;
         end else begin
@@ -46,14 +60,14 @@ module psw_quantizer (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (in_valid) begin
             stage1_flags <= in_flags;
         end
     end
 
     psw_clock_gate u_gate_stage1 (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (stage1_load),
         .test_enable (scan_en),
         .gated_clock (stage1_clock)
@@ -81,7 +95,7 @@ module psw_quantizer (
 
     assign stage2_load = stage1_valid & stage1_flags[0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             stage2_valid <= 1'b0;
         end else begin
@@ -89,14 +103,14 @@ module psw_quantizer (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (stage1_valid) begin
             stage2_flags <= stage1_flags;
         end
     end
 
     psw_clock_gate u_gate_stage2 (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (stage2_load),
         .test_enable (scan_en),
         .gated_clock (stage2_clock)
@@ -141,7 +155,7 @@ module psw_quantizer (
 
     assign stage3_load = stage2_valid & stage2_flags[0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             stage3_valid <= 1'b0;
         end else begin
@@ -149,14 +163,14 @@ module psw_quantizer (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (stage2_valid) begin
             stage3_flags <= stage2_flags;
         end
     end
 
     psw_clock_gate u_gate_stage3 (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (stage3_load),
         .test_enable (scan_en),
         .gated_clock (stage3_clock)
@@ -169,5 +183,10 @@ module psw_quantizer (
     // Row word
     assign out_valid = stage3_valid;
     assign out_word  = {13'd0, stage3_flags, stage3_position};
+
+    // ========================================================================
+    // Occupancy
+    // ========================================================================
+    assign occupied = stage1_valid | stage2_valid | stage3_valid;
 
 endmodule

@@ -4,6 +4,8 @@
 module psw_stage_buffer (
     input  logic         clk,
     input  logic         scan_en,
+    input  logic         unit_enable,
+    output logic         occupied,
     input  logic         port_reset,
     input  logic         logic_reset,
 
@@ -21,6 +23,18 @@ module psw_stage_buffer (
     localparam int HEADERS     = 16;
     localparam int STORE_LIMIT = 508;
     localparam int QUEUE_LIMIT = HEADERS - 2;
+
+    // ------------------------------------------------------------------------
+    // Unit clock
+    // ------------------------------------------------------------------------
+    logic unit_clock;
+
+    psw_clock_gate u_gate_unit (
+        .clk         (clk),
+        .enable      (unit_enable),
+        .test_enable (scan_en),
+        .gated_clock (unit_clock)
+    );
 
     // ------------------------------------------------------------------------
     // Word positions
@@ -66,7 +80,7 @@ module psw_stage_buffer (
     assign single_write = pair_pending & ~take & ~read_wanted;
 
     psw_clock_gate u_gate_pair (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (take & ~in_position[0]),
         .test_enable (scan_en),
         .gated_clock (pair_clock)
@@ -76,7 +90,7 @@ module psw_stage_buffer (
         pair_word <= word_data;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             in_position     <= 10'd0;
             commit_position <= 10'd0;
@@ -114,7 +128,7 @@ module psw_stage_buffer (
     assign read_wanted = (commit_position != fetch_position) & read_room;
     assign read_issue  = ~pair_write & read_wanted;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             fetch_position <= 10'd0;
             land_position  <= 10'd0;
@@ -130,7 +144,7 @@ module psw_stage_buffer (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (read_issue) begin
             landing_position <= fetch_position[1:0];
             landing_pair     <= read_pair;
@@ -158,7 +172,7 @@ module psw_stage_buffer (
 
     for (genvar macro = 0; macro < 8; macro++) begin : g_memory
         psw_sram_256x64 u_memory (
-            .clk          (clk),
+            .clk          (unit_clock),
             .scan_en      (scan_en),
             .enable       (memory_enable),
             .write_enable (memory_write),
@@ -190,7 +204,7 @@ module psw_stage_buffer (
         logic [255:0] entry_word;
 
         psw_clock_gate u_gate_entry (
-            .clk         (clk),
+            .clk         (unit_clock),
             .enable      (queue_load[entry]),
             .test_enable (scan_en),
             .gated_clock (entry_clock)
@@ -219,7 +233,7 @@ module psw_stage_buffer (
     assign header_match = (header_count != 5'd0) & (header_position[header_read[3:0]] == out_position);
 
     psw_clock_gate u_gate_header (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (header_push),
         .test_enable (scan_en),
         .gated_clock (header_clock)
@@ -229,7 +243,7 @@ module psw_stage_buffer (
         header_position[header_write[3:0]] <= in_position;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             header_write <= 5'd0;
         end else if (header_push) begin
@@ -246,7 +260,7 @@ module psw_stage_buffer (
 
     assign stored = in_position - fetch_position;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
             word_ready <= 1'b0;
         end else begin
@@ -271,7 +285,7 @@ module psw_stage_buffer (
     assign out_next       = out_position + 10'd1;
     assign header_next    = header_match ? header_read + 5'd1 : header_read;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (port_reset) begin
             packed_valid <= 1'b0;
         end else if (~packed_valid | packed_ready) begin
@@ -280,7 +294,7 @@ module psw_stage_buffer (
     end
 
     psw_clock_gate u_gate_position (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (output_load | logic_reset),
         .test_enable (scan_en),
         .gated_clock (position_clock)
@@ -299,7 +313,7 @@ module psw_stage_buffer (
     end
 
     psw_clock_gate u_gate_output (
-        .clk         (clk),
+        .clk         (unit_clock),
         .enable      (output_load),
         .test_enable (scan_en),
         .gated_clock (output_clock)
@@ -308,5 +322,15 @@ module psw_stage_buffer (
     always_ff @(posedge output_clock) begin
         packed_data <= queue_word[out_position[1:0]];
     end
+
+    // ------------------------------------------------------------------------
+    // Occupancy
+    // ------------------------------------------------------------------------
+    assign occupied = pair_pending
+                    | (commit_position != fetch_position)
+                    | landing
+                    | queue_nonempty
+                    | (header_count != 5'd0)
+                    | packed_valid;
 
 endmodule
