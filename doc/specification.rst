@@ -284,9 +284,79 @@ always loaded before use have no reset.
 Scan flops (``SDFHx*``, whose QN output inverts the chains) replace the
 flops after the floorplan and are stitched by location after the first
 global placement into 16 chains, one for each pair of scan ports. The
-16,752 flops give chains of about 1,050 flops, more than the plan's 800,
+16,762 flops give chains of about 1,050 flops, more than the plan's 800,
 because the register count came out higher than planned and the port
 count is fixed. Shift at 10 ns leaves ample time for that length.
+
+5.1 Unit clock gates
+--------------------
+
+The gates nest two deep. Every unit has one more gate, ``u_gate_unit``,
+whose output clocks the unit's leaf gates, its SRAM wrapper gates and the
+registers that had no gate of their own. The hash banks share the hash
+unit's gate, and a lane's quantizer and position buffer each have a gate
+driven by the same lane flag. Only the reset synchronizer, the awake
+flags and the input unit's pin registers (the two entries and their
+gates, ``transfer_last`` and ``vertex_ready``) stay on the free clock,
+because they must follow a beat offered in the same cycle.
+
+The enable of a unit gate is a flag register on the free clock
+(``input_awake``, ``lane_awake``, ``hash_awake``, ``index_awake``,
+``emitter_awake``, ``packer_awake``, ``stage_awake``) that drives the
+gate directly. The emitter and the delta coder share ``emitter_awake``.
+A flag is set one cycle ahead. If any register of a unit changes at edge
+e+1, or any of its leaf gates is enabled for that edge, the flag must be 1
+from edge e to edge e+1, so its next value must be 1 between edges e-1
+and e. The next value is the OR of ``port_reset``, ``logic_reset``, the
+unit's ``occupied`` output and the wake terms below. ``occupied`` is an
+OR of register outputs that mark work held in the unit, such as valid
+bits, FIFOs held as pointer pairs and pending flags. Data that waits for a
+new transfer (a partial index beat, the previous position of the delta
+coder) does not count, because it changes only with that transfer. The
+terms of each unit are listed in the table below.
+
+===================  ==============================================  ============================  ===========================================
+Unit                 Occupied                                        Wake terms                    Reason for the wake terms
+===================  ==============================================  ============================  ===========================================
+input                ``transfer_last``, ``count_base`` not 0,        ``vertex_valid``              A beat taken at edge e is counted at
+                     ``issue_valid``, header count not 0, credits                                  e+1, and the pin is the only earlier
+                     not all returned, ``minimum_update``                                          sign of it. Credits come back through
+                                                                                                   ``position_pop`` while the input is idle.
+lane (quantizer and  stage valids 1 to 3, and for each bank the      input occupied                An issue transfer needs ``issue_valid``,
+position buffer)     holding, parked and output valids and write                                   which is loaded from an input entry one
+                     pointer not equal to read pointer                                             edge earlier.
+hash                 ``stage_valid``, queue count not 0, H2 to H4    input occupied                As for the lanes.
+                     valids, H5 new and insert flags, bank read
+                     stages, outcome counts not 0, beat count not
+                     0, ``result_valid``
+index builder        pending flush or pad, beat buffer, index SRAM   hash occupied                 A result transfer needs ``result_valid``,
+                     and output queue pointer pairs not equal,                                     which the hash unit loads from its beat
+                     ``landing``, ``index_valid``                                                  and outcome queues one edge earlier.
+emitter and delta    ``emit_valid``, ``code_valid``,                 hash occupied                 As for the index builder.
+coder                ``record_valid``
+packer               skid, sum, bundle and place valids, header and  delta coder occupied          A record transfer needs ``record_valid``,
+                     crossing sent flags, ``word_valid``                                           loaded from ``code_valid`` one edge
+                                                                                                   earlier. The draw header is read only
+                                                                                                   while a place stage is valid.
+stage buffer         word positions not equal (in and commit,        packer occupied               A word transfer needs ``word_valid``,
+                     commit and fetch, land and out), ``landing``,                                 loaded from the place stage one edge
+                     header count not 0, ``packed_valid``                                          earlier.
+===================  ==============================================  ============================  ===========================================
+
+The ready inputs of every stream act only on a unit that holds a valid
+beat, so they need no wake term. ``port_reset`` is one edge ahead of
+``logic_reset``, so every unit gate is open from the first edge that
+samples ``logic_reset`` and at the edge after the last one, where the
+ready registers and the minimum update first leave their reset values.
+The minimum reset length and the release edges of the interface document
+are unchanged. In scan shift ``scan_en`` opens every unit gate as well as
+every leaf gate, so every flop shifts, and in capture the gates follow
+their enables. Each enable comes straight from its flag flop, so no
+logic lies in front of a unit gate's enable pin. Note that a unit gate
+sits near the root of the tree and is clocked well before the flag flop
+that enables it, which the enable path must absorb. The ``vertex_valid``
+term reaches ``input_awake`` through an OR, within the 365 ps budget of
+the vertex input.
 
 6. Timing Budgets
 =================
