@@ -3,6 +3,14 @@
 # ============================================================================
 source [file join [file dirname [info script]] reports.tcl]
 
+# ============================================================================
+# Scan chains
+# ============================================================================
+# A link between two clock gate groups shares little of the tree, so it
+# needs hold cells at FF. The chains are stitched again by group and leaf
+# cell now that the tree stands.
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 estimate_parasitics -placement
 
 # ============================================================================
