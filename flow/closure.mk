@@ -5,12 +5,10 @@
 # ============================================================================
 # Clock tree
 # ============================================================================
-export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
-export CLOCK_WIRE_LAYER       = M5
 export CTS_ARGS               = -buf_list $(CTS_BUF_LIST)
 
 # The tree is built with the slow corner's libraries alone. With the fast
