@@ -685,6 +685,7 @@ module psw_hash #(
             .LANES (LANES)
         ) u_bank (
             .clk          (unit_clock),
+            .memory_clock (clk),
             .scan_en      (scan_en),
             .logic_reset  (logic_reset),
             .read_load    (read_load[bank]),

@@ -5,6 +5,7 @@ module psw_hash_bank #(
     parameter int LANES = 4
 ) (
     input  logic                clk,
+    input  logic                memory_clock,
     input  logic                scan_en,
     input  logic                logic_reset,
 
@@ -100,7 +101,7 @@ module psw_hash_bank #(
     assign table_address = write ? write_set : h2_set;
 
     psw_sram_256x34 u_table (
-        .clk          (clk),
+        .clk          (memory_clock),
         .scan_en      (scan_en),
         .enable       (table_enable),
         .write_enable (write),

@@ -215,7 +215,7 @@ module psw_index_builder #(
 
     for (genvar macro = 0; macro < 4; macro++) begin : g_memory
         psw_sram_256x32 u_memory (
-            .clk          (unit_clock),
+            .clk          (clk),
             .scan_en      (scan_en),
             .enable       (memory_enable),
             .write_enable (memory_write),

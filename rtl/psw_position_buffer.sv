@@ -135,7 +135,7 @@ module psw_position_buffer (
 
         // Macro
         psw_sram_128x64 u_sram (
-            .clk          (unit_clock),
+            .clk          (clk),
             .scan_en      (scan_en),
             .enable       (prefetch | write_access),
             .write_enable (write_access),

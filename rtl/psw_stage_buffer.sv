@@ -172,7 +172,7 @@ module psw_stage_buffer (
 
     for (genvar macro = 0; macro < 8; macro++) begin : g_memory
         psw_sram_256x64 u_memory (
-            .clk          (unit_clock),
+            .clk          (clk),
             .scan_en      (scan_en),
             .enable       (memory_enable),
             .write_enable (memory_write),
