@@ -37,6 +37,14 @@ ORFS_MAKE       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # also pads the ends that meet it.
 export HOLD_REPAIR_ARGS := -hold_missed_only
 
+# The tree builder leaves skew on purpose where data paths have slack and
+# cells are saved, unless a limit bounds it. Given several buffer sizes it
+# clocked SRAM branches up to 94 ps early that way. A limit of 0 balances
+# every branch and keeps later repair off the tree. Leaves aim at a 50 ps
+# slew at the registers instead of the 33 ps taken from the libraries, so
+# that they need fewer and smaller buffers.
+export CTS_TOOL_ARGS := -max_skew 0 -max_slew 50
+
 # ============================================================================
 # Pictures
 # ============================================================================
