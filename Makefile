@@ -61,7 +61,7 @@ STAMP_floorplan = $(SYNTH_NET) $(SYNTH_SDC) flow/config.mk flow/outline.tcl flow
                   flow/pin_order.tcl flow/scan_swap.tcl flow/scan_timing.tcl flow/tapcell.tcl flow/pdn.tcl
 STAMP_place     = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/place_report.tcl
 STAMP_cts       = $(SYNTH_SDC) flow/closure.mk flow/cts.tcl flow/reports.tcl \
-                  flow/scan_timing.tcl flow/scan_order.tcl flow/scan_restitch.tcl
+                  flow/scan_timing.tcl flow/scan_order.tcl flow/scan_restitch.tcl tools/tools.mk
 STAMP_grt       = flow/closure.mk flow/route_layers.tcl flow/global_route.tcl flow/reports.tcl
 STAMP_route     = flow/closure.mk
 STAMP_eco       = flow/closure.mk flow/eco.tcl flow/extract.tcl flow/reports.tcl
