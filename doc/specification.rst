@@ -283,7 +283,11 @@ always loaded before use have no reset.
 
 Scan flops (``SDFHx*``, whose QN output inverts the chains) replace the
 flops after the floorplan and are stitched by location after the first
-global placement into 16 chains, one for each pair of scan ports. The
+global placement into 16 chains, one for each pair of scan ports. Once
+the clock tree is built, the chains are stitched again, in the same 16
+stripes and lengths, ordered by clock gate, then by the tree cell that
+drives the clock pin, then by location. A link between flops of one
+leaf then needs no hold repair in shift. The
 16,762 flops give chains of about 1,050 flops, more than the plan's 800,
 because the register count came out higher than planned and the port
 count is fixed. Shift at 10 ns leaves ample time for that length.
@@ -292,13 +296,18 @@ count is fixed. Shift at 10 ns leaves ample time for that length.
 --------------------
 
 The gates nest two deep. Every unit has one more gate, ``u_gate_unit``,
-whose output clocks the unit's leaf gates, its SRAM wrapper gates and the
-registers that had no gate of their own. The hash banks share the hash
-unit's gate, and a lane's quantizer and position buffer each have a gate
-driven by the same lane flag. Only the reset synchronizer, the awake
-flags and the input unit's pin registers (the two entries and their
-gates, ``transfer_last`` and ``vertex_ready``) stay on the free clock,
-because they must follow a beat offered in the same cycle.
+whose output clocks the unit's leaf gates and the registers that had no
+gate of their own. The hash banks share the hash unit's gate, and a
+lane's quantizer and position buffer each have a gate driven by the same
+lane flag. The reset synchronizer, the awake flags and the input unit's
+pin registers (the two entries and their gates, ``transfer_last`` and
+``vertex_ready``) stay on the free clock, because they must follow a beat
+offered in the same cycle. The 36 SRAM wrapper gates stay on the free
+clock too, as in release 1.0, where the tree builder balances their
+one-pin branches with the flops. Nested under a unit gate, they were
+clocked up to 92 ps before the flop mean in the first tree built (r07
+trials). Their enables are access strobes, which are 0 while the unit
+sleeps, so at idle only their clock pins toggle.
 
 The enable of a unit gate is a flag register on the free clock
 (``input_awake``, ``lane_awake``, ``hash_awake``, ``index_awake``,
