@@ -3,7 +3,8 @@
 # ============================================================================
 include tools/checks_tools.mk
 
-CHECKS        := x_after_reset scan_shift clock_report utilization slvt_share hold_buffers idle_power
+CHECKS        := x_after_reset scan_shift clock_report utilization slvt_share hold_buffers idle_power \
+                 lost_edges
 CHECKS_BUILD  := $(BUILD_DIR)/checks
 CHECK_TIMEOUT ?= 1800
 CHECK_RUN      = timeout $(CHECK_TIMEOUT)
@@ -212,6 +213,41 @@ power-groups:
 	    $(CHECK_RUN) $(PNR_CMD) signoff/checks/power_groups.tcl > $(POWER_DIR)/power_groups.log 2>&1 || \
 	    (tail -5 $(POWER_DIR)/power_groups.log; exit 1)
 	@sed -n '/ run, /,/^POWER GROUPS/p' $(POWER_DIR)/power_groups.log
+
+# ============================================================================
+# Lost clock edges
+# ============================================================================
+# Every run of the testbench and the unit gate cases, on the RTL and on the
+# synthesized netlist. Every clock gate is watched in both. On the netlist,
+# the flops clocked straight from a unit gate are watched too, from a list
+# that the search writes into the check's folder.
+LOST_DIR       = $(CHECKS_BUILD)/lost_edges
+LOST_RTL_DIR  ?= rtl
+LOST_RTL       = $(sort $(wildcard $(LOST_RTL_DIR)/*.sv) $(wildcard tb/cells/*.sv))
+LOST_NETLIST  ?= $(SYNTH_NET)
+LOST_MONITOR  := signoff/checks/lost_edges.sv
+LOST_CASES_TB := signoff/checks/unit_gate_cases_tb.sv
+LOST_RUNS     := workload_1 idle_1 index_stall_1 packed_stall_1 config_1 segment_1 repeat_1 reset_1 \
+                 random_1 random_2 cases_1
+LOST_LOGS      = $(foreach view,rtl netlist,$(foreach run,$(LOST_RUNS) unit_gate_cases,$(LOST_DIR)/$(view)_$(run).log))
+
+lost_rtl     = $(CHECK_RUN) $(SIM_CMD) $(SIM_TOP) $(1) $(LOST_RTL) $(MACRO_MODELS) $(LOST_MONITOR)
+lost_netlist = $(CHECK_RUN) $(SIM_CMD) $(SIM_NETLIST) $(SIM_TOP) $(1) $(LOST_NETLIST) $(LOST_DIR)/cell_models.v \
+               $(MACRO_MODELS) $(LOST_MONITOR) $(LOST_DIR)/unit_flops.sv
+
+check-lost-edges:
+	@$(call prepare,lost_edges)
+	@$(call models,$(LOST_DIR)) || true
+	@python3 signoff/checks/unit_flops.py $(LOST_NETLIST) $(LOST_DIR)/unit_flops.sv > $(LOST_DIR)/unit_flops.log 2>&1 || true
+	@for run in $(LOST_RUNS); do \
+	    test=$${run%_*}; seed=$${run##*_}; \
+	    $(call lost_rtl,psw_tb $(BENCH_FILES)) +test=$$test +seed=$$seed > $(LOST_DIR)/rtl_$$run.log 2>&1; \
+	    $(call lost_netlist,psw_tb $(BENCH_FILES)) +test=$$test +seed=$$seed > $(LOST_DIR)/netlist_$$run.log 2>&1; \
+	 done || true
+	@$(call lost_rtl,unit_gate_cases_tb $(LOST_CASES_TB)) > $(LOST_DIR)/rtl_unit_gate_cases.log 2>&1 || true
+	@$(call lost_netlist,unit_gate_cases_tb $(LOST_CASES_TB)) > $(LOST_DIR)/netlist_unit_gate_cases.log 2>&1 || true
+	@python3 signoff/checks/lost_edges.py --flops $(LOST_DIR)/unit_flops.log $(LOST_LOGS) > $(LOST_DIR)/lost_edges.log 2>&1 || true
+	$(call verdict,lost_edges,0)
 
 # ============================================================================
 # Bad inputs
