@@ -59,6 +59,18 @@ def main():
     for clock, unit in sorted(unit_clocks.items(), key=lambda item: item[1]):
         print(f"unit gate {unit} clock {plain(clock)}")
 
+    gates = len(unit_clocks)
+
+    # Buffers on a unit clock carry it on
+    grown = True
+    while grown:
+        grown = False
+        for cell, name, pins in cells:
+            if cell.startswith(("BUF", "HB")) and pins.get("A") in unit_clocks and pins.get("Y") not in unit_clocks:
+                unit_clocks[pins["Y"]] = unit_clocks[pins["A"]]
+                print(f"buffer {plain(name)} on the clock of {unit_clocks[pins['A']]}")
+                grown = True
+
     # Flops on those nets
     binds = []
     per_unit = Counter()
@@ -72,7 +84,7 @@ def main():
         else:
             print(f"flop {plain(name)} has no Q or QN")
             return 1
-        label = plain(name).replace("$_DFF_P_", "")
+        label = re.sub(r"\$_\w+_$", "", plain(name))
         per_unit[unit_clocks[pins["CLK"]]] += 1
         binds.append(
             f"bind psw psw_lost_edge_flop #(.NAME(\"{label}\")) u_lost_edge_flop_{len(binds)} (\n"
@@ -89,8 +101,8 @@ def main():
 
     for unit, count in sorted(per_unit.items()):
         print(f"unit {unit} flops {count}")
-    print(f"UNIT FLOPS gates {len(unit_clocks)} flops {len(binds)}")
-    if not unit_clocks:
+    print(f"UNIT FLOPS gates {gates} flops {len(binds)}")
+    if not gates:
         print(f"no {UNIT_GATE} clock gate in {args.netlist}")
         return 1
     return 0
