@@ -263,3 +263,27 @@ $(CHECKS_BUILD)/cases/%.rtl: tests/cases/checks/%.patch FORCE
 $(CHECKS_BUILD)/cases/%.odb: tests/cases/checks/%.tcl FORCE
 	@mkdir -p $(@D)
 	STAGE_DB=$(CASE_DB) OUTPUT=$@ $(CHECK_RUN) $(PNR_CMD) $< > $(@:.odb=.log) 2>&1 || (tail -5 $(@:.odb=.log); exit 1)
+
+# The lost-edge case needs a netlist of its patched RTL, synthesized as the
+# flow does. It is caught only when the check fails with lost edges, so a
+# crash or a missing unit gate does not count.
+LOST_CASE     := lost_edges_wake_term
+LOST_CASE_RTL  = $(CHECKS_BUILD)/cases/$(LOST_CASE).rtl
+LOST_CASE_NET  = $(CHECKS_BUILD)/cases/$(LOST_CASE).synth
+
+.PHONY: check-lost-edges-case
+check-lost-edges-case: private NUM_CORES = $(CHECK_THREADS)
+check-lost-edges-case: $(LOST_CASE_RTL)
+	@rm -rf $(LOST_CASE_NET) && mkdir -p $(LOST_CASE_NET)
+	@SYNTH_TOP=psw SYNTH_RTL="$$(ls $(LOST_CASE_RTL)/*.sv)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_LIBS="$(SYNTH_LIBS)" \
+	 SYNTH_OUT_DIR=$(LOST_CASE_NET) SYNTH_THREADS=$(SYNTH_THREADS) \
+	 $(CHECK_RUN) $(SYNTH_CMD) > $(LOST_CASE_NET)/synth.log 2>&1 || (tail -20 $(LOST_CASE_NET)/synth.log; exit 1)
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-lost-edges \
+	        LOST_RTL_DIR=$(LOST_CASE_RTL) LOST_NETLIST=$(LOST_CASE_NET)/psw.v > $(LOST_CASE_NET)/check.log 2>&1; then \
+	    echo "CASE $(LOST_CASE) not caught: the check passed"; exit 1; \
+	 fi
+	@line=$$(grep -h "^CHECK lost_edges " $(LOST_DIR)/lost_edges.log | tail -1); \
+	 case "$$line" in \
+	    "CHECK lost_edges FAIL 0 "*|"") echo "CASE $(LOST_CASE) not caught: $${line:-no verdict}"; exit 1;; \
+	    *) echo "CASE $(LOST_CASE) caught: $$line";; \
+	 esac

@@ -79,8 +79,8 @@ endmodule
 // Flop under a unit gate
 // ----------------------------------------------------------------------------
 // A flop that was not clocked at an edge of the free clock must have held
-// its state, so its D before that edge must equal its state. Unknown values
-// before the first reset are not judged.
+// its state, so its D before that edge must equal its state. A flop with an
+// unknown D or state, as before the first reset, is not judged.
 module psw_lost_edge_flop #(
     parameter string NAME = ""
 ) (
