@@ -412,6 +412,37 @@ interface document, reads the reference model's cases, and measures the
 throughput in its ``workload`` run, which also gives the activity for
 power. The runs are listed in the testbench's own document.
 
+The unit gates add a hazard that the port streams may hide: a unit whose
+gate is closed at an edge at which it has work loses that edge. The own
+check ``make check-lost-edges`` runs every testbench run, and a bench of
+unit gate cases, on the RTL and on the synthesized netlist with monitors
+bound from outside the design. At every edge of the free clock, a clock
+gate whose enable or test enable was 1 before the edge must see its own
+clock input rise. On the netlist, every flop clocked straight from a
+``u_gate_unit`` output that is not clocked at an edge must have its D
+equal to its state before that edge. The cases are listed below.
+
+=========================  =============================================================
+Case                       Stimulus and expected result
+=========================  =============================================================
+First beat after release   A beat offered at the fourth edge after a reset release is
+                           taken at that edge, after power-up and after a later reset
+Beats after idle           A configuration beat, a draw's first beat, a single-vertex
+                           beat and a one-vertex draw, each after 12 to 15 idle cycles,
+                           all delivered
+Short reset from idle      Traffic, 30 idle cycles, then ``rst_n`` sampled low at
+                           exactly two edges: no output valid in the 60 cycles after,
+                           and the next draw starts from the reset configuration
+Empty last draw            A draw with no vertices as the last input: its header word
+                           and its beat of pads leave within 50 idle cycles
+Isolated draws             300 one-vertex draws, each followed by 20 idle cycles: all
+                           delivered, ``vertex_ready`` never low for 200 cycles
+=========================  =============================================================
+
+Every output of the cases is compared with the testbench's model of the
+interface document. The check fails on any lost edge, on any failed run,
+and when the design has no ``u_gate_unit``.
+
 Sign-off's mutant run catches every planted fault but one. The mutant
 that holds address bit 4 of a position buffer macro stuck survives,
 because that bit differs from its neighbours only once a macro holds more
