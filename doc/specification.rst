@@ -503,6 +503,9 @@ Beats after idle           A configuration beat, a draw's first beat, a single-v
 Short reset from idle      Traffic, 30 idle cycles, then ``rst_n`` sampled low at
                            exactly two edges: no output valid in the 60 cycles after,
                            and the next draw starts from the reset configuration
+Reset in mid-traffic       A four-vertex draw, then ``rst_n`` sampled low at exactly two
+                           edges 0 to 39 cycles after it was taken: no output valid from
+                           the logic reset until the next input, which is delivered
 Empty last draw            A draw with no vertices as the last input: its header word
                            and its beat of pads leave within 50 idle cycles
 Isolated draws             300 one-vertex draws, each followed by 20 idle cycles: all

@@ -12,7 +12,7 @@ module unit_gate_cases_tb;
     localparam real PERIOD_NS     = 0.69;
     localparam int  READY_LIMIT   = 200;
     localparam int  DRAIN_LIMIT   = 400;
-    localparam int  CYCLE_LIMIT   = 40000;
+    localparam int  CYCLE_LIMIT   = 60000;
     localparam int  ISOLATED_BEATS = 300;
 
     logic         clk = 1'b0;
@@ -306,6 +306,27 @@ module unit_gate_cases_tb;
         send({256'h0, vertex(32'd8, 32'h4000_0000, 32'h3f80_0000, 32'h3f80_0000),
               vertex(32'd6, 32'h3f80_0000, 32'h4000_0000, 32'h3f80_0000)}, 16'h0003 | END_OF_DRAW, 1'b1);
         drain();
+        end_case();
+
+        // Resets of minimum length at every cycle of a draw in flight. The
+        // outputs are not judged from the first low edge to the logic reset,
+        // because the data in flight is discarded there.
+        begin_case("short_reset_mid_traffic");
+        for (int offset = 0; offset < 40; offset++) begin
+            send({vertex(32'd34, 32'h4640_0000, 32'h3f80_0000, 32'h4500_0000),
+                  vertex(32'd33, 32'h3f80_0000, 32'h4640_0000, 32'h3f80_0000),
+                  vertex(32'd32, 32'h4500_0000, 32'h3f80_0000, 32'h4640_0000),
+                  vertex(32'd31, 32'h3f80_0000, 32'h4500_0000, 32'h3f80_0000)}, FOUR_LANES | END_OF_DRAW);
+            idle(offset);
+            judging = 1'b0;
+            pulse_reset(2);
+            repeat (2) @(posedge clk);
+            #(PERIOD_NS * 0.2);
+            judging = 1'b1;
+            idle(40);
+            send({384'h0, vertex(32'd7, 32'h3f80_0000, 32'h3f80_0000, 32'h3f80_0000)}, ONE_LANE | END_OF_DRAW);
+            drain();
+        end
         end_case();
 
         // An empty draw as the last input before idle
