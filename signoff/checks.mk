@@ -3,7 +3,8 @@
 # ============================================================================
 include tools/checks_tools.mk
 
-CHECKS        := x_after_reset scan_shift clock_report utilization slvt_share hold_buffers idle_power
+CHECKS        := x_after_reset scan_shift clock_report utilization slvt_share hold_buffers idle_power \
+                 lost_edges
 CHECKS_BUILD  := $(BUILD_DIR)/checks
 CHECK_TIMEOUT ?= 1800
 CHECK_RUN      = timeout $(CHECK_TIMEOUT)
@@ -214,6 +215,41 @@ power-groups:
 	@sed -n '/ run, /,/^POWER GROUPS/p' $(POWER_DIR)/power_groups.log
 
 # ============================================================================
+# Lost clock edges
+# ============================================================================
+# Every run of the testbench and the unit gate cases, on the RTL and on the
+# synthesized netlist. Every clock gate is watched in both. On the netlist,
+# the flops clocked straight from a unit gate are watched too, from a list
+# that the search writes into the check's folder.
+LOST_DIR       = $(CHECKS_BUILD)/lost_edges
+LOST_RTL_DIR  ?= rtl
+LOST_RTL       = $(sort $(wildcard $(LOST_RTL_DIR)/*.sv) $(wildcard tb/cells/*.sv))
+LOST_NETLIST  ?= $(SYNTH_NET)
+LOST_MONITOR  := signoff/checks/lost_edges.sv
+LOST_CASES_TB := signoff/checks/unit_gate_cases_tb.sv
+LOST_RUNS     := workload_1 idle_1 index_stall_1 packed_stall_1 config_1 segment_1 repeat_1 reset_1 \
+                 random_1 random_2 cases_1
+LOST_LOGS      = $(foreach view,rtl netlist,$(foreach run,$(LOST_RUNS) unit_gate_cases,$(LOST_DIR)/$(view)_$(run).log))
+
+lost_rtl     = $(CHECK_RUN) $(SIM_CMD) $(SIM_TOP) $(1) $(LOST_RTL) $(MACRO_MODELS) $(LOST_MONITOR)
+lost_netlist = $(CHECK_RUN) $(SIM_CMD) $(SIM_NETLIST) $(SIM_TOP) $(1) $(LOST_NETLIST) $(LOST_DIR)/cell_models.v \
+               $(MACRO_MODELS) $(LOST_MONITOR) $(LOST_DIR)/unit_flops.sv
+
+check-lost-edges:
+	@$(call prepare,lost_edges)
+	@$(call models,$(LOST_DIR)) || true
+	@python3 signoff/checks/unit_flops.py $(LOST_NETLIST) $(LOST_DIR)/unit_flops.sv > $(LOST_DIR)/unit_flops.log 2>&1 || true
+	@for run in $(LOST_RUNS); do \
+	    test=$${run%_*}; seed=$${run##*_}; \
+	    $(call lost_rtl,psw_tb $(BENCH_FILES)) +test=$$test +seed=$$seed > $(LOST_DIR)/rtl_$$run.log 2>&1; \
+	    $(call lost_netlist,psw_tb $(BENCH_FILES)) +test=$$test +seed=$$seed > $(LOST_DIR)/netlist_$$run.log 2>&1; \
+	 done || true
+	@$(call lost_rtl,unit_gate_cases_tb $(LOST_CASES_TB)) > $(LOST_DIR)/rtl_unit_gate_cases.log 2>&1 || true
+	@$(call lost_netlist,unit_gate_cases_tb $(LOST_CASES_TB)) > $(LOST_DIR)/netlist_unit_gate_cases.log 2>&1 || true
+	@python3 signoff/checks/lost_edges.py --flops $(LOST_DIR)/unit_flops.log $(LOST_LOGS) > $(LOST_DIR)/lost_edges.log 2>&1 || true
+	$(call verdict,lost_edges,0)
+
+# ============================================================================
 # Bad inputs
 # ============================================================================
 # Each script in tests/cases/checks edits a copy of a database, and each
@@ -227,3 +263,27 @@ $(CHECKS_BUILD)/cases/%.rtl: tests/cases/checks/%.patch FORCE
 $(CHECKS_BUILD)/cases/%.odb: tests/cases/checks/%.tcl FORCE
 	@mkdir -p $(@D)
 	STAGE_DB=$(CASE_DB) OUTPUT=$@ $(CHECK_RUN) $(PNR_CMD) $< > $(@:.odb=.log) 2>&1 || (tail -5 $(@:.odb=.log); exit 1)
+
+# The lost-edge case needs a netlist of its patched RTL, synthesized as the
+# flow does. It is caught only when the check fails with lost edges, so a
+# crash or a missing unit gate does not count.
+LOST_CASE     := lost_edges_wake_term
+LOST_CASE_RTL  = $(CHECKS_BUILD)/cases/$(LOST_CASE).rtl
+LOST_CASE_NET  = $(CHECKS_BUILD)/cases/$(LOST_CASE).synth
+
+.PHONY: check-lost-edges-case
+check-lost-edges-case: private NUM_CORES = $(CHECK_THREADS)
+check-lost-edges-case: $(LOST_CASE_RTL)
+	@rm -rf $(LOST_CASE_NET) && mkdir -p $(LOST_CASE_NET)
+	@SYNTH_TOP=psw SYNTH_RTL="$$(ls $(LOST_CASE_RTL)/*.sv)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_LIBS="$(SYNTH_LIBS)" \
+	 SYNTH_OUT_DIR=$(LOST_CASE_NET) SYNTH_THREADS=$(SYNTH_THREADS) \
+	 $(CHECK_RUN) $(SYNTH_CMD) > $(LOST_CASE_NET)/synth.log 2>&1 || (tail -20 $(LOST_CASE_NET)/synth.log; exit 1)
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-lost-edges \
+	        LOST_RTL_DIR=$(LOST_CASE_RTL) LOST_NETLIST=$(LOST_CASE_NET)/psw.v > $(LOST_CASE_NET)/check.log 2>&1; then \
+	    echo "CASE $(LOST_CASE) not caught: the check passed"; exit 1; \
+	 fi
+	@line=$$(grep -h "^CHECK lost_edges " $(LOST_DIR)/lost_edges.log | tail -1); \
+	 case "$$line" in \
+	    "CHECK lost_edges FAIL 0 "*|"") echo "CASE $(LOST_CASE) not caught: $${line:-no verdict}"; exit 1;; \
+	    *) echo "CASE $(LOST_CASE) caught: $$line";; \
+	 esac
