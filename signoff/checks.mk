@@ -93,6 +93,45 @@ check-x-after-reset:
 	$(call verdict,x_after_reset,0)
 
 # ============================================================================
+# Unit clock gates
+# ============================================================================
+# Every bench run is simulated twice on the RTL, as designed and with the
+# enable of every u_gate_unit forced to 1, and the output ports must agree
+# at every edge. The two simulations of a run go side by side, with one
+# thread each, because the simulator's build adds about one more core to
+# each and the check must stay within CHECK_THREADS.
+UNIT_GATE_DIR      = $(CHECKS_BUILD)/unit_gates
+UNIT_GATE_RTL_DIR ?= rtl
+UNIT_GATE_RTL      = $(sort $(wildcard $(UNIT_GATE_RTL_DIR)/*.sv) $(wildcard tb/cells/*.sv))
+UNIT_GATE_TB       = signoff/checks/unit_gate_trace.sv signoff/checks/unit_gate_probe.sv
+UNIT_GATE_RUNS    ?= workload idle index_stall packed_stall config segment repeat reset random random_seed2 cases
+UNIT_GATE_SHARE   ?= workload,idle
+UNIT_GATE_THREADS ?= 1
+
+check-unit-gates: private NUM_CORES = $(UNIT_GATE_THREADS)
+
+# A run named NAME_seedN is the test NAME with seed N
+unit_gate_run = $(CHECK_RUN) $(SIM_CMD) $(SIM_TOP) psw_tb $(BENCH_FILES) $(UNIT_GATE_RTL) $(MACRO_MODELS) \
+                $(UNIT_GATE_TB) $$arguments +port_trace=$(UNIT_GATE_DIR)/$$run.$(1).trace
+
+.PHONY: check-unit-gates
+check-unit-gates:
+	@$(call prepare,unit_gates)
+	@for run in $(UNIT_GATE_RUNS); do \
+	    case $$run in \
+	       *_seed*) arguments="+test=$${run%_seed*} +seed=$${run##*_seed}";; \
+	       *)       arguments="+test=$$run";; \
+	    esac; \
+	    $(call unit_gate_run,designed) > $(UNIT_GATE_DIR)/$$run.designed.log 2>&1 & \
+	    $(call unit_gate_run,open) +unit_gates_open > $(UNIT_GATE_DIR)/$$run.open.log 2>&1 & \
+	    wait; \
+	 done
+	@python3 signoff/checks/unit_gates.py --folder $(UNIT_GATE_DIR) --share $(UNIT_GATE_SHARE) $(UNIT_GATE_RUNS) \
+	    > $(UNIT_GATE_DIR)/unit_gates.log 2>&1 || true
+	@sed -n '/^Open share/,/^$$/p' $(UNIT_GATE_DIR)/unit_gates.log
+	$(call verdict,unit_gates,0)
+
+# ============================================================================
 # Scan shift
 # ============================================================================
 SCAN_DIR    = $(CHECKS_BUILD)/scan_shift
