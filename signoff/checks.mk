@@ -114,7 +114,7 @@ check-unit-gates: private NUM_CORES = $(UNIT_GATE_THREADS)
 unit_gate_run = $(CHECK_RUN) $(SIM_CMD) $(SIM_TOP) psw_tb $(BENCH_FILES) $(UNIT_GATE_RTL) $(MACRO_MODELS) \
                 $(UNIT_GATE_TB) $$arguments +port_trace=$(UNIT_GATE_DIR)/$$run.$(1).trace
 
-.PHONY: check-unit-gates
+.PHONY: check-unit-gates check-unit-gates-case
 check-unit-gates:
 	@$(call prepare,unit_gates)
 	@for run in $(UNIT_GATE_RUNS); do \
@@ -262,6 +262,22 @@ CASE_DB ?= $(CHECK_DB)
 $(CHECKS_BUILD)/cases/%.rtl: tests/cases/checks/%.patch FORCE
 	rm -rf $@ && mkdir -p $@ && cp $(RTL) $@
 	patch -s -d $@ -p1 < $<
+
+# The unit gate case counts as caught only on a FAIL line with the unit
+# gates found, so a copy that does not build or has lost its gates is not
+# taken for a catch.
+UNIT_GATE_CASE     = unit_gates_upstream_dropped
+UNIT_GATE_CASE_DIR = $(CHECKS_BUILD)/cases/$(UNIT_GATE_CASE)
+
+check-unit-gates-case: $(UNIT_GATE_CASE_DIR).rtl
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-unit-gates \
+	    CHECKS_BUILD=$(UNIT_GATE_CASE_DIR).check UNIT_GATE_RTL_DIR=$< > $(UNIT_GATE_CASE_DIR).txt 2>&1; \
+	 status=$$?; \
+	 line=$$(grep -h "^CHECK unit_gates " $(UNIT_GATE_CASE_DIR).txt | tail -1); \
+	 case "$$status $$line" in \
+	    "2 CHECK unit_gates FAIL "[0-9]*) echo "CASE $(UNIT_GATE_CASE) caught: $$line";; \
+	    *) tail -8 $(UNIT_GATE_CASE_DIR).txt; echo "CASE $(UNIT_GATE_CASE) not caught: $${line:-no line}"; exit 1;; \
+	 esac
 
 $(CHECKS_BUILD)/cases/%.odb: tests/cases/checks/%.tcl FORCE
 	@mkdir -p $(@D)

@@ -116,7 +116,8 @@ tools named in `tools/README.rst`.
 | `make handoff` | the hand-off views in `build/handoff/`, with the pin-order check |
 | `make clock-report` | the clock report, copied to `runs/psw_clock_report.txt` |
 | `make compare-extraction` | every endpoint timed with the flow's and sign-off's parasitics |
-| `make check-pin-order-case`, `make compare-extraction-case` | bad inputs of those checks |
+| `make check-unit-gates` | the bench runs with the unit clock gates as designed and forced open, compared at the ports |
+| `make check-pin-order-case`, `make compare-extraction-case`, `make check-unit-gates-case` | bad inputs of those checks |
 | `make routed-picture` | the layout picture `runs/psw_routed.png` |
 | `make early` | early sign-off of the placed DEF |
 | `make check-floorplan` | floorplan, outline and scan targets of the placed design |
