@@ -94,6 +94,45 @@ check-x-after-reset:
 	$(call verdict,x_after_reset,0)
 
 # ============================================================================
+# Unit clock gates
+# ============================================================================
+# Every bench run is simulated twice on the RTL, as designed and with the
+# enable of every u_gate_unit forced to 1, and the output ports must agree
+# at every edge. The two simulations of a run go side by side, with one
+# thread each, because the simulator's build adds about one more core to
+# each and the check must stay within CHECK_THREADS.
+UNIT_GATE_DIR      = $(CHECKS_BUILD)/unit_gates
+UNIT_GATE_RTL_DIR ?= rtl
+UNIT_GATE_RTL      = $(sort $(wildcard $(UNIT_GATE_RTL_DIR)/*.sv) $(wildcard tb/cells/*.sv))
+UNIT_GATE_TB       = signoff/checks/unit_gate_trace.sv signoff/checks/unit_gate_probe.sv
+UNIT_GATE_RUNS    ?= workload idle index_stall packed_stall config segment repeat reset random random_seed2 cases
+UNIT_GATE_SHARE   ?= workload,idle
+UNIT_GATE_THREADS ?= 1
+
+check-unit-gates: private NUM_CORES = $(UNIT_GATE_THREADS)
+
+# A run named NAME_seedN is the test NAME with seed N
+unit_gate_run = $(CHECK_RUN) $(SIM_CMD) $(SIM_TOP) psw_tb $(BENCH_FILES) $(UNIT_GATE_RTL) $(MACRO_MODELS) \
+                $(UNIT_GATE_TB) $$arguments +port_trace=$(UNIT_GATE_DIR)/$$run.$(1).trace
+
+.PHONY: check-unit-gates check-unit-gates-case
+check-unit-gates:
+	@$(call prepare,unit_gates)
+	@for run in $(UNIT_GATE_RUNS); do \
+	    case $$run in \
+	       *_seed*) arguments="+test=$${run%_seed*} +seed=$${run##*_seed}";; \
+	       *)       arguments="+test=$$run";; \
+	    esac; \
+	    $(call unit_gate_run,designed) > $(UNIT_GATE_DIR)/$$run.designed.log 2>&1 & \
+	    $(call unit_gate_run,open) +unit_gates_open > $(UNIT_GATE_DIR)/$$run.open.log 2>&1 & \
+	    wait; \
+	 done
+	@python3 signoff/checks/unit_gates.py --folder $(UNIT_GATE_DIR) --share $(UNIT_GATE_SHARE) $(UNIT_GATE_RUNS) \
+	    > $(UNIT_GATE_DIR)/unit_gates.log 2>&1 || true
+	@sed -n '/^Open share/,/^$$/p' $(UNIT_GATE_DIR)/unit_gates.log
+	$(call verdict,unit_gates,0)
+
+# ============================================================================
 # Scan shift
 # ============================================================================
 SCAN_DIR    = $(CHECKS_BUILD)/scan_shift
@@ -259,6 +298,22 @@ CASE_DB ?= $(CHECK_DB)
 $(CHECKS_BUILD)/cases/%.rtl: tests/cases/checks/%.patch FORCE
 	rm -rf $@ && mkdir -p $@ && cp $(RTL) $@
 	patch -s -d $@ -p1 < $<
+
+# The unit gate case counts as caught only on a FAIL line with the unit
+# gates found, so a copy that does not build or has lost its gates is not
+# taken for a catch.
+UNIT_GATE_CASE     = unit_gates_upstream_dropped
+UNIT_GATE_CASE_DIR = $(CHECKS_BUILD)/cases/$(UNIT_GATE_CASE)
+
+check-unit-gates-case: $(UNIT_GATE_CASE_DIR).rtl
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-unit-gates \
+	    CHECKS_BUILD=$(UNIT_GATE_CASE_DIR).check UNIT_GATE_RTL_DIR=$< > $(UNIT_GATE_CASE_DIR).txt 2>&1; \
+	 status=$$?; \
+	 line=$$(grep -h "^CHECK unit_gates " $(UNIT_GATE_CASE_DIR).txt | tail -1); \
+	 case "$$status $$line" in \
+	    "2 CHECK unit_gates FAIL "[0-9]*) echo "CASE $(UNIT_GATE_CASE) caught: $$line";; \
+	    *) tail -8 $(UNIT_GATE_CASE_DIR).txt; echo "CASE $(UNIT_GATE_CASE) not caught: $${line:-no line}"; exit 1;; \
+	 esac
 
 $(CHECKS_BUILD)/cases/%.odb: tests/cases/checks/%.tcl FORCE
 	@mkdir -p $(@D)
