@@ -4,7 +4,7 @@
 include tools/checks_tools.mk
 
 CHECKS        := x_after_reset scan_shift clock_report utilization slvt_share hold_buffers idle_power \
-                 lost_edges
+                 lost_edges unit_gates
 CHECKS_BUILD  := $(BUILD_DIR)/checks
 CHECK_TIMEOUT ?= 1800
 CHECK_RUN      = timeout $(CHECK_TIMEOUT)
