@@ -8,15 +8,18 @@
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Cells by level: a large root, BUFx12f on the trunk and smaller leaves,
-# whose load is mostly register pins. The tree builder sizes each cell by its
-# load from these lists. The skew and slew limits that keep the branches
-# balanced are the tree builder's own (CTS_TOOL_ARGS).
+# Cells by level: BUFx16f at the root, BUFx12f on the trunk, and leaves
+# sized by their load from BUFx4f to BUFx12f. The leaves drive the register
+# pins and take most of the clock power. Without BUFx12f among them, the
+# large clock gates were clocked 6 to 9 ps earlier against the flops, and
+# the port paths into their enables lost setup. The skew and slew limits
+# are the tree builder's own (CTS_TOOL_ARGS).
 export CTS_BUF_LIST           = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                                 BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ROOT_BUF           = BUFx16f_ASAP7_75t_L
 export CTS_TREE_BUF           = BUFx12f_ASAP7_75t_L
-export CTS_LEAF_BUF_LIST      = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export CTS_LEAF_BUF_LIST      = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                                BUFx12f_ASAP7_75t_L
 export CTS_ARGS               = -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUF) -tree_buf $(CTS_TREE_BUF) \
                                 -sink_clustering_buffer {$(CTS_LEAF_BUF_LIST)} $(CTS_TOOL_ARGS)
 
