@@ -11,7 +11,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Cells by level: BUFx16f at the root, BUFx12f on the trunk, and leaves
 # sized by their load from BUFx4f to BUFx12f. The leaves drive the register
 # pins and take most of the clock power. Without BUFx12f among them, the
-# large clock gates were clocked 6 to 9 ps earlier against the flops, and
+# large clock gates were clocked 5 to 9 ps earlier against the flops, and
 # the port paths into their enables lost setup. The skew and slew limits
 # are the tree builder's own (CTS_TOOL_ARGS).
 export CTS_BUF_LIST           = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
