@@ -8,7 +8,9 @@ Hollandite-PSW Design Review
 ========
 
 The plan was read against the requirements in two rounds by reviewers who
-had no part in it. Each finding below was worked through a concrete case.
+had no part in it. The second clock gating level of release 1.1 changed
+the clocking architecture and was reviewed in a third round, before its
+RTL (findings 15 to 21). Each finding below was worked through a concrete case.
 The severity is the reviewers'. Every fix is part of the specification,
 and each finding names the testbench run or flow stage that covers it.
 
@@ -136,3 +138,61 @@ The findings of both rounds are listed in the table below.
        into a reader a cycle before its grant. It then reads the table,
        which holds the leader's outcome.
      - ``+test=repeat``, ``+test=index_stall``
+   * - 15
+     - The input unit wakes one edge late. A beat taken at the pins at
+       edge e must update ``count_base``, ``write_slot_base`` and the
+       issue registers at e+1, but no register was set in the cycle
+       before e, so the beat is lost.
+     - high
+     - ``vertex_valid`` is a wake term of ``input_awake``. The entries,
+       their gates, ``transfer_last`` and ``vertex_ready`` stay on the
+       free clock.
+     - ``make check-lost-edges``: beats after idle, first beat after
+       release
+   * - 16
+     - A reset of the minimum length (``rst_n`` sampled low at two
+       edges) from idle resets the output positions at edge 4 but the
+       landing positions only at edge 5, so a stale word is sent.
+     - high
+     - Every wake term includes ``port_reset`` and ``logic_reset``, so
+       every unit gate is open from the first logic reset edge. The
+       minimum reset length is unchanged.
+     - ``make check-lost-edges``: short reset from idle, reset in
+       mid-traffic
+   * - 17
+     - FIFOs held as pointer pairs are not counted as occupied: an empty
+       draw's header word, the last input before idle, never leaves the
+       stage buffer.
+     - medium
+     - ``occupied`` includes every pointer pair that differs, in the
+       stage buffer, the index builder and the position buffers.
+     - ``make check-lost-edges``: empty last draw
+   * - 18
+     - Position buffer credits return through ``position_pop`` while
+       the input unit sleeps, so credits leak and the input deadlocks
+       after 256 isolated beats.
+     - medium
+     - Credits not all returned count as occupied in the input unit.
+     - ``make check-lost-edges``: isolated draws
+   * - 19
+     - A check of the port streams alone cannot see a lost credit or a
+       reset case that the testbench never applies.
+     - medium
+     - Lost-edge monitors on every clock gate and on every flop behind a
+       unit gate, and a bench of directed cases. The port comparison
+       with the gates forced open is kept beside them.
+     - ``make check-lost-edges``, ``make check-unit-gates``, each seen
+       failing on a patched wake term
+   * - 20
+     - The estimate of the idle saving left out the tree above the
+       gates, so the aim of 30% was not shown by the figures of the
+       plan.
+     - low
+     - The saving is measured, by group, on the layout.
+     - ``make power-groups`` on each trial and on the release
+   * - 21
+     - A gate for the emitter alone saves one flop and costs a gate and
+       a flag.
+     - low
+     - The emitter and the delta coder share ``emitter_awake``.
+     - RTL (section 5.1 of the specification)

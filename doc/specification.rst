@@ -525,6 +525,11 @@ Every output of the cases is compared with the testbench's model of the
 interface document. The check fails on any lost edge, on any failed run,
 and when the design has no ``u_gate_unit``.
 
+A second own check, ``make check-unit-gates``, runs every testbench run
+on the RTL twice, once as designed and once with the enable of every
+unit gate forced to 1, and compares every output port at every edge. The
+two runs must be equal, and both must pass.
+
 Sign-off's mutant run catches every planted fault but one. The mutant
 that holds address bit 4 of a position buffer macro stuck survives,
 because that bit differs from its neighbours only once a macro holds more
