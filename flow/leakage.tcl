@@ -81,7 +81,48 @@ while {[llength $nets]} {
         }
     }
 }
-puts "[dict size $clock_cells] clock tree cells kept"
+
+proc db_inst_of_pin {pin} {
+    set cell [get_cells -quiet -of_objects $pin]
+    expr {$cell eq "" ? "NULL" : [sta::sta_to_db_inst $cell]}
+}
+
+# Nets of the clock tree from the clock pins among the given pins up to the
+# clock port. A register on one of them shifts the clock of every register
+# below it.
+proc clock_nets {pins} {
+    set nets {}
+    set pending [lmap pin $pins {expr {[get_property $pin is_clock] && [get_property $pin direction] eq "input" ? $pin : [continue]}}]
+    while {[llength $pending]} {
+        set net     [get_nets -quiet -of_objects [lindex $pending 0]]
+        set pending [lrange $pending 1 end]
+        if {$net eq "" || [lsearch -exact $nets $net] >= 0} continue
+        lappend nets $net
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set inst [db_inst_of_pin $driver]
+            if {$inst ne "NULL" && [dict exists $::clock_cells [$inst getName]]} {
+                lappend pending {*}[get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+            }
+        }
+    }
+    return $nets
+}
+
+# The port delays count from the clock arrival at one register pin, which
+# the SDC names in its variable outside, so the registers on that pin's
+# clock nets stay as they are too.
+set reference [lindex $::outside [expr {[lsearch -exact $::outside -reference_pin] + 1}]]
+if {[string match -* $reference]} {
+    error "the SDC names no reference pin for the port delays"
+}
+foreach pin [get_pins -quiet -of_objects [clock_nets [list $reference]]] {
+    set inst [db_inst_of_pin $pin]
+    if {$inst ne "NULL"} {
+        dict set clock_cells [$inst getName] 1
+    }
+}
+puts "[dict size $clock_cells] clock tree cells and registers kept"
+
 proc slower_master {name} {
     foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
         if {[string match "*$from" $name]} {
@@ -128,28 +169,94 @@ proc candidates {threshold} {
 # A batch is kept when setup and hold stay above their margins, or above
 # their start where that was lower, and no slew or capacitance limit is
 # newly broken.
-# Otherwise it is undone and tried again in halves, down to single cells.
 proc acceptable {} {
     expr {[worst_setup_ps] >= $::setup_floor && [worst_hold_ps] >= $::hold_floor
           && [electrical_violations] <= $::start_electrical}
 }
 
-proc try_swaps {entries} {
-    set undo {}
+proc swap_slower {entries} {
+    set swapped [dict create]
     foreach entry $entries {
         set inst     [lindex $entry 1]
         set previous [$inst getMaster]
         set master   [slower_master [$previous getName]]
         if {$master ne "" && ![catch {$inst swapMaster $master}]} {
-            lappend undo [list $inst $previous]
+            dict set swapped $inst $previous
         }
     }
-    if {![llength $undo] || [acceptable]} {
-        return [llength $undo]
+    return $swapped
+}
+
+proc restore {swapped insts} {
+    foreach inst $insts {
+        $inst swapMaster [dict get $swapped $inst]
     }
-    foreach entry $undo {
-        [lindex $entry 0] swapMaster [lindex $entry 1]
+}
+
+# Cells of the batch to undo: on every path that misses a margin, the more
+# critical half of the batch's cells on it, and the batch's cells at or
+# driving a newly broken slew or capacitance limit. A path without such a
+# cell names those on its nets, on the pins of its two registers and on
+# their clock tree instead, because a swapped load changes the delay of
+# the stage that drives it, and a swapped register that of its clock net.
+proc batch_cells {swapped rank pins} {
+    set found [dict create]
+    foreach pin $pins {
+        set inst [db_inst_of_pin $pin]
+        if {[dict exists $swapped $inst]} {
+            dict set found $inst [dict get $rank $inst]
+        }
     }
+    return $found
+}
+
+proc culprits {swapped rank} {
+    set found [dict create]
+    foreach {delay floor} [list max $::setup_floor min $::hold_floor] {
+        foreach path_end [find_timing_paths -path_delay $delay -slack_max $floor \
+                              -group_path_count 100000 -endpoint_path_count 1] {
+            set pins    [lmap point [get_property $path_end points] {get_property $point pin}]
+            set on_path [batch_cells $swapped $rank $pins]
+            if {![dict size $on_path]} {
+                set registers [get_cells -quiet -of_objects [list [lindex $pins 0] [lindex $pins end]]]
+                if {$registers ne ""} {
+                    lappend pins {*}[get_pins -quiet -of_objects $registers]
+                }
+                set nets [concat [get_nets -quiet -of_objects $pins] [clock_nets $pins]]
+                set on_path [batch_cells $swapped $rank [get_pins -quiet -of_objects $nets]]
+            }
+            set order [lsort -integer -decreasing -stride 2 -index 1 $on_path]
+            foreach {inst position} [lrange $order 0 [expr {2 * ((([dict size $on_path] + 1) / 2)) - 1}]] {
+                dict set found $inst 1
+            }
+        }
+    }
+    if {[electrical_violations] > $::start_electrical} {
+        with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+        foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $report] {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            if {$pin eq ""} continue
+            set nets [get_nets -quiet -of_objects $pin]
+            set drivers [expr {$nets eq "" ? {} : [get_pins -quiet -of_objects $nets -filter "direction == output"]}]
+            foreach related [concat $pin $drivers] {
+                set inst [db_inst_of_pin $related]
+                if {[dict exists $swapped $inst]} {
+                    dict set found $inst 1
+                }
+            }
+        }
+    }
+    dict keys $found
+}
+
+# Fallback for a failure that no path names: halves of the batch are tried
+# again, down to single cells.
+proc try_swaps {entries} {
+    set swapped [swap_slower $entries]
+    if {![dict size $swapped] || [acceptable]} {
+        return [dict size $swapped]
+    }
+    restore $swapped [dict keys $swapped]
     if {[llength $entries] <= 1} {
         return 0
     }
@@ -157,18 +264,61 @@ proc try_swaps {entries} {
     expr {[try_swaps [lrange $entries 0 [expr {$half - 1}]]] + [try_swaps [lrange $entries $half end]]}
 }
 
-# Each pass moves a cell one flavour slower, from the largest slack down.
-# A last pass down to the margin itself gave 8% less leakage and more than
-# doubled the run time, so the passes stop 10 ps above it.
-set swapped 0
-foreach threshold [list [expr {$setup_margin + 70}] [expr {$setup_margin + 30}] [expr {$setup_margin + 10}]] {
+# Each pass moves a cell one flavour slower, from the largest slack down,
+# in a few large batches. After a batch the timing is updated once, and
+# the cells on failing paths are undone, half of them per path and round,
+# until the batch meets the margins. Undone cells go to the front of the
+# next batch, up to four times, because halving undoes more than it must.
+# The last pass goes down to the margin itself.
+set swapped_total 0
+set batches       8
+set retries       4
+foreach threshold [list [expr {$setup_margin + 70}] [expr {$setup_margin + 30}] [expr {$setup_margin + 10}] $setup_margin] {
     set list  [candidates $threshold]
-    set batch [expr {max(1, [llength $list] / 16)}]
-    for {set first 0} {$first < [llength $list]} {incr first $batch} {
-        incr swapped [try_swaps [lrange $list $first [expr {$first + $batch - 1}]]]
+    set rank  [dict create]
+    set tries [dict create]
+    set position 0
+    foreach entry $list {
+        dict set rank [lindex $entry 1] [incr position]
+    }
+    set size    [expr {max(1, ([llength $list] + $batches - 1) / $batches)}]
+    set pending $list
+    while {[llength $pending]} {
+        set batch   [lrange $pending 0 [expr {$size - 1}]]
+        set pending [lrange $pending $size end]
+        set swapped [swap_slower $batch]
+        set retry   [dict create]
+        set rounds  0
+        while {[dict size $swapped] && ![acceptable]} {
+            incr rounds
+            set undo [culprits $swapped $rank]
+            if {![llength $undo]} {
+                puts [format "  no path names the failure (setup %.2f ps, hold %.2f ps), bisection of %d cells" \
+                          [worst_setup_ps] [worst_hold_ps] [dict size $swapped]]
+                restore $swapped [dict keys $swapped]
+                set remaining [lmap entry $batch {expr {[dict exists $swapped [lindex $entry 1]] ? $entry : [continue]}}]
+                set swapped [dict create]
+                set kept    [try_swaps $remaining]
+                incr swapped_total $kept
+                puts "  bisection kept $kept"
+                break
+            }
+            restore $swapped $undo
+            foreach inst $undo {
+                dict unset swapped $inst
+                dict incr tries $inst
+                if {[dict get $tries $inst] <= $retries} {
+                    dict set retry $inst 1
+                }
+            }
+        }
+        incr swapped_total [dict size $swapped]
+        set pending [concat [lmap entry $batch {expr {[dict exists $retry [lindex $entry 1]] ? $entry : [continue]}}] $pending]
+        puts [format "  batch of %5d: %5d kept, %5d to retry, %2d rounds of undo" \
+                  [llength $batch] [dict size $swapped] [dict size $retry] $rounds]
     }
     puts [format "threshold %3.0f ps: %6d candidates, %6d swaps so far, setup %.1f ps, hold %.1f ps, leakage %.3f mW" \
-              $threshold [llength $list] $swapped [worst_setup_ps] [worst_hold_ps] [leakage_mw]]
+              $threshold [llength $list] $swapped_total [worst_setup_ps] [worst_hold_ps] [leakage_mw]]
 }
 
 # ============================================================================
@@ -180,7 +330,7 @@ puts $file [format "%-34s %10.1f %10.1f" "worst setup slack, slow (ps)" $start_s
 puts $file [format "%-34s %10.1f %10.1f" "worst hold slack, fast (ps)" $start_hold [worst_hold_ps]]
 puts $file [format "%-34s %10d %10d" "slew and capacitance violations" $start_electrical [electrical_violations]]
 puts $file [format "%-34s %10.3f %10.3f" "cell leakage, slow (mW)" $start_leakage [leakage_mw]]
-puts $file [format "%-34s %10d" "cells swapped" $swapped]
+puts $file [format "%-34s %10d" "cells swapped" $swapped_total]
 set counts [dict create SL 0 L 0 R 0]
 foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavour]} {
