@@ -99,8 +99,10 @@ slew and capacitance violations     0           0           0
 The new script is 3.5 times faster, with the same worst slacks and no
 violations. It leaves 1.5% more leakage at SS and 0.16 points more SLVT
 share than the bisection, because cells that were undone five times are
-given up although some of them would fit. The SLVT limit of the
-specification is 35%.
+given up although some of them would fit. Eight tries instead of five
+gave 68,561 swaps and the same 0.831 mW in 8 min 12 s, so the limit of
+tries is not what costs the leakage. The SLVT limit of the specification
+is 35%.
 
 Two runs of the new script gave the same ``5_route.odb`` (MD5
 ``2198f9d9``) and the same log, in 5 min 06 s and 5 min 04 s. The r05
