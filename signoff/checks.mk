@@ -98,7 +98,8 @@ check-x-after-reset:
 # ============================================================================
 # Every bench run is simulated twice on the RTL, as designed and with the
 # enable of every u_gate_unit forced to 1, and the output ports must agree
-# at every edge. The two simulations of a run go side by side, with one
+# at every edge. In the idle run every unit gate must stay closed but for
+# the edges of the reset, since a gate held open changes no output. The two simulations of a run go side by side, with one
 # thread each, because the simulator's build adds about one more core to
 # each and the check must stay within CHECK_THREADS.
 UNIT_GATE_DIR      = $(CHECKS_BUILD)/unit_gates
@@ -107,6 +108,7 @@ UNIT_GATE_RTL      = $(sort $(wildcard $(UNIT_GATE_RTL_DIR)/*.sv) $(wildcard tb/
 UNIT_GATE_TB       = signoff/checks/unit_gate_trace.sv signoff/checks/unit_gate_probe.sv
 UNIT_GATE_RUNS    ?= workload idle index_stall packed_stall config segment repeat reset random random_seed2 cases
 UNIT_GATE_SHARE   ?= workload,idle
+UNIT_GATE_IDLE_PCT := 1
 UNIT_GATE_THREADS ?= 1
 
 check-unit-gates: private NUM_CORES = $(UNIT_GATE_THREADS)
@@ -115,7 +117,7 @@ check-unit-gates: private NUM_CORES = $(UNIT_GATE_THREADS)
 unit_gate_run = $(CHECK_RUN) $(SIM_CMD) $(SIM_TOP) psw_tb $(BENCH_FILES) $(UNIT_GATE_RTL) $(MACRO_MODELS) \
                 $(UNIT_GATE_TB) $$arguments +port_trace=$(UNIT_GATE_DIR)/$$run.$(1).trace
 
-.PHONY: check-unit-gates check-unit-gates-case
+.PHONY: check-unit-gates check-unit-gates-case check-unit-gates-one
 check-unit-gates:
 	@$(call prepare,unit_gates)
 	@for run in $(UNIT_GATE_RUNS); do \
@@ -127,7 +129,8 @@ check-unit-gates:
 	    $(call unit_gate_run,open) +unit_gates_open > $(UNIT_GATE_DIR)/$$run.open.log 2>&1 & \
 	    wait; \
 	 done
-	@python3 signoff/checks/unit_gates.py --folder $(UNIT_GATE_DIR) --share $(UNIT_GATE_SHARE) $(UNIT_GATE_RUNS) \
+	@python3 signoff/checks/unit_gates.py --folder $(UNIT_GATE_DIR) --share $(UNIT_GATE_SHARE) \
+	    --idle-limit $(UNIT_GATE_IDLE_PCT) $(UNIT_GATE_RUNS) \
 	    > $(UNIT_GATE_DIR)/unit_gates.log 2>&1 || true
 	@sed -n '/^Open share/,/^$$/p' $(UNIT_GATE_DIR)/unit_gates.log
 	$(call verdict,unit_gates,0)
@@ -302,10 +305,18 @@ $(CHECKS_BUILD)/cases/%.rtl: tests/cases/checks/%.patch FORCE
 # The unit gate case counts as caught only on a FAIL line with the unit
 # gates found, so a copy that does not build or has lost its gates is not
 # taken for a catch.
-UNIT_GATE_CASE     = unit_gates_upstream_dropped
+UNIT_GATE_CASES    = unit_gates_upstream_dropped unit_gates_always_awake
+UNIT_GATE_CASE    ?= unit_gates_upstream_dropped
 UNIT_GATE_CASE_DIR = $(CHECKS_BUILD)/cases/$(UNIT_GATE_CASE)
 
-check-unit-gates-case: $(UNIT_GATE_CASE_DIR).rtl
+check-unit-gates-case:
+	@failed=0; \
+	 for case in $(UNIT_GATE_CASES); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-unit-gates-one UNIT_GATE_CASE=$$case || failed=1; \
+	 done; \
+	 exit $$failed
+
+check-unit-gates-one: $(UNIT_GATE_CASE_DIR).rtl
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-unit-gates \
 	    CHECKS_BUILD=$(UNIT_GATE_CASE_DIR).check UNIT_GATE_RTL_DIR=$< > $(UNIT_GATE_CASE_DIR).txt 2>&1; \
 	 status=$$?; \

@@ -63,6 +63,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True)
     parser.add_argument("--share", default="", help="runs whose open share is reported")
+    parser.add_argument("--idle-run", default="idle", help="run in which every unit gate must stay closed")
+    parser.add_argument("--idle-limit", type=float, required=True, help="largest open share there, in percent")
     parser.add_argument("runs", nargs="+")
     args = parser.parse_args()
 
@@ -109,6 +111,7 @@ def main():
     # Taken from the start of the run's measured window, as the idle power
     # check records activity, or from the first edge without one.
     shared = [run for run in args.share.split(",") if run in args.runs] if found_count else []
+    open_at_idle = []
     for run in shared:
         text = read(f"{args.folder}/{run}.designed.log") or ""
         start = re.search(rf"^FIGURE {run}_start_ns (\S+)$", text, re.MULTILINE)
@@ -121,8 +124,17 @@ def main():
                 print(f"{gate:<44} {'none':>8}")
                 continue
             opened, edges = share
-            print(f"{gate:<44} {opened:>8} {edges:>8} {100.0 * opened / max(edges, 1):>7.1f}%")
+            percent = 100.0 * opened / max(edges, 1)
+            print(f"{gate:<44} {opened:>8} {edges:>8} {percent:>7.1f}%")
+            if run == args.idle_run and percent > args.idle_limit:
+                open_at_idle.append(gate)
         print()
+    if found_count and args.idle_run not in shared:
+        print(f"run {args.idle_run}: no open share, so the gates at idle are not judged")
+        failed.append((args.idle_run, None))
+    for gate in open_at_idle:
+        print(f"run {args.idle_run}: {gate} open above {args.idle_limit:g}% of the edges")
+        failed.append((args.idle_run, None))
 
     runs = len(args.runs)
     failing = sorted({run for run, _ in failed})
@@ -131,8 +143,10 @@ def main():
     notes = [f"{runs} runs compared", f"{found_count} unit gates"]
     if found_count == 0:
         notes.append("no unit gate found")
+    if open_at_idle:
+        notes.append(f"{len(open_at_idle)} unit gates open at idle")
     if unpassed:
-        notes.append(f"{len(unpassed)} runs without a pass or without every gate forced")
+        notes.append(f"{len(unpassed)} runs without a pass, without every gate forced or with a gate open at idle")
     if cycles:
         notes.append(f"first difference in run {cycles[0][0]} at cycle {cycles[0][1]}")
     figure = len(failing) if found_count else "none"
