@@ -1,5 +1,5 @@
 ==========================================================
-r06 Threshold Swap as a Batched Pass
+r07 Threshold Swap as a Batched Pass
 ==========================================================
 
 .. Run time and result of the leakage recovery on the r05 ECO database
