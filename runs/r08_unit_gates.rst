@@ -1,0 +1,80 @@
+==========================================================
+r08 Unit Clock Gates: Clock Tree Trials
+==========================================================
+
+.. The clock tree of the second gating level, judged at the tree and at global route
+
+1. Change
+=========
+
+Release 1.1 adds a second level of clock gating (Hollandite-PSW
+Specification, section 5.1). Each unit has a gate at the root of its
+subtree, enabled by an awake flag one cycle ahead, and 503 of the 508
+flops of the free tree now stop with their unit. The RTL synthesized to
+70,400 cells with 15 more gates and 10 more flops, and the placed setup
+slack was +21.7 ps against +21.4 ps for release 1.0. The testbench of
+release 1.0 passed unchanged on it (14 of 14 bench items, coverage 3 of
+3, lane throughput 0.995).
+
+2. Trials
+=========
+
+Every trial started from the same placement, built the tree at four
+threads and ran to global route with the stage's repairs. Skew and
+insertion are from the clock report (``make clock-report`` at the stage,
+late arrivals with the 5% derate), and clock power is the tree and the
+gates at TT, 100 C, full load, from ``make power-groups`` on the
+workload activity of the first trial. The baseline is the r05 tree at
+global route, 10.92 mW (r07). The trials are listed below.
+
+=====  ==========================================  ============  ============  ========  ======  ===========
+Trial  Tree                                        Skew (ps)     Insertion     Setup     Hold    Clock power
+                                                                 (ps)          (ps)      cells   (mW)
+=====  ==========================================  ============  ============  ========  ======  ===========
+t1     r05 tree, SRAM gates under the unit gates   117.2 (tree)  371.8 (tree)  n/a       n/a     n/a
+t2     t1 with a skew limit of 30 ps               21.7 (est.)   361.2 (est.)  n/a       n/a     n/a
+t3     r05 tree, SRAM gates on the free clock      112.2 (tree)  319.9 (tree)  n/a       n/a     n/a
+t4     sized tree, leaves BUFx4f to BUFx8, 50 ps   38.1 (tree)   333.6 (tree)  +19.6     2.37%   10.12
+t6     leaves BUFx4f to BUFx12f, 50 ps             35.4          327.3         +17.2     2.70%   9.75
+t7     leaves BUFx4f to BUFx12f, 65 ps             42.9          330.4         +16.9     2.10%   9.18
+t8     leaves BUFx4f to BUFx8, 65 ps               48.6          344.1         +15.9     2.00%   9.57
+t9     leaves BUFx4f to BUFx12f, 80 ps             44.7          357.7         +12.6     2.81%   8.90
+t10    leaves BUFx4f to BUFx8, 80 ps               44.2          327.9         +16.2     2.12%   9.25
+=====  ==========================================  ============  ============  ========  ======  ===========
+
+Figures marked (tree) are from the clock tree stage, and (est.) from the
+tree builder's own estimate. The slew in the tree column is the aim at
+the register clock pins. The sized trees have a BUFx16f root, BUFx12f on
+the trunk and no skew on purpose, as in r07.
+
+3. Reading
+==========
+
+With the r05 tree, the builder clocked 14 of the 16 hash SRAMs and all
+four index SRAMs 82 to 92 ps before the flop mean when their gates sat
+under the unit gates (t1). A skew limit balanced them but raised the
+insertion by about 40 ps and the buffers from 1,203 to 1,740 (t2). With
+the SRAM gates on the free clock two hash SRAMs were still 94 ps early
+(t3). Their gates hung on the second level of the tree, and the builder
+had left that skew on purpose. Once skew on purpose is turned off (t4 and
+after), every SRAM pin lies within 22 ps of the flop mean, so no SRAM
+branch needs moving by script. The SRAM gates stay on the free clock,
+which costs their 36 clock pins at idle.
+
+At idle the unit gates leave 55 buffers of the tree, 53 gates and 15
+flops clocked. With the tree of t4 the standard-cell power at idle fell
+from 3.63 to 1.14 mW at TT and from 3.80 to 2.44 mW at SS at global
+route, before the threshold swap (idle ratio 3.14% and 7.75%).
+
+The leaves' slew aim sets most of the clock power. At 50 ps the leaves
+of the nested tree cost 9.75 mW (11% below the r05 tree), and at 65 ps
+9.18 mW (16%) with 42.9 ps of skew and 330.4 ps of insertion. At 80 ps
+the power fell further but the insertion rose to 358 ps or the hold cells
+grew. The tree of t7 was adopted: leaves BUFx4f to BUFx12f with a slew aim
+of 65 ps.
+
+4. Not Covered
+==============
+
+The trials were judged at global route, on estimated parasitics. The
+routed figures of the adopted tree are in the release record (r09).
