@@ -467,14 +467,17 @@ inputs, scan paths, other flops) against the 7% limit.
 Synthesis and repair use LVT and SLVT. Leakage at SS, 100 C is several
 times that at TT, and SLVT leaks about six times as much as LVT, so
 leakage would set a third of the idle power at SS. The routed layout is
-extracted, and a timing ECO repairs setup at SS up to 34 ps and hold at SS
+extracted, and a timing ECO repairs setup at SS up to 38 ps and hold at SS
 and FF up to 10 ps, at the ends that miss these margins only. It routes
 the touched nets again and repeats from the extraction, up to three
-rounds. Then every cell outside the clock tree whose setup slack exceeds
-44 ps is moved one flavour slower (SLVT to LVT, then LVT to RVT), in
-batches from the largest slack down. A batch is undone where the extracted
-setup slack falls below 34 ps, hold below 10 ps, or a slew or capacitance
-limit breaks. The margins cover the difference between the flow's
+rounds. Then the cells outside the clock tree are moved one flavour
+slower (SLVT to LVT, then LVT to RVT) in four passes, the cells with more
+than 108, 68, 48 and finally 38 ps of setup slack, each pass in eight
+batches. The registers on the clock nets of the port reference pin keep
+their flavour, because the port delays count from that pin. Where a
+batch leaves setup below 38 ps, hold below 10 ps, or a slew or
+capacitance limit broken, the more critical half of its swapped cells on
+each failing path is undone, and the batch is checked again. The margins cover the difference between the flow's
 extraction and sign-off's, which section 12 gives endpoint by endpoint.
 The flavours have the same footprint and pin shapes, so the routing and
 the parasitics stay as they are. Clock buffers and gates keep their
@@ -675,8 +678,11 @@ r04     hold, FF, shift     32,769      -0.8         -5.1         -7.1
 The largest setup differences lie on long nets of high fanout, such as
 the ``u_input`` entry registers and the reset fanout from ``u_sync``, and
 an earlier layout of r03 read 23 ps less there. With a routed setup
-margin of 30 ps, sign-off read +26.6 ps on r04, so the ECO repairs setup
-up to 34 ps at SS, which gave +30.4 ps at sign-off. The largest hold
+margin of 30 ps, sign-off read +26.6 ps on r04, and with 34 ps +30.4 ps
+on r05. With the unit gates of release 1.1, 34 ps gave +29.6 ps at
+sign-off, on a repair chain of weak inverters into
+``u_input.configuration_base``, so the ECO repairs setup up to 38 ps at
+SS, which gave +38.4 ps at sign-off on the same layout (r09). The largest hold
 differences lie at SRAM data inputs and scan paths. Hold is repaired up to
 10 ps in both corners, so that the worst endpoint difference of 7.9 ps
 still leaves sign-off a positive slack. Sign-off read +8.1 ps of hold at

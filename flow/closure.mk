@@ -51,10 +51,13 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
 # less on average and up to 7.9 ps less (make compare-extraction). An
 # earlier layout read 23 ps less setup slack on one long net of high
 # fanout. With a 30 ps margin sign-off read +26.6 ps on r04, on the reset
-# fanout from u_sync, so setup keeps 34 ps (+30.4 ps at sign-off). Hold
-# keeps 10 ps, so that the worst endpoint difference still leaves
-# sign-off a positive hold slack.
-export ROUTED_SETUP_MARGIN_PS = 34
+# fanout from u_sync, so setup kept 34 ps (+30.4 ps at sign-off in r05).
+# With the unit gates, 34 ps read +29.6 ps at sign-off, on a repair chain
+# of weak inverters into u_input.configuration_base, so setup keeps 38 ps
+# (+38.4 ps at sign-off on the same layout up to the ECO). Hold keeps
+# 10 ps, so that the worst endpoint difference still leaves sign-off a
+# positive hold slack.
+export ROUTED_SETUP_MARGIN_PS = 38
 export ROUTED_HOLD_MARGIN_PS  = 10
 export ECO_ROUNDS             = 3
 
