@@ -44,7 +44,8 @@ proc scan_inputs {net} {
 # ============================================================================
 # A chain starts on the net that reaches the first scan input from its
 # scan_in port, and ends on the input of the buffers that serve its
-# scan_out port alone.
+# scan_out port alone. An inverter there belongs to the old last flop's
+# link, which repair may have built from a pair, so the end stops at it.
 set starts  {}
 set tails   {}
 set lengths {}
@@ -76,7 +77,8 @@ for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
     set tail ""
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
         set inst [$driver getInst]
-        if {![single_input $inst] || [[$inst getMaster] findMTerm SI] ne "NULL" || [sinks $net] != 1} break
+        if {![single_input $inst] || [[$inst getMaster] findMTerm SI] ne "NULL" || [sinks $net] != 1
+                || [string match INV* [[$inst getMaster] getName]]} break
         set tail [input_iterm $inst]
         set net  [$tail getNet]
     }
