@@ -20,32 +20,36 @@ release 1.0 passed unchanged on it (14 of 14 bench items, coverage 3 of
 =========
 
 Every trial started from the same placement, built the tree at four
-threads and ran to global route with the stage's repairs. Skew and
-insertion are from the clock report (``make clock-report`` at the stage,
-late arrivals with the 5% derate), and clock power is the tree and the
-gates at TT, 100 C, full load, from ``make power-groups`` on the
-workload activity of the first trial. The baseline is the r05 tree at
+threads and ran to global route with the stage's repairs. The first skew
+and insertion columns are from the clock report (``make clock-report``
+on the stage's database, late arrivals with the 5% derate), which times
+a database before routing with parasitics estimated from the placement.
+The column "GRT skew" is the flow's own figure at global route, from the
+mean of early and late arrivals with global-route parasitics (r05: 41.0
+ps there, 35.2 ps in the clock report after routing). Clock power is the
+tree and the gates at TT, 100 C, full load, from ``make power-groups`` on
+the workload activity of the first trial. The baseline is the r05 tree at
 global route, 10.92 mW (r07). The trials are listed below.
 
-=====  ==========================================  ============  ============  ========  ======  ===========
-Trial  Tree                                        Skew (ps)     Insertion     Setup     Hold    Clock power
-                                                                 (ps)          (ps)      cells   (mW)
-=====  ==========================================  ============  ============  ========  ======  ===========
-t1     r05 tree, SRAM gates under the unit gates   117.2 (tree)  371.8 (tree)  n/a       n/a     n/a
-t2     t1 with a skew limit of 30 ps               21.7 (est.)   361.2 (est.)  n/a       n/a     n/a
-t3     r05 tree, SRAM gates on the free clock      112.2 (tree)  319.9 (tree)  n/a       n/a     n/a
-t4     sized tree, leaves BUFx4f to BUFx8, 50 ps   38.1 (tree)   333.6 (tree)  +19.6     2.37%   10.12
-t6     leaves BUFx4f to BUFx12f, 50 ps             35.4          327.3         +17.2     2.70%   9.75
-t7     leaves BUFx4f to BUFx12f, 65 ps             42.9          330.4         +16.9     2.10%   9.18
-t8     leaves BUFx4f to BUFx8, 65 ps               48.6          344.1         +15.9     2.00%   9.57
-t9     leaves BUFx4f to BUFx12f, 80 ps             44.7          357.7         +12.6     2.81%   8.90
-t10    leaves BUFx4f to BUFx8, 80 ps               44.2          327.9         +16.2     2.12%   9.25
-=====  ==========================================  ============  ============  ========  ======  ===========
+=====  ==========================================  =========  =========  =========  ========  ======  ===========
+Trial  Tree                                        Skew       Insertion  GRT skew   Setup     Hold    Clock power
+                                                   (ps)       (ps)       (ps)       (ps)      cells   (mW)
+=====  ==========================================  =========  =========  =========  ========  ======  ===========
+t1     r05 tree, SRAM gates under the unit gates   117.2 (c)  371.8 (c)  n/a        n/a       n/a     n/a
+t2     t1 with a skew limit of 30 ps               21.7 (e)   361.2 (e)  n/a        n/a       n/a     n/a
+t3     r05 tree, SRAM gates on the free clock      112.2 (c)  319.9 (c)  n/a        n/a       n/a     n/a
+t4     sized tree, leaves BUFx4f to BUFx8, 50 ps   38.1 (c)   333.6 (c)  48.2       +19.6     2.37%   10.12
+t6     leaves BUFx4f to BUFx12f, 50 ps             35.4       327.3      55.5       +17.2     2.70%   9.75
+t7     leaves BUFx4f to BUFx12f, 65 ps             42.9       330.4      58.2       +16.9     2.10%   9.18
+t8     leaves BUFx4f to BUFx8, 65 ps               48.6       344.1      62.2       +15.9     2.00%   9.57
+t9     leaves BUFx4f to BUFx12f, 80 ps             44.7       357.7      72.5       +12.6     2.81%   8.90
+t10    leaves BUFx4f to BUFx8, 80 ps               44.2       327.9      72.5       +16.2     2.12%   9.25
+=====  ==========================================  =========  =========  =========  ========  ======  ===========
 
-Figures marked (tree) are from the clock tree stage, and (est.) from the
-tree builder's own estimate. The slew in the tree column is the aim at
-the register clock pins. The sized trees have a BUFx16f root, BUFx12f on
-the trunk and no skew on purpose, as in r07.
+Figures marked (c) are from the clock tree stage, and (e) from the tree
+builder's own estimate. The slew in the tree column is the aim at the
+register clock pins. The sized trees have a BUFx16f root, BUFx12f on the
+trunk and no skew on purpose, as in r07.
 
 3. Reading
 ==========

@@ -40,12 +40,12 @@ export HOLD_REPAIR_ARGS := -hold_missed_only
 # The tree builder leaves skew on purpose where data paths have slack and
 # cells are saved, unless a limit bounds it. Given several buffer sizes it
 # clocked SRAM branches up to 94 ps early that way. A limit of 0 balances
-# every branch and keeps later repair off the tree. Leaves aim at a 65 ps
+# every branch and keeps later repair off the tree. Leaves aim at a 50 ps
 # slew at the registers instead of the 33 ps taken from the libraries, so
-# that they need fewer and smaller buffers. With the unit gates, 50 ps gave
-# 9.75 mW of clock power at global route and 65 ps 9.18 mW, for 42.9 ps of
-# skew; 80 ps gave 8.90 mW but 358 ps of insertion.
-export CTS_TOOL_ARGS := -max_skew 0 -max_slew 65
+# that they need fewer and smaller buffers. With the unit gates, routed
+# layouts gave 43.2 ps of skew and 9.57 mW of clock power at 50 ps, and
+# 55.9 ps and 8.98 mW at 65 ps, against 60 ps of skew allowed.
+export CTS_TOOL_ARGS := -max_skew 0 -max_slew 50
 
 # ============================================================================
 # Pictures
