@@ -71,14 +71,67 @@ from 3.63 to 1.14 mW at TT and from 3.80 to 2.44 mW at SS at global
 route, before the threshold swap (idle ratio 3.14% and 7.75%).
 
 The leaves' slew aim sets most of the clock power. At 50 ps the leaves
-of the nested tree cost 9.75 mW (11% below the r05 tree), and at 65 ps
-9.18 mW (16%) with 42.9 ps of skew and 330.4 ps of insertion. At 80 ps
-the power fell further but the insertion rose to 358 ps or the hold cells
-grew. The tree of t7 was adopted: leaves BUFx4f to BUFx12f with a slew aim
-of 65 ps.
+of the nested tree cost 9.75 mW at global route (11% below the r05 tree),
+and at 65 ps 9.18 mW (16%). At 80 ps the power fell further but the
+insertion rose to 358 ps or the hold cells grew. The skew that the flow
+reads at global route grows with the slew aim, because small leaf cells
+drive long nets whose routed delay differs most from the estimate.
+
+4. Routed Trials
+================
+
+Four trees were taken through routing, the ECO and the threshold swap at
+four threads, with the routed setup margin of 38 ps (section 5). The
+figures are from the own checks on the final layout, with the flow's
+extraction, at SS for skew and insertion and at TT, full load, for clock
+power. r05 is the routed baseline.
+
+=====  ==========================================  =========  =========  ======  ===========  ========
+Run    Tree                                        Skew       Insertion  Hold    Clock power  Change
+                                                   (ps)       (ps)       cells   (mW)
+=====  ==========================================  =========  =========  ======  ===========  ========
+r05    BUFx12f alone, 33 ps                        35.2       297.9      4.34%   10.45
+t7     leaves BUFx4f to BUFx12f, 65 ps             55.9       324.9      2.24%   8.98         -14.1%
+rA     t7 with clusters of at most 25 um           58.8       344.0      2.68%   n/a
+rB     leaves BUFx4f to BUFx8, 50 ps               46.3       323.8      2.54%   9.93         -5.0%
+rC     leaves BUFx4f to BUFx12f, 50 ps             43.2       322.4      2.98%   9.57         -8.5%
+=====  ==========================================  =========  =========  ======  ===========  ========
+
+Routing moved the tree of t7 from 42.9 ps of skew at global route (clock
+report) to 55.9 ps, within the limit of 60 ps by only 4 ps. The flops of
+the u_input entries and of the position buffers came earliest and the
+hash unit's H2 and H3 registers latest. A repair of the routed tree by
+the tree builder was tried on t7 and undone by the builder itself (skew
+67.2 to 71.9 ps in its own measure). Smaller leaf clusters (rA) did not
+help. With the slew aim at 50 ps (rC) the routed skew is 43.2 ps, and the
+clock network takes 9.57 mW, 8.5% below r05.
+
+5. Decision
+===========
+
+The tree of rC was adopted: BUFx16f at the root, BUFx12f on the trunk,
+leaves from BUFx4f to BUFx12f with a slew aim of 50 ps, no skew on
+purpose. It meets the aims of at most 45 ps of skew, at most 340 ps of
+insertion and at most 3% of hold cells, and misses the aim of 15% less
+clock power at full load, with 8.5%. Three well-founded attempts (the
+65 ps aim, smaller clusters, the 50 ps aim with smaller leaves) met the
+power aim only at a skew of 55.9 ps, 4 ps from the limit. The cause is
+the second gating level itself: the unit gates add a level and a trunk
+inside each unit, so that the clock network below the gates is larger
+than in r05, and the leaf sizing that would pay for it widens the routed
+skew.
+
+The routed setup margin was raised from 34 to 38 ps. With 34 ps the tree
+of t7 read +29.6 ps of setup at sign-off, on a repair chain of weak
+inverters into ``u_input.configuration_base``; with 38 ps the same layout
+up to the ECO read +38.4 ps.
+
+The restitched scan chains first ended on an inverter of the old last
+flop's link, so chain 15 inverted and the scan shift check failed on it
+(15 of 16 chains). The chains now end at the scan_out buffer.
 
 4. Not Covered
 ==============
 
-The trials were judged at global route, on estimated parasitics. The
-routed figures of the adopted tree are in the release record (r09).
+Sign-off was run in full on none of these trials. The routed figures of
+the adopted tree in the release build are in the release record (r09).
