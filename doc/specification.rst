@@ -417,46 +417,40 @@ over every flop and all 36 SRAM clock pins. The plan split the insertion
 into about 100 ps of trunk from the clock pin at the south center, 150 ps
 of balanced tree, 50 ps in the clock gate and 60 ps at the leaves.
 
-The tree is built by the tree builder from one cell type, BUFx12f, with
-the slow corner's libraries alone. With the fast corner loaded as well,
-the builder balanced the branches by the fast corner's delays and clocked
-the SRAM branches up to 100 ps early, which took 89 pad buffers after
-the tree and still left 55.7 ps of skew at SS. Every register and SRAM
-clock pin lies behind one of the RTL's 250 clock gates (ICGx2), except
-508 flops on the free tree. The routed tree of run r04 is summarized
-below.
+The tree is built by the tree builder with the slow corner's libraries
+alone. With the fast corner loaded as well, the builder balanced the
+branches by the fast corner's delays and clocked the SRAM branches up to
+100 ps early (r04). The builder is also told to leave no skew on purpose.
+Left free, it hangs a few one-pin SRAM branches on the first levels of the
+tree where their data paths have slack, up to 94 ps before the flop mean
+(r07, r08). The cells are sized by level: a BUFx16f at the root, BUFx12f
+on the trunk, and leaves from BUFx4f to BUFx12f chosen by their load,
+which aim at a slew of 50 ps at the register clock pins. The 36 SRAM
+gates, the 15 unit gates and the two input entry gates hang on the free
+tree, and the 212 other gates behind the unit gates (section 5.1). The
+routed tree of the release layout is summarized below.
 
 ==============================  ============================================
 Item                            Value
 ==============================  ============================================
-buffers                         1,268 BUFx12f, none added after the tree
-levels                          port, 4 trunk levels to the first gates,
-                                then 1 to 3 levels to the gates and 1 to 2
-                                below them, 6 to 8 cells in all
-clock gates                     250 ICGx2 (36 of them at the SRAMs), clock
-                                input at 134 to 248 ps
-wiring                          45.0 mm on M2 to M7 (42% on M6 and M7)
-rules                           double spacing on the 62 nets of the root
-                                levels, from the tree builder
+buffers                         1,021: 250 BUFx16f, 310 BUFx12f, 83 BUFx8,
+                                147 BUFx6f, 231 BUFx4f
+buffers by gate depth           49 ahead of every gate, 324 behind one
+                                gate, 648 behind two
+clock gates                     53 on the free tree (15 unit gates, 36 SRAM
+                                gates, 2 input entry gates), 212 behind the
+                                unit gates
+cells from the port to a pin    7 to 10, gates included
 ==============================  ============================================
 
-The insertion splits as below, along the mean path to a flop at SS with
-the routed layout's parasitics (r04). The tree balances gates of many
-sizes by depth, so a gate with 500 flops spread over 100 x 180 um is
-clocked 130 ps before them and a gate with one SRAM 60 ps before it.
+The insertion and skew of the release layout at SS are 322.4 ps and
+43.2 ps, and at FF 191.7 ps and 27.5 ps, over every flop and SRAM clock
+pin (r09). The aim of at most 340 ps of insertion and 45 ps of skew at SS
+is met. The insertion was split against the plan's budget only on the
+single-level tree of r04, where the mean flop took 275 ps.
 
-=======================================  ===========  ===================
-Part                                     Budget (ps)  Measured at SS (ps)
-=======================================  ===========  ===================
-clock pin to the root buffer             100          27
-trunk and tree to the clock gate input   150          152
-clock gate and leaf tree to the flop     110          96
-mean insertion of the flops              360          275
-latest flop or SRAM pin                  380          298
-=======================================  ===========  ===================
-
-The SRAM clock pins lie within 13 ps of the flop mean, on either side.
-Every SRAM input has a 50 ps hold requirement (55 ps with the derate),
+The SRAM clock pins lie between 20 ps before and 10 ps after the flop
+mean at SS (r09). Every SRAM input has a 50 ps hold requirement (55 ps with the derate),
 against about 42 ps of clock-to-output of an LVT flop at FF, which is
 mended with delay cells. The hold-repair area is counted by sink (SRAM
 inputs, scan paths, other flops) against the 7% limit.
