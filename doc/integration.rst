@@ -51,17 +51,17 @@ south    35      M5
 inside it, and the Liberty views give the insertion delay of each
 registered port, so the top's tree should balance to the block's clock
 pin with that latency. There is no asynchronous clock. The insertion
-delays of the released layout (r05) are listed below. The chip-level tree
+delays of the released layout (r09, release 1.1) are listed below. The chip-level tree
 should treat the ``clk`` pin as a sink with the mean flop insertion as its
 latency, so that the block's registers meet the top's at the same time.
 
 ==========================  ==========  ==========
 Insertion from ``clk``      SS (ps)     FF (ps)
 ==========================  ==========  ==========
-flops, least                262.8       151.2
-flops, mean                 275.2       162.3
-flops, most                 297.9       177.1
-skew with the SRAM pins     35.2        25.9
+flops, least                279.2       164.2
+flops, mean                 303.0       179.7
+flops, most                 322.4       191.7
+skew with the SRAM pins     43.2        27.5
 ==========================  ==========  ==========
 
 ``rst_n`` is asynchronous at the pin and is synchronized inside. It must
@@ -98,9 +98,10 @@ mean flop insertion of the table in section 3.
 
 The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,047 flops
 each, and shift on the rising edge of ``clk`` while ``scan_en`` is 1, at
-the ``shift`` mode's 10 ns period. Every register clock gate
-is open during shift and every SRAM is held off. The chains are stitched
-by location, so their order changes with each layout. The scan flops
+the ``shift`` mode's 10 ns period. Every register clock gate, the unit
+gates included, is open during shift and every SRAM is held off. The
+chains are stitched by clock gate, leaf cell and location after the clock
+tree, so their order changes with each layout. The scan flops
 (``SDFHx*``) have an inverting output, so a chain passes its pattern
 inverted or not according to the number of flops on it.
 
@@ -165,8 +166,8 @@ mean clock arrival (``-reference_pin``), as inside the block.
 
 Every setup and hold arc of the models equals flat timing of the routed
 block at the same corner to within 0.01 ps. The clock-to-output arcs carry
-no OCV derate. On r05 the late arcs are up to 23.6 ps short of flat timing
-at SS (13.4 ps at FF), and the early arcs up to 23.0 ps long (13.0 ps at
+no OCV derate. On r09 the late arcs are up to 25.6 ps short of flat timing
+at SS (14.0 ps at FF), and the early arcs up to 24.6 ps long (13.4 ps at
 FF). On r03 they equalled flat timing without derates to within 0.6 ps, so
 a top that applies the derates of the Hollandite-PSW Specification to the
 model's cell arcs times the outputs as flat timing does. The models time

@@ -698,20 +698,26 @@ prices it with the routed layout's parasitics at TT and at SS, 100 C.
 Standard-cell power is the timer's total less its macro and pad groups, so
 the SRAMs' clock and access energy are left out. The check fails unless
 both runs annotate the same pins and none is left without activity. The
-figures of r05 are below.
+figures of the release layout (r09) and of release 1.0 (r05) are below.
 
-=======  ===============  ===============  ===============  ==========
-Corner   Full load (mW)   Idle (mW)        Leakage (mW)     Ratio
-=======  ===============  ===============  ===============  ==========
-TT       36.01            3.63             0.13             10.08%
-SS       29.77            3.80             0.99             12.75%
-=======  ===============  ===============  ===============  ==========
+=======  =========  ===============  ===============  ===============  ==========
+Layout   Corner     Full load (mW)   Idle (mW)        Leakage (mW)     Ratio
+=======  =========  ===============  ===============  ===============  ==========
+r09      TT         35.51            0.98             0.14             2.75%
+r09      SS         29.52            1.70             1.02             5.76%
+r05      TT         36.01            3.63             0.13             10.08%
+r05      SS         29.77            3.80             0.99             12.75%
+=======  =========  ===============  ===============  ===============  ==========
 
-At idle the clock gates hold every register group and SRAM clock off, so
-the idle power is the tree above the gates, the 508 flops on the free
-tree and leakage. The cell figures rest on the kit's Liberty and are
-measured. The SRAMs have a typical-only view, so any figure that adds
-their power is an estimate, and none is added here.
+At idle the unit gates of section 5.1 stop every unit's tree, so the idle
+power is the 49 buffers of the tree ahead of the gates (0.76 mW at TT),
+the 53 gates on it, the 15 flops of the free clock and leakage. Against
+release 1.0 the idle power fell by 73% at TT and 55% at SS. ``make
+power-groups`` splits the power of both runs by clock and logic group on
+the activity that the check recorded (records r06 and r09). The cell
+figures rest on the kit's Liberty and are measured. The SRAMs have a
+typical-only view, so any figure that adds their power is an estimate,
+and none is added here.
 
 14. Known Weaknesses
 ====================
