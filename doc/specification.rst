@@ -624,11 +624,13 @@ whole block, synthesized            70,932      16,752      54,000
 whole block, placed                 79,133      16,752      (80,000)
 ==================================  ==========  ==========  ===========
 
-The frozen netlist of section 11 has 71,375 cells after synthesis by
+The frozen netlist of section 11 had 71,375 cells after synthesis by
 synthesis's own report, which counts the 36 SRAM macros with the 71,339
-standard cells that sign-off counts (r05). The released routed layout has
-89,237 cells after placement, the clock tree and hold repair (taps and
-fill not counted), of which 8,712 are hold buffers (r05).
+standard cells that sign-off counts (r05). The netlist of release 1.1,
+with the unit gates of section 5.1, has 70,248 cells in synthesis's
+report and 69,860 in sign-off's (r09). The released routed layout has
+85,190 cells after placement, the clock tree and hold repair (taps and
+fill not counted), of which 5,072 are hold buffers (r09).
 
 The unit figures come from trial synthesis of each unit alone and add up
 to a little more than the whole. The hash unit is larger than planned
@@ -725,14 +727,37 @@ and none is added here.
 The weaknesses below are known and not closed. Each names the run or
 test that measured it.
 
-- Mutant 14 of sign-off's mutant run (address bit 4 of a position buffer
-  macro stuck at 1) survives, for the reason given in sections 4 and 7.
-  It is the only survivor of 30 (r05).
+- Mutant 14 of sign-off's mutant run of release 1.0 (address bit 4 of a
+  position buffer macro stuck at 1) survives, for the reason given in
+  sections 4 and 7. It survives in release 1.1 too, as mutant 16.
+- Mutant 15 of release 1.1 holds the reset term of every wake flag at 1,
+  so that every unit gate stays open. No output changes, so the testbench
+  cannot catch it, and the proof that sign-off tries on such an enable
+  does not finish on a design of this size. The own check ``make
+  check-unit-gates`` fails on it (case ``unit_gates_always_awake``).
+- The wake terms rest on the lost-edge check in simulation, not on a
+  proof. Three terms (the index builder's ``queue_fill`` against
+  ``queue_out``, the packer's ``header_sent`` and the hash unit's queue
+  count) were removed one at a time without a lost edge in any run, so
+  they look redundant, and are kept.
+- The cell model of the clock gate turns an unknown enable into an
+  unknown clock edge, which the simulator counts as a rising edge, so the
+  four-state reset check does not show a gate whose enable is still
+  unknown at the first reset edge. Every wake flag takes ``port_reset``,
+  which is known from the third edge.
 - The position buffers use at most 17 of their 256 rows (section 4,
   testbench fill monitor at commit ``6ad357e``).
-- Hold after sign-off's extraction is +8.1 ps at FF in both modes (r05),
-  and the flow's extraction differs from sign-off's by up to 10.9 ps of
-  setup and 7.9 ps of hold at single endpoints (section 12). The routed
-  margins rest on the comparison of two layouts.
-- The cell count is 71,375 in synthesis's report and 71,339 in
-  sign-off's, since only synthesis counts the 36 SRAM macros (r05).
+- The flow's extraction differs from sign-off's by up to 10.9 ps of setup
+  and 7.9 ps of hold at single endpoints (section 12), and the routed
+  margins (38 ps setup, 10 ps hold) rest on the comparison of two layouts
+  and on the trials of r09.
+- The clock network at full load takes 8.5% less power than in release
+  1.0, short of the aim of 15% (record r08).
+- The batched threshold swap leaves 1.5% more leakage at SS than the
+  swap of release 1.0 on the same layout, in a third of the time (record
+  r07).
+- The flow's final report reads +29.8 ps of setup at ``scan_out[11]`` in
+  the ``func`` mode, a port that sign-off leaves untimed in that mode, 8 ps
+  below the ECO's figure (r09).
+- The cell count is 70,248 in synthesis's report and 69,860 in
+  sign-off's (r09).
