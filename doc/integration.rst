@@ -112,7 +112,7 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Its grid has
 M1 and M2 rails, straps on the middle layers and a mesh on M8 and M9, on
 which the top connects. For IR analysis each SRAM counts as 2 mW on top
 of its own Liberty power, as an estimate. The static drop inside the
-block was 1.42% (9.9 mV) on the worst rail in r05, of the 3% limit, so the top
+block was 1.21% (8.4 mV) on the worst rail in r09, of the 3% limit, so the top
 keeps the rest of the limit for its own grid.
 
 Signals are routed on M1 to M7 and the supply mesh fills M8 and M9, so

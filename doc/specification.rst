@@ -628,9 +628,10 @@ The frozen netlist of section 11 had 71,375 cells after synthesis by
 synthesis's own report, which counts the 36 SRAM macros with the 71,339
 standard cells that sign-off counts (r05). The netlist of release 1.1,
 with the unit gates of section 5.1, has 70,248 cells in synthesis's
-report and 69,860 in sign-off's (r09). The released routed layout has
-85,190 cells after placement, the clock tree and hold repair (taps and
-fill not counted), of which 5,072 are hold buffers (r09).
+report, which counts the 36 SRAM macros, and 70,212 in sign-off's
+(r09). The released routed layout has 85,190 cells after placement, the
+clock tree and hold repair (taps and fill not counted), of which 5,072
+are hold buffers (r09).
 
 The unit figures come from trial synthesis of each unit alone and add up
 to a little more than the whole. The hash unit is larger than planned
@@ -759,5 +760,5 @@ test that measured it.
 - The flow's final report reads +29.8 ps of setup at ``scan_out[11]`` in
   the ``func`` mode, a port that sign-off leaves untimed in that mode, 8 ps
   below the ECO's figure (r09).
-- The cell count is 70,248 in synthesis's report and 69,860 in
-  sign-off's (r09).
+- The cell count is 70,248 in synthesis's report and 70,212 in
+  sign-off's, since only synthesis counts the 36 SRAM macros (r09).

@@ -12,52 +12,53 @@ clock gating.
 
 ![Routed layout](runs/psw_routed.png)
 
-The RTL is frozen, and with it the outline: a die of 237.60 x 198.72 um
+The outline is frozen at RTL freeze: a die of 237.60 x 198.72 um
 (47,215.9 um2), sized for 62% utilization of the frozen netlist
-(Hollandite-PSW Specification, section 11). Later RTL changes need a
-reason from a report, a review or a failing test.
+(Hollandite-PSW Specification, section 11). Release 1.1 changed the RTL
+for idle power, after a split of release 1.0's power by group (record
+r06) and a design review of the change (Hollandite-PSW Design Review,
+findings 15 to 21).
 
-**Release 1.0.** The routed layout r05 is signed off. One `make signoff`
-from a fresh clone of commit `4838e06`, with an empty `build/` and an
-empty `HOME`, rebuilt every result from the committed files, and the
-sign-off command gave SIGNOFF PASS on it in both modes and all corners
-(27 checks passed, the rest not applicable). The lock check was among
-those not applicable, because the clone stood outside the project's home
-folder. The same limits file was compared equal with the locked copy in
-the r04 run and in CI. Every own check passed in the same run, and
-`make handoff` built every view (`runs/r05_release.rst`). The CI steps
-(routed-layout gate, its bad inputs, equivalence of the routed netlist)
-are not part of `make signoff` and ran in CI on the same flow files. Figures that involve the SRAMs rest on their
-typical-only timing views and on 2 mW of power for each macro, and are
-estimates.
+**Release 1.1.** The routed layout r09 is signed off. One `make signoff`
+with the release bars, from a fresh clone of commit `de4f1fe` beside the
+project's locked limits, with an empty `build/` and an empty `HOME`,
+rebuilt every result from the committed files and gave SIGNOFF PASS
+(lock included), and every own check passed in the same run
+(`runs/r09_release.rst`). Release 1.1 adds a second clock gating level
+that stops each unit's tree at idle (specification section 5.1), a clock
+tree sized by level, scan chains stitched again after the tree by clock
+gate, and a batched threshold swap. Figures that involve the SRAMs rest
+on their typical-only timing views and on 2 mW of power for each macro,
+and are estimates.
+
+**Release 1.0** (layout r05, commit `4838e06`) stays buildable from that
+commit (`runs/r05_release.rst`).
 
 ## Targets
 
 The targets of the specification are compared with the measured figures
-below. Unless another run is named, each figure comes from r05 at commit
-`4838e06`.
+below. Unless another run is named, each figure comes from r09.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, mesh-ordered | at least 0.875 vertices per lane per cycle | 0.995 (bench `workload`), 0.919 worst mesh in the cycle model | sign-off, r05; model `0b7f976` |
-| Outline | die at most 47,216 um2 | 237.60 x 198.72 um = 47,215.9 um2 | sign-off goal, r05 |
-| Clock | 690 ps at SS, 100 C, 5% OCV | sign-off setup +30.4 ps (SS), hold +8.1 ps (FF), both modes | sign-off, r05 |
-| Cells | about 80,000 (ceiling 160,000) | 71,339 standard cells and 36 SRAMs synthesized (synthesis reports 71,375 with the SRAMs, sign-off 71,339 without), 89,237 routed (8,712 of them hold buffers) | r05 |
-| Utilization | 62% at the start, 1.2:1 outline | 62.19% floorplan, 63.4% placed, 65.1% routed | r05 |
-| SLVT share | at most 35% of cells | 7.48% routed | own check, r05 |
-| Clock insertion | at most 380 ps | 297.9 ps at SS (177.1 ps at FF) | own check, r05 |
-| Clock skew | at most 60 ps, flops and SRAM clock pins | 35.2 ps at SS (25.9 ps at FF) | own check, r05 |
-| Hold buffers | under 7% of cell area | 4.34% (SRAM inputs 1.16, scan 2.46, other 0.71) | own check, r05 |
-| Idle power | at most 15% of full-load cell power | 10.08% at TT, 12.75% at SS, 100 C | own check, r05 |
-| IR drop | at most 3% per rail | 1.42% (9.9 mV, VSS; VDD 1.17%), static | sign-off, r05 |
-| Scan | 16 chains | 16 chains of 1,047 flops, shift passes | own check, r05 |
+| Throughput, mesh-ordered | at least 0.875 vertices per lane per cycle | 0.995 (bench `workload`), 0.919 worst mesh in the cycle model | sign-off, r09; model `0b7f976` |
+| Outline | die at most 47,216 um2 | 237.60 x 198.72 um = 47,215.9 um2 | sign-off goal, r09 |
+| Clock | 690 ps at SS, 100 C, 5% OCV | sign-off setup +38.1 ps (SS), hold +9.4 ps (FF), both modes | sign-off, r09 |
+| Cells | about 80,000 (ceiling 160,000) | 70,212 standard cells and 36 SRAMs synthesized (synthesis reports 70,248 with the SRAMs, sign-off 70,212 without), 85,190 routed (5,072 of them hold buffers) | r09 |
+| Utilization | 62% at the start, 1.2:1 outline | 62.03% floorplan, 64.5% routed | r09 |
+| SLVT share | at most 35% of cells | 9.31% routed | own check, r09 |
+| Clock insertion | at most 380 ps | 322.4 ps at SS (191.7 ps at FF) | own check, r09 |
+| Clock skew | at most 60 ps, flops and SRAM clock pins | 43.2 ps at SS (27.5 ps at FF) | own check, r09 |
+| Hold buffers | under 7% of cell area | 2.98% (SRAM inputs 1.72, scan 0.05, other 1.21) | own check, r09 |
+| Idle power | at most 15% of full-load cell power | 2.75% at TT, 5.76% at SS, 100 C | own check, r09 |
+| IR drop | at most 3% per rail | 1.21% (8.4 mV, VSS; VDD 1.11%), static | sign-off, r09 |
+| Scan | 16 chains | 16 chains of 1,047 and 1,048 flops, shift passes | own check, r09 |
 
-The clock tree was rebuilt for this release (`runs/r04_clock_tree.rst`):
-it is now built with the slow corner's libraries alone, which balances the
-SRAM branches without pad buffers, and hold is repaired only where it
-misses its margin. Against the previous signed-off layout r03, skew fell
-from 55.7 to 35.2 ps, insertion from 325.6 to 297.9 ps and hold cells from
-5.18% to 4.34%, with sign-off setup and hold no worse.
+Against release 1.0 the idle power fell from 3.63 to 0.98 mW at TT and
+from 3.80 to 1.70 mW at SS, the hold cells from 4.34% to 2.98% of cell
+area and the clock network's power at full load from 10.45 to 9.57 mW at
+TT. The aims of the release and their results are listed in
+`runs/r09_release.rst`.
 
 ## Hand-off
 
@@ -77,11 +78,15 @@ The items below are known and not closed.
 
 | Item | Figure | Run |
 |---|---|---|
-| Mutant 14 (address bit 4 of a position buffer macro stuck at 1) survives sign-off's mutant run. No input can fill a macro past 9 unread entries, so the bit never matters (Hollandite-PSW Specification, sections 4 and 7). | 1 survivor of 30 | sign-off, r05 |
-| The position buffers hold at most 17 of their 256 rows, because the hash unit's 16-beat queue stops the input first. | 17 rows (`repeat`), 13 in the stall runs, 6 in `workload` | bench fill monitor, commit `6ad357e` |
-| Hold margin after sign-off's extraction is thin, and the flow's extraction differs from sign-off's by up to 10.9 ps of setup and 7.9 ps of hold at single endpoints. The routed margins (34 ps setup, 10 ps hold) rest on two layouts' comparison. | hold +8.1 ps at sign-off | `make compare-extraction`, r03 and r04 |
-| The Liberty models carry no OCV derate on clock-to-output arcs, and time `rst_n` as a setup arc. | up to 23.6 ps short at SS | `make handoff`, r05 |
-| The LEF abstract blocks M1 to M9 over the whole die, pins included, and has not been read by a top. The three SPEF views hold the same parasitics, since the kit's extraction rules have one process corner. | | `make handoff`, r05 |
+| The clock network at full load misses the release's aim of 15% less power than release 1.0. Leaf sizing that met it widened the routed skew to 55.9 ps of the 60 ps allowed. | 9.57 mW against 10.45 (-8.5%) | r08, r09 |
+| The batched threshold swap leaves slightly more leakage than the swap of release 1.0 on the same layout, in a third of the time. | 0.831 against 0.819 mW at SS | r07 |
+| Mutant 16 (address bit 4 of a position buffer macro stuck at 1) survives sign-off's mutant run. No input can fill a macro past 9 unread entries (specification, sections 4 and 7). | | sign-off, r09 |
+| Mutant 15 (every unit gate held open) survives sign-off's mutant run, since no output changes. `make check-unit-gates` catches it. | | sign-off, r09 |
+| The wake terms of the unit gates rest on simulation with lost-edge monitors, not on a proof (specification, section 14). | 0 lost edges in 24 runs | `make check-lost-edges`, r09 |
+| The position buffers hold at most 17 of their 256 rows, because the hash unit's 16-beat queue stops the input first. | 17 rows (`repeat`) | bench fill monitor, commit `6ad357e` |
+| The flow's extraction differs from sign-off's by up to 10.9 ps of setup and 7.9 ps of hold at single endpoints. The routed margins (38 ps setup, 10 ps hold) rest on that comparison and on the trials of r08. | hold +9.4 ps at sign-off | `make compare-extraction`, r03, r04 |
+| The Liberty models carry no OCV derate on clock-to-output arcs, and time `rst_n` as a setup arc. | up to 25.6 ps short at SS | `make handoff`, r09 |
+| The LEF abstract blocks M1 to M9 over the whole die, pins included, and has not been read by a top. The three SPEF views hold the same parasitics, since the kit's extraction rules have one process corner. | | `make handoff`, r09 |
 | SRAM timing and power rest on typical-only views, so every figure that involves them is an estimate. | | |
 
 ## Contents
@@ -116,8 +121,10 @@ tools named in `tools/README.rst`.
 | `make handoff` | the hand-off views in `build/handoff/`, with the pin-order check |
 | `make clock-report` | the clock report, copied to `runs/psw_clock_report.txt` |
 | `make compare-extraction` | every endpoint timed with the flow's and sign-off's parasitics |
-| `make check-unit-gates` | the bench runs with the unit clock gates as designed and forced open, compared at the ports |
-| `make check-pin-order-case`, `make compare-extraction-case`, `make check-unit-gates-case` | bad inputs of those checks |
+| `make check-unit-gates` | the bench runs with the unit clock gates as designed and forced open, compared at the ports, and the gates' open share at idle |
+| `make check-lost-edges` | lost-edge monitors on every clock gate and on the flops behind the unit gates, over the bench runs and the unit gate cases, on RTL and netlist |
+| `make power-groups` | standard-cell power by clock and logic group, on the idle-power check's activity |
+| `make check-pin-order-case`, `make compare-extraction-case`, `make check-unit-gates-case`, `make check-lost-edges-case` | bad inputs of those checks |
 | `make routed-picture` | the layout picture `runs/psw_routed.png` |
 | `make early` | early sign-off of the placed DEF |
 | `make check-floorplan` | floorplan, outline and scan targets of the placed design |
