@@ -30,12 +30,28 @@ r02  f9612b2    sign-off    +30.8      0.0        +1.4       0         0      13
 r03  3b340e2    sign-off    +30.4      0.0        +7.4       4         0      13,670     ``r03_eco_and_leakage.rst``
 r04  c335373    sign-off    +26.6      0.0        +8.2       5         0      13,594     ``r04_clock_tree.rst``
 r05  4838e06    sign-off    +30.4      0.0        +8.1       5         0      13,593     ``r05_release.rst``
+r06  4838e06    power       n/a        n/a        n/a        n/a       n/a    13,593     ``r06_power_baseline.rst``
+r07  n/a        global      +17.0      0.0        +5.0       7         n/a    13,439     ``r07_clock_power.rst``
+r07  n/a        global      +21.4      0.0        +5.0       n/a       n/a    n/a        ``r07_hold_cells.rst``
+r08  85d3181    routed      +38.1      0.0        +9.4       20        0      13,343     ``r08_unit_gates.rst``
+r09  de4f1fe    sign-off    +38.1      0.0        +9.4       20        0      13,343     ``r09_release.rst``
 ===  =========  ==========  =========  =========  =========  ========  =====  =========  ==========================
 
 The r04 row is the tree of the slow corner with a routed setup margin of
 30 ps, signed off in full. Its trials are listed in its record. r05 is the
 release: one ``make signoff`` from a fresh clone with an empty build
 folder, on the routed setup margin of 34 ps.
+
+r06 prices the r05 layout by group and builds nothing. The two r07 rows
+are the best trials on the r05 netlist at global route, of the clock tree
+sized by level and of the scan chains stitched again after the tree; the
+threshold swap of r07 ran on the routed r05 database alone. r08 is the
+routed trial of the adopted tree with the unit gates (rC, sign-off's
+slack check alone), and r09 the release 1.1: the flow of commit
+``85d3181`` (the same files as ``de4f1fe``, which adds the record of
+sign-off's figures), signed off with the release bars. The overflow of
+r08 and r09 is 20 global-route edges over their adjusted capacity, all
+with free tracks.
 
 2. CI Time
 ==========
