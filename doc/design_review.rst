@@ -74,8 +74,8 @@ The findings of both rounds are listed in the table below.
      - Delay cells, counted by sink from the first clock tree. A lead of
        the SRAM clock pins was used up to r03 and dropped with the tree of
        r04, which balances them within 13 ps of the flop mean.
-     - hold-buffer check on every layout (r05: 1.16% of cell area at the
-       SRAM inputs, 4.34% in all)
+     - hold-buffer check on every layout (r09: 1.72% of cell area at the
+       SRAM inputs, 2.98% in all)
    * - 7
      - The SRAM view charges 1.35 pJ on every clock edge, so free-running
        SRAM clocks would give 5.9 mW per SRAM to the IR analysis.

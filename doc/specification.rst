@@ -679,12 +679,14 @@ margin of 30 ps, sign-off read +26.6 ps on r04, and with 34 ps +30.4 ps
 on r05. With the unit gates of release 1.1, 34 ps gave +29.6 ps at
 sign-off, on a repair chain of weak inverters into
 ``u_input.configuration_base``, so the ECO repairs setup up to 38 ps at
-SS, which gave +38.4 ps at sign-off on the same layout (r09). The largest hold
+SS, which gave +38.4 ps at sign-off on that layout and +38.1 ps on the
+release layout (r08, r09). The largest hold
 differences lie at SRAM data inputs and scan paths. Hold is repaired up to
 10 ps in both corners, so that the worst endpoint difference of 7.9 ps
-still leaves sign-off a positive slack. Sign-off read +8.1 ps of hold at
-FF in both modes on the released layout (r05), whose comparison gave the
-figures of r04 within 0.2 ps.
+still leaves sign-off a positive slack. Sign-off read +9.4 ps of hold at
+FF in both modes on the release layout of release 1.1 (r09), and +8.1 ps
+on r05, whose comparison gave the figures of r04 within 0.2 ps. The
+comparison was not run again on r09.
 
 13. Idle Power
 ==============
