@@ -644,7 +644,11 @@ parallel filter compare of four lanes against 27 candidates.
 The RTL is frozen. The first routed layout and the checks run on it
 called for one RTL change, a reset on the ``packed_header`` output
 register, which was made before the freeze. Later RTL changes need a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. Release 1.1 changed
+the clocking for idle power (section 5.1), on the split of release 1.0's
+power by group (record r06) and after the review of findings 15 to 21 of
+the design review. The outline stayed as it was, and the utilization at
+the floorplan is 62.03% (r09).
 
 The outline is fixed with the RTL at a die of 237.60 x 198.72 um
 (47,215.9 um2), sized for 62% utilization of the frozen netlist as
