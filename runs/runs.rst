@@ -56,27 +56,31 @@ with free tracks.
 2. CI Time
 ==========
 
-CI (``.ci/run``) was timed on commit ``8684064`` from a fresh clone, with
-an empty ``HOME`` and no other environment than the search path, at
-eight threads on an otherwise idle machine. All nine steps passed in
-1,523 s (25.4 minutes), within the aim of 30 minutes. The steps took the
-times below.
+CI (``.ci/run``) was timed on commit ``8b2d42e`` (release 1.1) from a
+fresh clone, with an empty ``HOME`` and no other environment than the
+search path, at eight threads on an otherwise idle machine. All eleven
+steps passed in 1,092 s (18.2 minutes), within the aim of 30 minutes. The
+steps took the times below, beside those of commit ``8684064`` (release
+1.0, 1,523 s for nine steps).
 
-================  ==========================================================  ========
-Step              Command                                                     Time (s)
-================  ==========================================================  ========
-model             ``make model-test``                                         1
-model-cases       ``make model-cases``                                        0
-function          sign-off of lock, design, bench, coverage and mutants       215
-flow              ``make final``, synthesis to GDS                            986
-early             ``make early``                                              187
-floorplan         ``make check-floorplan``                                    1
-route             ``make check-route``                                        13
-route-cases       ``make check-route-cases``                                  97
-equivalence       ``make equivalence``                                        23
-================  ==========================================================  ========
+================  ==========================================================  ========  ========
+Step              Command                                                     1.1 (s)   1.0 (s)
+================  ==========================================================  ========  ========
+model             ``make model-test``                                         0         1
+model-cases       ``make model-cases``                                        1         0
+function          sign-off of lock, design, bench, coverage and mutants       199       215
+unit-gates        ``make check-unit-gates check-unit-gates-case``             27        n/a
+flow              ``make final``, synthesis to GDS                            416       986
+lost-edges        ``make check-lost-edges check-lost-edges-case``             157       n/a
+early             ``make early``                                              159       187
+floorplan         ``make check-floorplan``                                    2         1
+route             ``make check-route``                                        12        13
+route-cases       ``make check-route-cases``                                  96        97
+equivalence       ``make equivalence``                                        23        23
+================  ==========================================================  ========  ========
 
-The flow step costs the most, and within it the threshold swap on the
-routed layout (14 minutes of the 16). Synthesis to the ECO took under
-three minutes. CI stays within its aim, so the swap was left as it is,
-and no step was dropped.
+In release 1.0 the threshold swap took 14 of the flow step's 16 minutes.
+It spent nearly all of them in about 39,000 timing updates of its
+bisection undo (record r07). The batched pass undoes only the swapped
+cells on failing paths, and took 243 s of the flow in the release build
+of r09, at eight threads.

@@ -131,7 +131,7 @@ tools named in `tools/README.rst`.
 | `make check-route`, `make check-route-cases` | routed-layout gate and its bad inputs |
 | `make equivalence` | equivalence of the routed netlist with the RTL |
 | `make model-test`, `make model-throughput` | reference model tests, throughput table |
-| `bash .ci/run` | the CI steps in order (25.4 minutes from a fresh clone, `runs/runs.rst`) |
+| `bash .ci/run` | the CI steps in order (18.2 minutes from a fresh clone, `runs/runs.rst`) |
 
 A stage is redone only when the content of its inputs changes. `build/`
 may be a link to a folder elsewhere.
