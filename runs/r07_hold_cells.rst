@@ -121,8 +121,8 @@ stitch after placement was left as it was.
 
 After the tree, the clock gate of each SRAM is moved up to the net above
 it (up to three levels) that brings the SRAM pin closest to 25 ps before
-the flop mean at SS (``SRAM_CLOCK_LEAD_PS``), and tree buffers left
-without a load are removed. All 36 gates moved one level, and two buffers
+the flop mean at SS, and tree buffers left without a load are removed
+(a trial script, not adopted, section 5). All 36 gates moved one level, and two buffers
 that had fed only SRAM gates were removed. The lead is bounded by skew.
 The flops spread over about 40 ps at global route, so a lead of 25 ps
 gives about 51 ps of skew against the specification's 60 ps. Two other
