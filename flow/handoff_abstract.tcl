@@ -1,8 +1,198 @@
 # ============================================================================
-# handoff_abstract.tcl  LEF abstract of the block
+# handoff_abstract.tcl  LEF abstract of the block with open pins
 # ============================================================================
 read_db $::env(STAGE_DB)
 
-# Every layer that the block uses is blocked over the whole die, since its
-# wiring leaves no tracks that the top could use.
-write_abstract_lef -bloat_occupied_layers $::env(LEF)
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+
+# ============================================================================
+# Layers in use
+# ============================================================================
+# Cut layers are left out, as the abstract writer leaves them out. Their
+# metal above and below stays blocked.
+proc use_layer {layer} {
+    if {$layer ne "NULL" && [$layer getType] ne "CUT"} {
+        set ::in_use([$layer getName]) $layer
+    }
+}
+
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getMaster] 1
+}
+foreach master [dict keys $masters] {
+    foreach box [$master getObstructions] {
+        use_layer [$box getTechLayer]
+    }
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                use_layer [$box getTechLayer]
+            }
+        }
+    }
+}
+
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                use_layer [$via getBottomLayer]
+                use_layer [$via getTopLayer]
+            } else {
+                use_layer [$box getTechLayer]
+            }
+        }
+    }
+}
+
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        use_layer [$decoder getLayer]
+    }
+}
+
+foreach obstruction [$block getObstructions] {
+    use_layer [[$obstruction getBBox] getTechLayer]
+}
+
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            use_layer [$box getTechLayer]
+        }
+    }
+}
+
+# ============================================================================
+# Clearance around pins
+# ============================================================================
+# A pin is cut out of its layer's obstruction by the spacing that a wire of
+# the top needs from a wide shape over the pin's length, which is the last
+# row of the layer's spacing table (M4 and M5 0.072 um, M9 1.0 um along the
+# supply straps). The LEF58 end-of-line, end-to-end, corner and keep-out
+# distances of M4 and M5 are 0.048 um at most, so they are met as well.
+set die_side [expr {min([$die dx], [$die dy])}]
+set cuts [dict create]
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            set name  [$layer getName]
+            set run   [expr {max([$box getDX], [$box getDY])}]
+            set space [expr {max([$layer getSpacing], [$layer findV55Spacing $die_side $run])}]
+            if {![info exists clearance($name)] || $space > $clearance($name)} {
+                set clearance($name) $space
+            }
+            dict lappend cuts $name [list \
+                [expr {max([$box xMin] - $space, [lindex $die_box 0])}] \
+                [expr {max([$box yMin] - $space, [lindex $die_box 1])}] \
+                [expr {min([$box xMax] + $space, [lindex $die_box 2])}] \
+                [expr {min([$box yMax] + $space, [lindex $die_box 3])}]]
+        }
+    }
+}
+
+# ============================================================================
+# Die less the cut-outs
+# ============================================================================
+# Bands are cut at every x edge of the cut-outs, and each band's free spans
+# in y become rectangles, joined with the band before while they match.
+proc free_rects {box cuts} {
+    lassign $box box_x1 box_y1 box_x2 box_y2
+    set edges [list $box_x1 $box_x2]
+    foreach cut $cuts {
+        lappend edges [lindex $cut 0] [lindex $cut 2]
+    }
+    set edges [lsort -integer -unique $edges]
+
+    set rects {}
+    set open  [dict create]
+    foreach x1 [lrange $edges 0 end-1] x2 [lrange $edges 1 end] {
+        set covered {}
+        foreach cut $cuts {
+            lassign $cut cut_x1 cut_y1 cut_x2 cut_y2
+            if {$cut_x1 <= $x1 && $cut_x2 >= $x2} {
+                lappend covered [list $cut_y1 $cut_y2]
+            }
+        }
+        set free {}
+        set y $box_y1
+        foreach span [lsort -integer -index 0 $covered] {
+            lassign $span span_y1 span_y2
+            if {$span_y1 > $y} {
+                lappend free [list $y $span_y1]
+            }
+            set y [expr {max($y, $span_y2)}]
+        }
+        if {$y < $box_y2} {
+            lappend free [list $y $box_y2]
+        }
+
+        dict for {span start} $open {
+            if {$span ni $free} {
+                lappend rects [list $start [lindex $span 0] $x1 [lindex $span 1]]
+                dict unset open $span
+            }
+        }
+        foreach span $free {
+            if {![dict exists $open $span]} {
+                dict set open $span $x1
+            }
+        }
+    }
+    dict for {span start} $open {
+        lappend rects [list $start [lindex $span 0] $box_x2 [lindex $span 1]]
+    }
+    return $rects
+}
+
+# Bands across x suit pins on the west and east edges, bands across y those
+# on the north and south. The shorter list is kept.
+proc transpose {rects} {
+    lmap rect $rects {lassign $rect x1 y1 x2 y2; list $y1 $x1 $y2 $x2}
+}
+
+# ============================================================================
+# Obstructions
+# ============================================================================
+# Instances, wires and earlier obstructions are removed from the session's
+# copy of the database, so that the writer gives only the pins and the
+# obstructions made here.
+foreach inst [$block getInsts] {
+    odb::dbInst_destroy $inst
+}
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+}
+foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
+
+foreach name [lsort [array names in_use]] {
+    set layer_cuts [expr {[dict exists $cuts $name] ? [dict get $cuts $name] : {}}]
+    set across_x [free_rects $die_box $layer_cuts]
+    set across_y [transpose [free_rects [lindex [transpose [list $die_box]] 0] [transpose $layer_cuts]]]
+    set rects [expr {[llength $across_y] < [llength $across_x] ? $across_y : $across_x}]
+    foreach rect $rects {
+        odb::dbObstruction_create $block $in_use($name) {*}$rect
+    }
+    set spacing [expr {[info exists clearance($name)] ? "[ord::dbu_to_microns $clearance($name)] um around [llength $layer_cuts] pin shapes" : "no pins"}]
+    puts [format "abstract %-6s %6d obstructions, %s" $name [llength $rects] $spacing]
+}
+
+# Obstructions are written as made. The default factor would grow them
+# back over the pins.
+write_abstract_lef -bloat_factor 0 $::env(LEF)
