@@ -117,8 +117,9 @@ keeps the rest of the limit for its own grid.
 
 Signals are routed on M1 to M7 and the supply mesh fills M8 and M9, so
 the top routes nothing over the block. The LEF abstract blocks M1 to M9
-over the whole die. The core lies 2.16 um inside the die edge on every
-side, and the block asks for no keep-out beyond its outline.
+over the whole die except around the pins (section 7). The core lies
+2.16 um inside the die edge on every side, and the block asks for no
+keep-out beyond its outline.
 
 7. Views
 ========
@@ -135,7 +136,7 @@ File                     Corner     Mode         Made by                        
 ``psw.gds``              all        all          copy of the flow's merged GDS        nothing
 ``psw.lef``              all        all          abstract of the routed database      every shape inside the block, as M1
                                                                                       to M9 are blocked over the whole
-                                                                                      die
+                                                                                      die but for the pins
 ``psw_SS.lib``           SS         ``func``     timing model of the extracted        ``shift`` mode, the bound on
                                                  layout, clock propagated             ``rst_n``, OCV on clock to output
 ``psw_FF.lib``           FF         ``func``     as ``psw_SS.lib``                    as ``psw_SS.lib``
@@ -153,6 +154,16 @@ The LEF abstract holds the die outline (237.60 x 198.72 um), every signal
 pin on its edge and layer (M4 on the west and east edges, M5 on the north
 and south edges), and ``VDD`` and ``VSS`` as M9 straps. The order of its
 pins is checked against the floorplan's pin order by ``make handoff``.
+
+Every layer that the block uses is blocked over the die, less a cut-out
+around each pin in the obstruction of the pin's own layer. The cut-out
+keeps the spacing that the technology LEF asks of a wire next to a wide
+shape, 0.072 um on M4 and M5 and 1.0 um along the M9 straps, and a signal
+pin's cut-out runs on to the die edge. A top wire of minimum width can
+therefore run onto a signal pin along its layer from outside the die, and
+the top can connect to the supply straps on M9. The end-of-line, corner
+and keep-out distances of M4 and M5 are 0.048 um at most and are met as
+well.
 
 The kit's extraction rules hold a single process corner, so the three SPEF
 files carry the same parasitics under the name of each corner.
