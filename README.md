@@ -86,7 +86,7 @@ The items below are known and not closed.
 | The position buffers hold at most 17 of their 256 rows, because the hash unit's 16-beat queue stops the input first. | 17 rows (`repeat`) | bench fill monitor, commit `6ad357e` |
 | The flow's extraction differs from sign-off's by up to 10.9 ps of setup and 7.9 ps of hold at single endpoints. The routed margins (38 ps setup, 10 ps hold) rest on that comparison and on the trials of r08. | hold +9.4 ps at sign-off | `make compare-extraction`, r03, r04 |
 | The Liberty models carry no OCV derate on clock-to-output arcs, and time `rst_n` as a setup arc. | up to 25.6 ps short at SS | `make handoff`, r09 |
-| The LEF abstract blocks M1 to M9 over the whole die, pins included, and has not been read by a top. The three SPEF views hold the same parasitics, since the kit's extraction rules have one process corner. | | `make handoff`, r09 |
+| The LEF abstract leaves each pin open on its own layer but has not been read by a chip top. The three SPEF views hold the same parasitics, since the kit's extraction rules have one process corner. | | `make handoff`, r09 |
 | SRAM timing and power rest on typical-only views, so every figure that involves them is an estimate. | | |
 
 ## Contents
