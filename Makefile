@@ -233,4 +233,5 @@ include tools/equivalence.mk
 include signoff/checks.mk
 include flow/check_route.mk
 include flow/handoff.mk
+include flow/check_abstract.mk
 include flow/extraction.mk
