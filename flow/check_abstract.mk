@@ -3,6 +3,7 @@
 # ============================================================================
 ABSTRACT_CHECK_LEF     ?= $(HANDOFF_DIR)/psw.lef
 ABSTRACT_TOP_DIR       ?= $(HANDOFF_DIR)/top
+ABSTRACT_CASE_DIR      ?= $(ABSTRACT_TOP_DIR)/cases
 ABSTRACT_THREADS       ?= 4
 ABSTRACT_TIMEOUT       ?= 300
 ABSTRACT_RUN            = timeout $(ABSTRACT_TIMEOUT)
@@ -15,9 +16,9 @@ ABSTRACT_PLATFORM       = TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef 
                           FASTROUTE_TCL=$(PLATFORM_DIR)/fastroute.tcl
 ABSTRACT_MARGIN_UM     ?= 17.28
 
-check-abstract: private NUM_CORES = $(ABSTRACT_THREADS)
+check-abstract $(ABSTRACT_CASE_DIR)/abstract_whole_die.lef: private NUM_CORES = $(ABSTRACT_THREADS)
 
-.PHONY: check-abstract
+.PHONY: check-abstract check-abstract-case
 
 # ============================================================================
 # Abstract at a top
@@ -28,7 +29,7 @@ check-abstract: $(ABSTRACT_CHECK_LEF)
 	@mkdir -p $(ABSTRACT_TOP_DIR)
 	@log=$(ABSTRACT_TOP_DIR)/check_abstract.log; \
 	 $(ABSTRACT_PLATFORM) ABSTRACT_LEF=$(abspath $<) TOP_DIR=$(ABSTRACT_TOP_DIR) \
-	 TOP_MARGIN_UM=$(ABSTRACT_MARGIN_UM) \
+	 TOP_MARGIN_UM=$(ABSTRACT_MARGIN_UM) $(if $(ABSTRACT_EDIT),TOP_EDIT=$(abspath $(ABSTRACT_EDIT))) \
 	    $(ABSTRACT_RUN) $(PNR_CMD) flow/check_abstract.tcl > $$log 2>&1; \
 	 status=$$?; \
 	 line=$$(grep -h "^CHECK abstract " $$log | tail -1); \
@@ -37,3 +38,50 @@ check-abstract: $(ABSTRACT_CHECK_LEF)
 	    *) [ -n "$$line" ] || tail -8 $$log; \
 	       echo "$${line:-CHECK abstract FAIL none, exit status $$status}"; exit 1;; \
 	 esac
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+# Each case must fail the check with the fault named for it below, and the
+# written abstract must pass, so that no case is taken as caught for a
+# fault that the abstract already has. A case spoils a copy of the
+# abstract, or with ABSTRACT_EDIT the routed top before it is counted.
+ABSTRACT_LEF_CASES  = abstract_whole_die abstract_pin_buried abstract_pin_overlap
+ABSTRACT_EDIT_CASES = abstract_open_wire
+ABSTRACT_CASE_MAKE  = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-abstract
+
+ABSTRACT_FAULT_abstract_whole_die   =
+ABSTRACT_FAULT_abstract_pin_buried  = pins without access
+ABSTRACT_FAULT_abstract_pin_overlap = router DRC violations
+ABSTRACT_FAULT_abstract_open_wire   = open nets
+
+# Release 1.1 wrote this abstract from the same routed database.
+$(ABSTRACT_CASE_DIR)/abstract_whole_die.lef: $(HANDOFF_DB) tests/cases/checks/abstract_whole_die.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@STAGE_DB=$(HANDOFF_DB) LEF=$@ $(ABSTRACT_RUN) $(PNR_CMD) tests/cases/checks/abstract_whole_die.tcl \
+	    > $(@D)/abstract_whole_die.log 2>&1 || { tail -5 $(@D)/abstract_whole_die.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "$@ missing or empty"; exit 1; }
+
+$(ABSTRACT_CASE_DIR)/%.lef: $(HANDOFF_DIR)/psw.lef tests/cases/checks/%.tcl
+	@mkdir -p $(@D)
+	$(TCLSH) tests/cases/checks/$*.tcl $< $@
+
+# One case: its name, the inputs that it changes
+define abstract_case
+	 $(ABSTRACT_CASE_MAKE) ABSTRACT_TOP_DIR=$(ABSTRACT_CASE_DIR)/$(1) $(2) > $(ABSTRACT_CASE_DIR)/$(1).txt 2>&1 \
+	    && status=0 || status=1; \
+	 line=$$(grep -h "^CHECK abstract " $(ABSTRACT_CASE_DIR)/$(1).txt | tail -1); \
+	 case "$$status $$line" in \
+	    "1 CHECK abstract FAIL "*"$(ABSTRACT_FAULT_$(1))"*) echo "CASE $(1) caught: $$line";; \
+	    *) echo "CASE $(1) not caught: $${line:-no line}"; failed=1;; \
+	 esac;
+endef
+
+check-abstract-case: $(ABSTRACT_LEF_CASES:%=$(ABSTRACT_CASE_DIR)/%.lef)
+	@failed=0; \
+	 $(ABSTRACT_CASE_MAKE) ABSTRACT_TOP_DIR=$(ABSTRACT_CASE_DIR)/abstract > $(ABSTRACT_CASE_DIR)/abstract.txt 2>&1 || \
+	    { cat $(ABSTRACT_CASE_DIR)/abstract.txt; echo "the written abstract fails the check"; failed=1; }; \
+	 $(foreach case,$(ABSTRACT_LEF_CASES),$(call abstract_case,$(case),ABSTRACT_CHECK_LEF=$(ABSTRACT_CASE_DIR)/$(case).lef)) \
+	 $(foreach case,$(ABSTRACT_EDIT_CASES),$(call abstract_case,$(case),ABSTRACT_EDIT=tests/cases/checks/$(case).tcl)) \
+	 exit $$failed

@@ -201,6 +201,10 @@ if {[catch {detailed_route -output_drc $drc_report} message]} {
     lappend faults "detailed route stopped: [lindex [split $message \n] 0]"
 }
 
+# A case of the check may spoil the routed top here.
+if {[info exists ::env(TOP_EDIT)]} {
+    source $::env(TOP_EDIT)
+}
 write_db [file join $top_dir top.odb]
 
 # ============================================================================

@@ -129,6 +129,7 @@ tools named in `tools/README.rst`.
 | `make early` | early sign-off of the placed DEF |
 | `make check-floorplan` | floorplan, outline and scan targets of the placed design |
 | `make check-route`, `make check-route-cases` | routed-layout gate and its bad inputs |
+| `make check-abstract`, `make check-abstract-case` | a top routed to every signal pin of the LEF abstract, from the abstract alone, and its bad inputs |
 | `make equivalence` | equivalence of the routed netlist with the RTL |
 | `make model-test`, `make model-throughput` | reference model tests, throughput table |
 | `bash .ci/run` | the CI steps in order (18.2 minutes from a fresh clone, `runs/runs.rst`) |
