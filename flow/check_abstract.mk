@@ -42,10 +42,11 @@ check-abstract: $(ABSTRACT_CHECK_LEF)
 # ============================================================================
 # Bad inputs
 # ============================================================================
-# Each case must fail the check with the fault named for it below, and the
-# written abstract must pass, so that no case is taken as caught for a
-# fault that the abstract already has. A case spoils a copy of the
-# abstract, or with ABSTRACT_EDIT the routed top before it is counted.
+# Each case must fail the check with the fault named for it below (any
+# fault where none is named), and the written abstract must pass, so that
+# no case is taken as caught for a fault that the abstract already has. A
+# case spoils a copy of the abstract, or with ABSTRACT_EDIT the routed top
+# before it is counted.
 ABSTRACT_LEF_CASES  = abstract_whole_die abstract_pin_buried abstract_pin_overlap
 ABSTRACT_EDIT_CASES = abstract_open_wire
 ABSTRACT_CASE_MAKE  = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-abstract
