@@ -51,7 +51,7 @@ ABSTRACT_LEF_CASES  = abstract_whole_die abstract_pin_buried abstract_pin_overla
 ABSTRACT_EDIT_CASES = abstract_open_wire
 ABSTRACT_CASE_MAKE  = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-abstract
 
-ABSTRACT_FAULT_abstract_whole_die   =
+ABSTRACT_FAULT_abstract_whole_die   = pins without access
 ABSTRACT_FAULT_abstract_pin_buried  = pins without access
 ABSTRACT_FAULT_abstract_pin_overlap = router DRC violations
 ABSTRACT_FAULT_abstract_open_wire   = open nets

@@ -11,13 +11,13 @@ file mkdir $top_dir
 file delete -force $drc_report [file join $top_dir top.odb]
 
 # Every count that cannot be taken stays "-", and the check then fails.
-array set count {pins - access - drc - opens -}
+array set count {pins - access - drc - covered - opens -}
 set faults {}
 
 proc verdict {} {
     global count faults
-    set figures "pins $count(pins) access $count(access) drc $count(drc) opens $count(opens)"
-    foreach name {access drc opens} {
+    set figures "pins $count(pins) access $count(access) drc $count(drc) covered $count(covered) opens $count(opens)"
+    foreach name {access drc covered opens} {
         if {$count($name) eq "-"} {
             lappend faults "$name not counted"
         }
@@ -29,6 +29,9 @@ proc verdict {} {
     }
     if {$count(drc) ni {- 0}} {
         lappend faults "router DRC violations"
+    }
+    if {$count(covered) ni {- 0}} {
+        lappend faults "wires over obstructions"
     }
     if {$count(opens) ni {- 0}} {
         lappend faults "open nets"
@@ -76,6 +79,44 @@ set inst [odb::dbInst_create $block $master $design]
 $inst setOrient R0
 $inst setLocation $offset $offset
 $inst setPlacementStatus FIRM
+
+# The router takes a pin under an obstruction of its own layer as reachable,
+# although the block may have metal there. The abstract's obstructions are
+# therefore kept in top coordinates, and a pin counts as accessible only
+# with an access point outside them, and a wire over one counts as a fault.
+array set blocked {}
+foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL"} continue
+    lappend blocked([$layer getName]) [list [expr {[$box xMin] + $offset}] [expr {[$box yMin] + $offset}] \
+                                            [expr {[$box xMax] + $offset}] [expr {[$box yMax] + $offset}]]
+}
+
+proc inside_obstruction {layer x y} {
+    if {![info exists ::blocked($layer)]} {
+        return 0
+    }
+    foreach box $::blocked($layer) {
+        lassign $box x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc over_obstruction {layer x1 y1 x2 y2} {
+    if {![info exists ::blocked($layer)]} {
+        return 0
+    }
+    foreach box $::blocked($layer) {
+        lassign $box bx1 by1 bx2 by2
+        if {min($x2, $bx2) > max($x1, $bx1) && min($y2, $by2) > max($y1, $by1)} {
+            return 1
+        }
+    }
+    return 0
+}
 
 # ============================================================================
 # Ports facing the block pins
@@ -161,14 +202,26 @@ if {[catch {pin_access} message]} {
 }
 
 # A pin access that stops keeps no access point in the database, so the
-# count is then 0.
+# count is then 0. Access points are kept in the block's coordinates.
 set count(access) 0
 set planar 0
 set via 0
+set under 0
 foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] ne "SIGNAL"} continue
-    if {[llength [$iterm getPrefAccessPoints]]} {
+    set usable 0
+    foreach point [$iterm getPrefAccessPoints] {
+        lassign [$point getPoint] x y
+        set x [expr {$x + $offset}]
+        set y [expr {$y + $offset}]
+        if {[inside_obstruction [[$point getLayer] getName] $x $y]} {
+            incr under
+        } else {
+            set usable 1
+        }
+    }
+    if {$usable} {
         incr count(access)
     }
     set ways {}
@@ -189,7 +242,7 @@ foreach iterm [$inst getITerms] {
 
 # Pins reached in their own layer, and pins reached by a via from above or
 # below, for the record
-puts "TOP access planar $planar via $via"
+puts "TOP access planar $planar via $via, access points under an obstruction $under"
 
 # ============================================================================
 # Routing
@@ -238,6 +291,27 @@ if {$position} {
     stop "[file tail $drc_report] ends within a violation"
 }
 set count(drc) $violations
+
+# ============================================================================
+# Wires over obstructions
+# ============================================================================
+set covered 0
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set over 0
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} continue
+        if {[over_obstruction [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+            set over 1
+        }
+    }
+    incr covered $over
+}
+set count(covered) $covered
 
 # ============================================================================
 # Open nets
