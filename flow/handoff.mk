@@ -28,9 +28,7 @@ $(HANDOFF_DIR)/%: private NUM_CORES = $(HANDOFF_THREADS)
 .PHONY: handoff check-pin-order check-pin-order-case
 
 handoff: $(HANDOFF_VIEWS) $(MODEL_REPORTS) check-pin-order
-	@for corner in $(MODEL_CORNERS); do \
-	    grep -H "^Differences over" $(HANDOFF_DIR)/model_compare_$$corner.txt; \
-	 done
+	@grep -h "^CHECK model_compare " $(MODEL_REPORTS)
 
 # The routed database is written with the final DEF.
 $(HANDOFF_DB): $(FINAL_DEF) ;
@@ -110,12 +108,14 @@ $(HANDOFF_WORK)/port_timing_%.tsv: $(HANDOFF_DIR)/psw_%.spef $(MODEL_SDC) $(HAND
 
 .SECONDARY: $(MODEL_CORNERS:%=$(HANDOFF_WORK)/port_timing_%.tsv)
 
+# A failed comparison keeps its report beside the target as .failed.
 $(HANDOFF_DIR)/model_compare_%.txt: $(HANDOFF_DIR)/psw_%.lib $(HANDOFF_WORK)/port_timing_%.tsv flow/model_compare.py
-	@rm -f $@
-	@$(PYTHON) flow/model_compare.py --corner $* $(HANDOFF_DIR)/psw_$*.lib $(HANDOFF_WORK)/port_timing_$*.tsv > $@.new || \
-	 { rm -f $@.new; echo "model_compare_$*.txt failed"; exit 1; }
+	@rm -f $@ $@.failed
+	@$(PYTHON) flow/model_compare.py --name psw_$* $< $(HANDOFF_WORK)/port_timing_$*.tsv > $@.new; \
+	 status=$$?; \
+	 grep -h "^CHECK model_compare " $@.new || echo "CHECK model_compare psw_$* FAIL no summary line"; \
+	 if [ $$status -ne 0 ]; then mv $@.new $@.failed; echo "report in $@.failed"; exit 1; fi
 	@mv $@.new $@
-	@echo "wrote $@"
 
 # ============================================================================
 # Pin order

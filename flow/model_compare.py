@@ -6,7 +6,37 @@ import argparse
 import re
 import sys
 
-LIMIT_PS = 2.0
+LIMIT_PS = 1.0
+
+# Arc kinds and the sign that makes a model arc safe for the top. A setup or
+# hold constraint and a late delay are safe when at least flat timing, an
+# early delay when at most.
+DIRECTION = {'setup': +1, 'hold': +1, 'c2o_max': +1, 'c2o_min': -1}
+DIRECTION_TEXT = {
+    'setup':   'setup constraint, optimistic when smaller than flat',
+    'hold':    'hold constraint, optimistic when smaller than flat',
+    'c2o_max': 'late clock to output, optimistic when smaller than flat',
+    'c2o_min': 'early clock to output, optimistic when larger than flat',
+}
+
+# Timing groups of the clock pin that are no port arcs
+CLOCK_FIGURES = {
+    'min_pulse_width':     'pulse width of the clock pin, checked by the top on its own clock',
+    'minimum_period':      'internal register paths, signed off in flat timing of the block',
+    'min_clock_tree_path': 'insertion delay for the top\'s clock tree, not used in its timing checks',
+    'max_clock_tree_path': 'insertion delay for the top\'s clock tree, not used in its timing checks',
+}
+
+# Arcs on one side only that are allowed, by port and arc kind. Each applies
+# only where flat timing reads the port as bounded by a path delay.
+EXCEPTIONS = {
+    ('rst_n', 'setup'): 'flat timing bounds rst_n by set_max_delay -ignore_clock_latency to the synchronizer, '
+                        'which no Liberty arc holds; the model gives a setup arc against clk instead, '
+                        'and the top bounds the reset at the instance pin',
+}
+
+FLAT_ARC = re.compile(r'^(setup|hold)_(rise|fall)$|^c2o_(max|min)_(rise|fall)(_unloaded|_underated)?$')
+NUMBER = re.compile(r'^-?\d+(\.\d+)?$')
 
 TOKEN = re.compile(r'''
     (?P<comment>/\*.*?\*/)
@@ -97,6 +127,7 @@ class Table:
 
 
 def model_arcs(library):
+    """Port arcs by (port, arc), and the clock pin figures that are not compared"""
     templates = {group.name: group for group in library.find('lu_table_template')}
     cells = library.find('cell')
     if len(cells) != 1:
@@ -108,23 +139,36 @@ def model_arcs(library):
         elif child.kind == 'bus':
             pins.extend(child.find('pin'))
     arcs = {}
+    figures = []
+
+    def add(key, table, capacitance):
+        if key in arcs:
+            raise ValueError('%s %s appears twice in the model' % key)
+        arcs[key] = (table, capacitance)
+
     for pin in pins:
         capacitance = float(pin.attributes.get('capacitance', 0.0))
         for timing in pin.find('timing'):
             kind = timing.attributes.get('timing_type')
+            if timing.attributes.get('related_pin') not in (None, 'clk'):
+                raise ValueError('%s: arc related to %s' % (pin.name, timing.attributes.get('related_pin')))
             tables = {group.kind: Table(group, templates) for group in timing.children}
-            if kind in ('setup_rising', 'hold_rising'):
+            if kind in CLOCK_FIGURES:
+                figures.append((pin.name, kind))
+            elif kind in ('setup_rising', 'hold_rising'):
                 arc = kind.split('_')[0]
                 for edge in ('rise', 'fall'):
                     if edge + '_constraint' in tables:
-                        arcs[(pin.name, '%s_%s' % (arc, edge))] = (tables[edge + '_constraint'], capacitance)
+                        add((pin.name, '%s_%s' % (arc, edge)), tables[edge + '_constraint'], capacitance)
             elif kind == 'rising_edge':
                 # The writer puts the early arcs in the groups with an sdf_cond.
                 side = 'min' if 'sdf_cond' in timing.attributes else 'max'
                 for edge in ('rise', 'fall'):
                     if 'cell_' + edge in tables:
-                        arcs[(pin.name, 'c2o_%s_%s' % (side, edge))] = (tables['cell_' + edge], capacitance)
-    return arcs
+                        add((pin.name, 'c2o_%s_%s' % (side, edge)), tables['cell_' + edge], capacitance)
+            else:
+                raise ValueError('%s: arc of kind %s, which the comparison does not read' % (pin.name, kind))
+    return arcs, figures
 
 
 def model_value(entry, load):
@@ -139,104 +183,178 @@ def model_value(entry, load):
 
 
 def read_flat(path):
+    """Flat port timing by (port, arc), and the lines that could not be read"""
     flat = {}
+    unread = []
     with open(path) as handle:
-        header = handle.readline().split()
+        header = handle.readline().rstrip('\n').split('\t')
         if header != ['port', 'arc', 'value_ps', 'pin', 'cell']:
             raise ValueError('%s: unexpected header %s' % (path, header))
-        for line in handle:
-            port, arc, value, pin, cell = line.rstrip('\n').split('\t')
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip('\n').split('\t')
+            if len(fields) != 5 or not FLAT_ARC.match(fields[1]) \
+                    or not (fields[2] == 'none' or NUMBER.match(fields[2])) or (fields[0], fields[1]) in flat:
+                unread.append('%s line %d: %s' % (path, number, line.rstrip('\n')))
+                continue
+            port, arc, value, pin, cell = fields
             flat[(port, arc)] = (None if value == 'none' else float(value), pin, cell)
-    return flat
+    if not flat:
+        raise ValueError('%s: no port timing' % path)
+    return flat, unread
+
+
+def arc_kind(arc):
+    return arc.rsplit('_', 1)[0]
 
 
 def cause(port, arc, model, flat, arcs):
+    """Likely reason for an optimistic arc, from flat timing's diagnostic rows"""
     value, pin, cell = flat[(port, arc)]
-    if model is None:
-        return 'arc only in flat timing'
-    if value is None and cell == 'path_delay':
-        return 'flat timing bounds the port by set_max_delay, which no Liberty arc holds; the model times it as a setup check'
-    if value is None:
-        return 'arc only in the model'
     if cell.startswith('fakeram'):
-        return 'path at an SRAM (%s), typical-only view' % cell
+        return 'path at an SRAM (%s), whose derate is twice the design-wide one' % cell
     if arc.startswith('c2o'):
         unloaded = model_value(arcs[(port, arc)], 0.0)
-        flat_unloaded = flat.get((port, arc + '_unloaded'), (None,))[0]
-        flat_underated = flat.get((port, arc + '_underated'), (None,))[0]
-        if flat_underated is not None and abs(unloaded - flat_underated) <= LIMIT_PS:
-            return 'derates: the arc equals flat timing without OCV derates (%+.1f ps at no load)' % (unloaded - flat_underated)
-        if flat_unloaded is not None and abs(unloaded - flat_unloaded) <= LIMIT_PS:
-            return 'load: the arc agrees with flat timing at no load outside'
-    return 'not found'
+        underated = flat.get((port, arc + '_underated'), (None,))[0]
+        if underated is not None and abs(unloaded - underated) <= LIMIT_PS:
+            return 'no OCV: equals flat timing without derates (%+.2f ps at no load)' % (unloaded - underated)
+    return '-'
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--corner', required=True)
+    parser.add_argument('--name', required=True, help='model name in the report')
     parser.add_argument('liberty')
     parser.add_argument('flat')
     options = parser.parse_args()
 
-    with open(options.liberty) as handle:
-        library = parse_liberty(handle.read()).find('library')[0]
-    arcs = model_arcs(library)
-    flat = read_flat(options.flat)
-    if not arcs:
-        raise ValueError('no port arcs in %s' % options.liberty)
+    try:
+        with open(options.liberty) as handle:
+            libraries = parse_liberty(handle.read()).find('library')
+        if len(libraries) != 1:
+            raise ValueError('%s: expected one library, found %d' % (options.liberty, len(libraries)))
+        arcs, figures = model_arcs(libraries[0])
+        if not arcs:
+            raise ValueError('no port arcs in %s' % options.liberty)
+        flat, unread = read_flat(options.flat)
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        print('CHECK model_compare %s FAIL cannot read: %s' % (options.name, error))
+        return 1
 
     # ========================================================================
-    # Table
+    # Pairs
     # ========================================================================
-    keys = sorted({key for key in flat if not key[1].endswith(('_unloaded', '_underated'))} | set(arcs))
+    keys = sorted({key for key in flat if FLAT_ARC.match(key[1]).group(5) is None} | set(arcs))
     rows = []
+    one_sided = []
+    excepted = []
+    used = set()
+    absent = 0
     for port, arc in keys:
         value, pin, cell = flat.get((port, arc), (None, '-', '-'))
-        load = float(pin) if arc.startswith('c2o') and value is not None else 0.0
-        model = model_value(arcs[(port, arc)], load) if (port, arc) in arcs else None
+        model = None
+        if (port, arc) in arcs:
+            load = float(pin) if arc.startswith('c2o') and value is not None else 0.0
+            model = model_value(arcs[(port, arc)], load)
         if model is None and value is None:
+            absent += 1
             continue
-        if (port, arc) not in flat:
-            flat[(port, arc)] = (None, '-', '-')
-        difference = None if model is None or value is None else model - value
-        rows.append((port, arc, model, value, difference))
+        if model is None or value is None:
+            side = 'model' if value is None else 'flat timing'
+            reason = EXCEPTIONS.get((port, arc_kind(arc)))
+            if reason and value is None and model is not None and cell == 'path_delay':
+                used.add((port, arc_kind(arc)))
+                excepted.append((port, arc, side, reason))
+            else:
+                one_sided.append((port, arc, side, cell))
+            continue
+        margin = DIRECTION[arc_kind(arc)] * (model - value)
+        rows.append((port, arc, model, value, model - value, margin))
 
+    unused = sorted(set(EXCEPTIONS) - used)
+    optimistic = [row for row in rows if row[5] < -LIMIT_PS]
+    failed = bool(optimistic or one_sided or unread or unused)
+
+    # ========================================================================
+    # Report
+    # ========================================================================
     show = lambda number: '-' if number is None else '%.2f' % number
-    print('Liberty model against flat timing at %s, in ps' % options.corner)
-    print('Model arcs at zero slew, outputs at the constraints\' load; difference is model less flat.')
+    print('Liberty model %s against flat timing of the routed block, in ps' % options.name)
+    print('Model:       %s' % options.liberty)
+    print('Flat timing: %s' % options.flat)
+    print('Model arcs are read at zero slew and outputs at the constraints\' load. The difference is')
+    print('model less flat, and the margin is positive where the model is pessimistic for the top:')
+    for kind, text in DIRECTION_TEXT.items():
+        print('  %-8s %s' % (kind, text))
     print()
-    print('%-20s %-14s %10s %10s %10s' % ('port', 'arc', 'model', 'flat', 'difference'))
-    for port, arc, model, value, difference in rows:
-        print('%-20s %-14s %10s %10s %10s' % (port, arc, show(model), show(value), show(difference)))
-
-    # ========================================================================
-    # Differences
-    # ========================================================================
-    large = [row for row in rows if row[4] is None or abs(row[4]) > LIMIT_PS]
-    print()
-    print('Differences over %.0f ps: %d of %d arcs' % (LIMIT_PS, len(large), len(rows)))
-    for port, arc, model, value, difference in large:
-        print('%-20s %-14s %10s  %s' % (port, arc, show(difference), cause(port, arc, model, flat, arcs)))
+    print('%-20s %-14s %10s %10s %10s %10s' % ('port', 'arc', 'model', 'flat', 'difference', 'margin'))
+    for port, arc, model, value, difference, margin in rows:
+        print('%-20s %-14s %10s %10s %10s %10s' % (port, arc, show(model), show(value), show(difference), show(margin)))
 
     print()
-    print('Largest difference by arc kind')
-    for kind in ('setup', 'hold', 'c2o_max', 'c2o_min'):
-        found = [row for row in rows if row[1].startswith(kind) and row[4] is not None]
+    print('Optimistic by more than %.0f ps: %d of %d arcs' % (LIMIT_PS, len(optimistic), len(rows)))
+    for port, arc, model, value, difference, margin in optimistic:
+        print('%-20s %-14s %10s  %s' % (port, arc, show(margin), cause(port, arc, model, flat, arcs)))
+
+    print()
+    print('Arcs on one side only: %d failing, %d with a written reason; %d port arcs on neither side'
+          % (len(one_sided), len(excepted), absent))
+    for port, arc, side, cell in one_sided:
+        print('%-20s %-14s only in %s (%s)' % (port, arc, side, cell))
+    for port, arc, side, reason in excepted:
+        print('%-20s %-14s only in %s: %s' % (port, arc, side, reason))
+    for port, kind in unused:
+        print('%-20s %-14s reason given but no such arc on one side only' % (port, kind))
+
+    print()
+    print('Unread lines: %d' % len(unread))
+    for line in unread:
+        print('  %s' % line)
+
+    print()
+    print('Clock pin figures, not compared: %d' % len(figures))
+    for pin, kind in figures:
+        print('%-20s %-20s %s' % (pin, kind, CLOCK_FIGURES[kind]))
+
+    print()
+    print('Least and largest margin by arc kind')
+    print('%-8s %6s %9s  %-32s %9s  %s' % ('kind', 'arcs', 'least', 'at', 'largest', 'at'))
+    for kind in DIRECTION:
+        found = [row for row in rows if arc_kind(row[1]) == kind]
         if not found:
-            print('%-10s no arcs' % kind)
+            print('%-8s %6d' % (kind, 0))
             continue
-        worst = max(found, key=lambda row: abs(row[4]))
-        print('%-10s %4d arcs, largest %+8.2f ps at %s %s' % (kind, len(found), worst[4], worst[0], worst[1]))
+        low = min(found, key=lambda row: row[5])
+        high = max(found, key=lambda row: row[5])
+        print('%-8s %6d %+9.2f  %-32s %+9.2f  %s'
+              % (kind, len(found), low[5], '%s %s' % low[:2], high[5], '%s %s' % high[:2]))
 
-    sram = sorted({(port, arc) for (port, arc), (value, pin, cell) in flat.items() if cell.startswith('fakeram')})
+    sram = sorted({key for key, (value, pin, cell) in flat.items() if cell.startswith('fakeram')})
     print()
-    print('The SRAM macros have a typical-only timing view, so every arc whose path starts or ends at one')
-    print('is an estimate at this corner. Such arcs here: %d.' % len(sram))
+    print('Port arcs whose path starts or ends at an SRAM (typical-only view, estimates): %d' % len(sram))
+
+    # ========================================================================
+    # Summary
+    # ========================================================================
+    def describe(row):
+        port, arc, model, value, difference, margin = row
+        return '%s %s model %.2f flat %.2f difference %+.2f' % (port, arc, model, value, difference)
+
+    print()
+    if rows:
+        low = min(rows, key=lambda row: row[5])
+        high = max(rows, key=lambda row: row[5])
+        worst = 'worst optimistic %s' % describe(low) if low[5] < 0 else 'worst optimistic none, least margin %s' % describe(low)
+        extremes = '%s; worst pessimistic %s' % (worst, describe(high))
+        print('WORST %s optimistic %s' % (options.name, describe(low) if low[5] < 0 else 'none'))
+        print('WORST %s pessimistic %s' % (options.name, describe(high)))
+    else:
+        extremes = 'no arcs on both sides'
+        failed = True
+    print('CHECK model_compare %s %s %d of %d arcs optimistic over %.0f ps, %d one-sided, %d unread; %s'
+          % (options.name, 'FAIL' if failed else 'PASS', len(optimistic), len(rows), LIMIT_PS,
+             len(one_sided) + len(unused), len(unread), extremes))
+    return 1 if failed else 0
 
 
 if __name__ == '__main__':
-    try:
-        main()
-    except (OSError, ValueError, KeyError, IndexError) as error:
-        print('model_compare: %s' % error, file=sys.stderr)
-        sys.exit(1)
+    sys.exit(main())
