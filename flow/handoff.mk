@@ -14,14 +14,11 @@ SPEF_CORNERS      := SS TT FF
 MODEL_CORNERS     := SS FF
 HANDOFF_MODES     := func shift
 
-HANDOFF_VIEWS  = $(addprefix $(HANDOFF_DIR)/,psw.gds psw.lef psw.v psw_physical.v \
-                   $(MODEL_CORNERS:%=psw_%.lib) $(SPEF_CORNERS:%=psw_%.spef) $(HANDOFF_MODES:%=psw_%.sdc))
-MODEL_REPORTS  = $(MODEL_CORNERS:%=$(HANDOFF_DIR)/model_compare_%.txt)
+MODEL_TAGS     = $(MODEL_CORNERS)
 
-# write_timing_model counts the clock port's driving cell into every arc, so
-# the model and its comparison read a copy of the functional constraints
-# without set_driving_cell.
-MODEL_SDC      = $(HANDOFF_WORK)/psw_func_model.sdc
+HANDOFF_VIEWS  = $(addprefix $(HANDOFF_DIR)/,psw.gds psw.lef psw.v psw_physical.v \
+                   $(MODEL_TAGS:%=psw_%.lib) $(SPEF_CORNERS:%=psw_%.spef) $(HANDOFF_MODES:%=psw_%.sdc))
+MODEL_REPORTS  = $(MODEL_TAGS:%=$(HANDOFF_DIR)/model_compare_%.txt)
 
 $(HANDOFF_DIR)/%: private NUM_CORES = $(HANDOFF_THREADS)
 
@@ -88,25 +85,50 @@ $(HANDOFF_DIR)/psw_%.sdc: constraints/psw_%.sdc $(HANDOFF_DIR)/psw_SS.spef $(HAN
                           flow/handoff_session.tcl flow/handoff_sdc.tcl
 	$(call view_run,$(call session,SS,$(HANDOFF_DIR)/psw_SS.spef,$<) OUTPUT_SDC=$@,flow/handoff_sdc.tcl)
 
-$(MODEL_SDC): constraints/psw_func.sdc
-	@mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
-	@! grep -q set_driving_cell $@ || { rm -f $@; echo "set_driving_cell left in $@"; exit 1; }
-
 # ============================================================================
 # Timing model
 # ============================================================================
-# One corner in each session. With several loaded, the fast model takes
-# the slow clock to output.
-$(HANDOFF_DIR)/psw_%.lib: $(HANDOFF_DIR)/psw_%.spef $(MODEL_SDC) $(HANDOFF_DB) \
-                          flow/handoff_session.tcl flow/handoff_model.tcl
-	$(call view_run,$(call session,$*,$<,$(MODEL_SDC)) LIBERTY=$@,flow/handoff_model.tcl)
+# The model counts the clock port's driving cell into every arc, so the model
+# and its comparison read a copy of the mode's constraints without
+# set_driving_cell.
+MODEL_EDIT_func   = -e '/^[[:space:]]*set_driving_cell/d'
 
-$(HANDOFF_WORK)/port_timing_%.tsv: $(HANDOFF_DIR)/psw_%.spef $(MODEL_SDC) $(HANDOFF_DB) \
-                                   flow/handoff_session.tcl flow/port_timing.tcl
-	$(call view_run,$(call session,$*,$<,$(MODEL_SDC)) OUTPUT=$@,flow/port_timing.tcl)
+$(HANDOFF_WORK)/psw_%_model.sdc: constraints/psw_%.sdc
+	@mkdir -p $(@D)
+	@rm -f $@
+	sed $(MODEL_EDIT_$*) $< > $@.new
+	@grep -q set_driving_cell $< && ! grep -q set_driving_cell $@.new || \
+	 { rm -f $@.new; echo "set_driving_cell not found in $< or left in $@"; exit 1; }
+	@mv $@.new $@
 
-.SECONDARY: $(MODEL_CORNERS:%=$(HANDOFF_WORK)/port_timing_%.tsv)
+model_mode   = $(if $(findstring _,$(1)),$(firstword $(subst _, ,$(1))),func)
+model_corner = $(lastword $(subst _, ,$(1)))
+
+# One corner and one mode in each session. With several corners loaded,
+# the fast model takes the slow clock to output. The timer leaves the OCV
+# derates out of the clock-to-output arcs, so model_derate.py scales them
+# by the constraints' derates before the model is handed off.
+define model_rules
+$(HANDOFF_WORK)/psw_$(1)_tool.lib: $(HANDOFF_DIR)/psw_$(3).spef $(HANDOFF_WORK)/psw_$(2)_model.sdc $(HANDOFF_DB) \
+                                   flow/handoff_session.tcl flow/handoff_model.tcl
+	$$(call view_run,$$(call session,$(3),$$<,$(HANDOFF_WORK)/psw_$(2)_model.sdc) LIBRARY=psw_$(1) LIBERTY=$$@,flow/handoff_model.tcl)
+
+$(HANDOFF_DIR)/psw_$(1).lib: $(HANDOFF_WORK)/psw_$(1)_tool.lib $(HANDOFF_WORK)/psw_$(2)_model.sdc flow/model_derate.py
+	@rm -f $$@
+	@$(PYTHON) flow/model_derate.py --sdc $(HANDOFF_WORK)/psw_$(2)_model.sdc $$< $$@.new || \
+	 { rm -f $$@.new; echo "psw_$(1).lib failed"; exit 1; }
+	@mv $$@.new $$@
+	@echo "wrote $$@"
+
+$(HANDOFF_WORK)/port_timing_$(1).tsv: $(HANDOFF_DIR)/psw_$(3).spef $(HANDOFF_WORK)/psw_$(2)_model.sdc $(HANDOFF_DB) \
+                                      flow/handoff_session.tcl flow/port_timing.tcl
+	$$(call view_run,$$(call session,$(3),$$<,$(HANDOFF_WORK)/psw_$(2)_model.sdc) OUTPUT=$$@,flow/port_timing.tcl)
+endef
+
+$(foreach tag,$(MODEL_TAGS),$(eval $(call model_rules,$(tag),$(call model_mode,$(tag)),$(call model_corner,$(tag)))))
+
+.SECONDARY: $(MODEL_TAGS:%=$(HANDOFF_WORK)/psw_%_tool.lib) $(MODEL_TAGS:%=$(HANDOFF_WORK)/port_timing_%.tsv) \
+            $(HANDOFF_WORK)/psw_func_model.sdc
 
 # A failed comparison keeps its report beside the target as .failed.
 $(HANDOFF_DIR)/model_compare_%.txt: $(HANDOFF_DIR)/psw_%.lib $(HANDOFF_WORK)/port_timing_%.tsv flow/model_compare.py
@@ -116,6 +138,29 @@ $(HANDOFF_DIR)/model_compare_%.txt: $(HANDOFF_DIR)/psw_%.lib $(HANDOFF_WORK)/por
 	 grep -h "^CHECK model_compare " $@.new || echo "CHECK model_compare psw_$* FAIL no summary line"; \
 	 if [ $$status -ne 0 ]; then mv $@.new $@.failed; echo "report in $@.failed"; exit 1; fi
 	@mv $@.new $@
+
+# The case passes only when every model passes and the comparison fails on
+# each model as the timer writes it, with optimistic arcs and nothing else.
+MODEL_CASE_DIR = $(HANDOFF_DIR)/cases
+
+.PHONY: check-model-case
+
+check-model-case: $(MODEL_REPORTS) $(MODEL_TAGS:%=$(HANDOFF_WORK)/psw_%_tool.lib)
+	@mkdir -p $(MODEL_CASE_DIR)
+	@result=0; \
+	 for tag in $(MODEL_TAGS); do \
+	    report=$(MODEL_CASE_DIR)/model_compare_$${tag}_tool.txt; \
+	    $(PYTHON) flow/model_compare.py --name psw_$${tag}_tool $(HANDOFF_WORK)/psw_$${tag}_tool.lib \
+	        $(HANDOFF_WORK)/port_timing_$$tag.tsv > $$report 2>&1; \
+	    status=$$?; \
+	    line=$$(grep -h "^CHECK model_compare " $$report); \
+	    case "$$status $$line" in \
+	       "1 CHECK model_compare psw_$${tag}_tool FAIL "[1-9]*" arcs optimistic over 1 ps, 0 one-sided, 0 unread;"*) \
+	          echo "CASE model_tool_$$tag caught: $$line";; \
+	       *) echo "CASE model_tool_$$tag not caught: $${line:-no line}"; result=1;; \
+	    esac; \
+	 done; \
+	 exit $$result
 
 # ============================================================================
 # Pin order

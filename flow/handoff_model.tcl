@@ -2,4 +2,4 @@
 # handoff_model.tcl  Liberty timing model of the block
 # ============================================================================
 source [file join [file dirname [info script]] handoff_session.tcl]
-write_timing_model -library_name psw_$corner -cell_name psw $::env(LIBERTY)
+write_timing_model -library_name $::env(LIBRARY) -cell_name psw $::env(LIBERTY)
