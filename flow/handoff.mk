@@ -14,7 +14,9 @@ SPEF_CORNERS      := SS TT FF
 MODEL_CORNERS     := SS FF
 HANDOFF_MODES     := func shift
 
-MODEL_TAGS     = $(MODEL_CORNERS)
+# Functional models keep their release names (psw_SS.lib), the others carry
+# their mode (psw_shift_SS.lib).
+MODEL_TAGS     = $(MODEL_CORNERS) $(MODEL_CORNERS:%=shift_%)
 
 HANDOFF_VIEWS  = $(addprefix $(HANDOFF_DIR)/,psw.gds psw.lef psw.v psw_physical.v \
                    $(MODEL_TAGS:%=psw_%.lib) $(SPEF_CORNERS:%=psw_%.spef) $(HANDOFF_MODES:%=psw_%.sdc))
@@ -90,8 +92,11 @@ $(HANDOFF_DIR)/psw_%.sdc: constraints/psw_%.sdc $(HANDOFF_DIR)/psw_SS.spef $(HAN
 # ============================================================================
 # The model counts the clock port's driving cell into every arc, so the model
 # and its comparison read a copy of the mode's constraints without
-# set_driving_cell.
+# set_driving_cell. The shift copy also drops the case analysis on scan_en,
+# which gives scan_en its arcs in the shift models. The other arcs can only
+# widen by the paths that the case analysis would remove.
 MODEL_EDIT_func   = -e '/^[[:space:]]*set_driving_cell/d'
+MODEL_EDIT_shift  = $(MODEL_EDIT_func) -e '/^[[:space:]]*set_case_analysis.*scan_en/d'
 
 $(HANDOFF_WORK)/psw_%_model.sdc: constraints/psw_%.sdc
 	@mkdir -p $(@D)
@@ -99,6 +104,8 @@ $(HANDOFF_WORK)/psw_%_model.sdc: constraints/psw_%.sdc
 	sed $(MODEL_EDIT_$*) $< > $@.new
 	@grep -q set_driving_cell $< && ! grep -q set_driving_cell $@.new || \
 	 { rm -f $@.new; echo "set_driving_cell not found in $< or left in $@"; exit 1; }
+	@test $* != shift || { grep -q 'set_case_analysis.*scan_en' $< && ! grep -q 'set_case_analysis.*scan_en' $@.new; } || \
+	 { rm -f $@.new; echo "scan_en case analysis not found in $< or left in $@"; exit 1; }
 	@mv $@.new $@
 
 model_mode   = $(if $(findstring _,$(1)),$(firstword $(subst _, ,$(1))),func)
@@ -128,7 +135,7 @@ endef
 $(foreach tag,$(MODEL_TAGS),$(eval $(call model_rules,$(tag),$(call model_mode,$(tag)),$(call model_corner,$(tag)))))
 
 .SECONDARY: $(MODEL_TAGS:%=$(HANDOFF_WORK)/psw_%_tool.lib) $(MODEL_TAGS:%=$(HANDOFF_WORK)/port_timing_%.tsv) \
-            $(HANDOFF_WORK)/psw_func_model.sdc
+            $(HANDOFF_MODES:%=$(HANDOFF_WORK)/psw_%_model.sdc)
 
 # A failed comparison keeps its report beside the target as .failed.
 $(HANDOFF_DIR)/model_compare_%.txt: $(HANDOFF_DIR)/psw_%.lib $(HANDOFF_WORK)/port_timing_%.tsv flow/model_compare.py
