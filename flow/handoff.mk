@@ -113,8 +113,9 @@ model_corner = $(lastword $(subst _, ,$(1)))
 
 # One corner and one mode in each session. With several corners loaded,
 # the fast model takes the slow clock to output. The timer leaves the OCV
-# derates out of the clock-to-output arcs, so model_derate.py scales them
-# by the constraints' derates before the model is handed off.
+# derates out of the clock-to-output and clock tree arcs, so
+# model_derate.py scales them by the constraints' derates before the model
+# is handed off.
 define model_rules
 $(HANDOFF_WORK)/psw_$(1)_tool.lib: $(HANDOFF_DIR)/psw_$(3).spef $(HANDOFF_WORK)/psw_$(2)_model.sdc $(HANDOFF_DB) \
                                    flow/handoff_session.tcl flow/handoff_model.tcl

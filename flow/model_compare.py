@@ -11,20 +11,20 @@ LIMIT_PS = 1.0
 # Arc kinds and the sign that makes a model arc safe for the top. A setup or
 # hold constraint and a late delay are safe when at least flat timing, an
 # early delay when at most.
-DIRECTION = {'setup': +1, 'hold': +1, 'c2o_max': +1, 'c2o_min': -1}
+DIRECTION = {'setup': +1, 'hold': +1, 'c2o_max': +1, 'c2o_min': -1, 'tree_max': +1, 'tree_min': -1}
 DIRECTION_TEXT = {
-    'setup':   'setup constraint, optimistic when smaller than flat',
-    'hold':    'hold constraint, optimistic when smaller than flat',
-    'c2o_max': 'late clock to output, optimistic when smaller than flat',
-    'c2o_min': 'early clock to output, optimistic when larger than flat',
+    'setup':    'setup constraint, optimistic when smaller than flat',
+    'hold':     'hold constraint, optimistic when smaller than flat',
+    'c2o_max':  'late clock to output, optimistic when smaller than flat',
+    'c2o_min':  'early clock to output, optimistic when larger than flat',
+    'tree_max': 'latest clock arrival at a register, optimistic when smaller than flat',
+    'tree_min': 'earliest clock arrival at a register, optimistic when larger than flat',
 }
 
 # Timing groups of the clock pin that are no port arcs
 CLOCK_FIGURES = {
-    'min_pulse_width':     'pulse width of the clock pin, checked by the top on its own clock',
-    'minimum_period':      'internal register paths, signed off in flat timing of the block',
-    'min_clock_tree_path': 'insertion delay for the top\'s clock tree, not used in its timing checks',
-    'max_clock_tree_path': 'insertion delay for the top\'s clock tree, not used in its timing checks',
+    'min_pulse_width': 'pulse width of the clock pin, checked by the top on its own clock',
+    'minimum_period':  'internal register paths, signed off in flat timing of the block',
 }
 
 # Arcs on one side only that are allowed, by port and arc kind. Each applies
@@ -35,7 +35,9 @@ EXCEPTIONS = {
                         'and the top bounds the reset at the instance pin',
 }
 
-FLAT_ARC = re.compile(r'^(setup|hold)_(rise|fall)$|^c2o_(max|min)_(rise|fall)(_unloaded|_underated)?$')
+FLAT_ARC = re.compile(r'^(setup|hold)_(rise|fall)$|^c2o_(max|min)_(rise|fall)(_unloaded|_underated)?$'
+                      r'|^tree_(max|min)_(rise|fall)(_underated)?$')
+DIAGNOSTIC = ('_unloaded', '_underated')
 NUMBER = re.compile(r'^-?\d+(\.\d+)?$')
 
 TOKEN = re.compile(r'''
@@ -166,6 +168,10 @@ def model_arcs(library):
                 for edge in ('rise', 'fall'):
                     if 'cell_' + edge in tables:
                         add((pin.name, 'c2o_%s_%s' % (side, edge)), tables['cell_' + edge], capacitance)
+            elif kind in ('min_clock_tree_path', 'max_clock_tree_path'):
+                for edge in ('rise', 'fall'):
+                    if 'cell_' + edge in tables:
+                        add((pin.name, 'tree_%s_%s' % (kind[:3], edge)), tables['cell_' + edge], capacitance)
             else:
                 raise ValueError('%s: arc of kind %s, which the comparison does not read' % (pin.name, kind))
     return arcs, figures
@@ -212,7 +218,7 @@ def cause(port, arc, model, flat, arcs):
     value, pin, cell = flat[(port, arc)]
     if cell.startswith('fakeram'):
         return 'path at an SRAM (%s), whose derate is twice the design-wide one' % cell
-    if arc.startswith('c2o'):
+    if arc.startswith(('c2o', 'tree')):
         unloaded = model_value(arcs[(port, arc)], 0.0)
         underated = flat.get((port, arc + '_underated'), (None,))[0]
         if underated is not None and abs(unloaded - underated) <= LIMIT_PS:
@@ -243,7 +249,7 @@ def main():
     # ========================================================================
     # Pairs
     # ========================================================================
-    keys = sorted({key for key in flat if FLAT_ARC.match(key[1]).group(5) is None} | set(arcs))
+    keys = sorted({key for key in flat if not key[1].endswith(DIAGNOSTIC)} | set(arcs))
     rows = []
     one_sided = []
     excepted = []

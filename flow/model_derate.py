@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# model_derate.py  OCV derates on a model's clock-to-output tables
+# model_derate.py  OCV derates on a model's clock delay tables
 # ============================================================================
 import argparse
 import re
@@ -10,7 +10,7 @@ GROUP = re.compile(r'^\s*(\w+)\s*\(([^)]*)\)\s*\{\s*$')
 CLOSE = re.compile(r'^\s*\}\s*$')
 ATTRIBUTE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;\s*$')
 QUOTED = re.compile(r'"([^"]*)"')
-DELAY_ARCS = ('rising_edge', 'falling_edge')
+DELAY_ARCS = ('rising_edge', 'falling_edge', 'min_clock_tree_path', 'max_clock_tree_path')
 DELAY_TABLES = ('cell_rise', 'cell_fall')
 
 
@@ -78,6 +78,7 @@ def derate(lines, late, early):
         if attribute and timing is not None and stack[-1][0] == 'timing':
             if attribute.group(1) == 'timing_type':
                 timing['type'] = attribute.group(2).strip()
+                timing['early'] = timing['early'] or timing['type'] == 'min_clock_tree_path'
             elif attribute.group(1) == 'sdf_cond':
                 timing['early'] = True
 
@@ -123,7 +124,7 @@ def main():
     if not counts['late'] or not counts['early']:
         raise ValueError('%s: no clock-to-output tables (%d late, %d early)' % (options.model, counts['late'], counts['early']))
 
-    note = ('/* Clock-to-output tables scaled by the design-wide derates of %s: late %.3f, early %.3f. */\n'
+    note = ('/* Clock-to-output and clock tree tables scaled by the design-wide derates of %s: late %.3f, early %.3f. */\n'
             % (options.sdc.rsplit('/', 1)[-1], late, early))
     at = 1 if output and output[0].startswith('/*') else 0
     output.insert(at, note)

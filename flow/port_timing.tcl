@@ -70,7 +70,38 @@ proc output_arrivals {suffix} {
         }
     }
 }
+# ============================================================================
+# Clock tree
+# ============================================================================
+# Earliest and latest arrival of each clock edge over the register clock
+# pins, counted from that edge at the clock port, as the model's clock tree
+# paths.
+proc tree_arrivals {suffix} {
+    set clock [lindex [all_clocks] 0]
+    set port [get_full_name [lindex [get_property $clock sources] 0]]
+    set pins [all_registers -clock_pins]
+    foreach edge {rise fall} time [$clock waveform] {
+        set start [sta::time_sta_ui $time]
+        foreach {side pick} {min min max max} {
+            set arrivals {}
+            foreach pin $pins {
+                set arrival [get_property $pin arrival_${side}_$edge]
+                if {$arrival ne "" && abs($arrival) < 1e6} {
+                    lappend arrivals $arrival
+                }
+            }
+            if {![llength $arrivals]} {
+                record $port tree_${side}_$edge$suffix none
+                continue
+            }
+            set value [expr {[tcl::mathfunc::$pick {*}$arrivals] - $start}]
+            record $port tree_${side}_$edge$suffix [format %.2f $value] [llength $arrivals] -
+        }
+    }
+}
+
 output_arrivals ""
+tree_arrivals ""
 
 set_load 0 [all_outputs]
 read_spef $::env(SPEF)
@@ -78,5 +109,6 @@ output_arrivals _unloaded
 
 unset_timing_derate
 output_arrivals _underated
+tree_arrivals _underated
 
 close $output
