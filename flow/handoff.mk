@@ -26,7 +26,9 @@ $(HANDOFF_DIR)/%: private NUM_CORES = $(HANDOFF_THREADS)
 
 .PHONY: handoff check-pin-order check-pin-order-case
 
-handoff: $(HANDOFF_VIEWS) $(MODEL_REPORTS) check-pin-order
+# The views, then their read-back: the pin order, the abstract routed at a
+# top and the models against flat timing, each check with its bad inputs.
+handoff: $(HANDOFF_VIEWS) $(MODEL_REPORTS) check-pin-order check-abstract check-abstract-case check-model-case
 	@grep -h "^CHECK model_compare " $(MODEL_REPORTS)
 
 # The routed database is written with the final DEF.
