@@ -8,8 +8,8 @@ Hollandite-PSW Integration Notes
 ========
 
 ``psw`` is one flat hard block with one clock, ``clk``, and one reset,
-``rst_n``. It is delivered as GDS, a LEF abstract, Liberty timing views,
-a gate-level netlist, SPEF and the SDC of both modes. The port formats and
+``rst_n``. It is delivered as GDS, a LEF abstract, Liberty timing views
+of both modes, a gate-level netlist, SPEF and the SDC of both modes. The port formats and
 the protocol are given in the Hollandite-PSW Interface document, and the
 targets and budgets in the Hollandite-PSW Specification.
 
@@ -51,9 +51,10 @@ south    35      M5
 inside it, and the Liberty views give the insertion delay of each
 registered port, so the top's tree should balance to the block's clock
 pin with that latency. There is no asynchronous clock. The insertion
-delays of the released layout (r09, release 1.1) are listed below. The chip-level tree
-should treat the ``clk`` pin as a sink with the mean flop insertion as its
-latency, so that the block's registers meet the top's at the same time.
+delays of the released layout (r09, released again unchanged as 1.2 in
+r10) are listed below. The chip-level tree should treat the ``clk`` pin
+as a sink with the mean flop insertion as its latency, so that the
+block's registers meet the top's at the same time.
 
 ==========================  ==========  ==========
 Insertion from ``clk``      SS (ps)     FF (ps)
@@ -116,77 +117,205 @@ block was 1.21% (8.4 mV) on the worst rail in r09, of the 3% limit, so the top
 keeps the rest of the limit for its own grid.
 
 Signals are routed on M1 to M7 and the supply mesh fills M8 and M9, so
-the top routes nothing over the block. The LEF abstract blocks M1 to M9
-over the whole die except around the pins (section 7). The core lies
-2.16 um inside the die edge on every side, and the block asks for no
-keep-out beyond its outline.
+the top routes nothing over the block. The core lies 2.16 um inside the
+die edge on every side, and the block asks for no keep-out beyond its
+outline.
+
+The supply pins are the block's M9 straps, listed below. They run north
+to south from 2.15 um to 196.57 um, and each ``VDD`` strap lies 2.6 um
+east of a ``VSS`` strap. The top connects to them on M9, by its own M9
+mesh over the same straps or by V9 vias from above. No obstruction of the
+LEF abstract covers them, since the M9 obstruction stops 1.0 um short of
+every strap (section 7).
+
+======  ======  ===========  ==========  ==================================
+Pin     Layer   Straps       Width (um)  Centre lines (um from the west)
+======  ======  ===========  ==========  ==================================
+``VSS`` M9      11           1.6         6.16 to 222.16, every 21.6
+``VDD`` M9      11           1.6         8.76 to 224.76, every 21.6
+======  ======  ===========  ==========  ==================================
 
 7. Views
 ========
 
 Every view is written from the final routed database by ``make handoff``
 into ``build/handoff/``, and ``make signoff`` builds them after the GDS.
-Each timing view is written in a session that loads the LVT, SLVT and RVT
-libraries of one corner and the SRAM macros' Liberty. The views are listed
-below.
+Each timing view is written in a session of its own, which loads the
+LVT, SLVT and RVT libraries of one corner, the SRAM macros' Liberty and
+the constraints of one mode. The views are listed below, with their
+sizes in the release run (r10).
 
-=======================  =========  ===========  ===================================  ===================================
-File                     Corner     Mode         Made by                              Leaves out
-=======================  =========  ===========  ===================================  ===================================
-``psw.gds``              all        all          copy of the flow's merged GDS        nothing
-``psw.lef``              all        all          abstract of the routed database      every shape inside the block, as M1
-                                                                                      to M9 are blocked over the whole
-                                                                                      die but for the pins
-``psw_SS.lib``           SS         ``func``     timing model of the extracted        ``shift`` mode, the bound on
-                                                 layout, clock propagated             ``rst_n``, OCV on clock to output
-``psw_FF.lib``           FF         ``func``     as ``psw_SS.lib``                    as ``psw_SS.lib``
-``psw.v``                all        all          netlist of the routed database       taps, fill, decap and supplies
-``psw_physical.v``       all        all          netlist with every cell and the      nothing
-                                                 supply connections
-``psw_SS.spef``,         SS, TT,    all          extraction of the routed layout      nothing
-``psw_TT.spef``,         FF
+=========================  =========  ===========  ===================================  ========  ===================================
+File                       Corner     Mode         Made by                              Size      Leaves out
+=========================  =========  ===========  ===================================  ========  ===================================
+``psw.gds``                all        all          copy of the flow's merged GDS        128.4 MB  nothing
+``psw.lef``                all        all          abstract of the routed database,     190 kB    every shape inside the block
+                                                   with an obstruction cut back
+                                                   around each pin
+``psw_SS.lib``             SS         ``func``     timing model of the extracted        2.5 MB    the bound on ``rst_n``
+                                                   layout, clock propagated, with
+                                                   the OCV derates
+``psw_FF.lib``             FF         ``func``     as ``psw_SS.lib``                    2.5 MB    as ``psw_SS.lib``
+``psw_shift_SS.lib``       SS         ``shift``    as ``psw_SS.lib``, with ``scan_en``  2.5 MB    as ``psw_SS.lib``
+                                                   free
+``psw_shift_FF.lib``       FF         ``shift``    as ``psw_shift_SS.lib``              2.5 MB    as ``psw_SS.lib``
+``psw.v``                  all        all          netlist of the routed database       11.7 MB   taps, fill, decap and supplies
+``psw_physical.v``         all        all          netlist with every cell and the      22.0 MB   nothing
+                                                   supply connections
+``psw_SS.spef``,           SS, TT,    all          extraction of the routed layout      127.8 MB  nothing
+``psw_TT.spef``,           FF                                                           each
 ``psw_FF.spef``
-``psw_func.sdc``,        SS         ``func``,    constraints of the mode, written     nothing
-``psw_shift.sdc``                   ``shift``    as read after the tree
-=======================  =========  ===========  ===================================  ===================================
+``psw_func.sdc``,          SS         ``func``,    constraints of the mode, written     0.4 MB    nothing
+``psw_shift.sdc``                     ``shift``    as read after the tree               each
+=========================  =========  ===========  ===================================  ========  ===================================
+
+7.1 LEF Abstract
+----------------
 
 The LEF abstract holds the die outline (237.60 x 198.72 um), every signal
 pin on its edge and layer (M4 on the west and east edges, M5 on the north
-and south edges), and ``VDD`` and ``VSS`` as M9 straps. The order of its
+and south edges), and ``VDD`` and ``VSS`` as M9 straps (section 6). Pin
+shapes and nets are taken from the routed database. The order of its
 pins is checked against the floorplan's pin order by ``make handoff``.
 
-Every layer that the block uses is blocked over the die, less a cut-out
-around each pin in the obstruction of the pin's own layer. The cut-out
-keeps the spacing that the technology LEF asks of a wire next to a wide
-shape, 0.072 um on M4 and M5 and 1.0 um along the M9 straps, and a signal
-pin's cut-out runs on to the die edge. A top wire of minimum width can
-therefore run onto a signal pin along its layer from outside the die, and
-the top can connect to the supply straps on M9. The end-of-line, corner
-and keep-out distances of M4 and M5 are 0.048 um at most and are met as
-well.
+Every layer that the block uses, M1 to M9 and the threshold implant
+layers, is blocked over the die, less a cut-out around each pin in the
+obstruction of the pin's own layer. The cut-out keeps the spacing that
+the technology LEF asks of a wire next to a wide shape, 0.072 um on M4
+and M5 and 1.0 um around the M9 straps, and a signal pin's cut-out runs
+on to the die edge. A top wire of minimum width can therefore run onto a
+signal pin along its layer from outside the die. The end-of-line, corner
+and keep-out distances of M4 and M5 are 0.048 um at most, so they are met
+as well. The cut-outs were narrowed to 0.048 and 0.024 um in a trial top,
+and the router then reported about 1,900 spacing violations.
 
-The kit's extraction rules hold a single process corner, so the three SPEF
-files carry the same parasitics under the name of each corner.
+``make check-abstract`` reads the abstract at a top. The top holds the
+technology LEF and the abstract alone, places ``psw`` 17.28 um inside its
+die, and joins each signal pin to a top-level pin that faces it across
+the margin on the same layer. The router's pin access, global route and
+detailed route then run on it. The router takes a pin under an
+obstruction of its own layer as reachable, so the check counts an access
+point inside an obstruction as none and a top wire over an obstruction
+as a fault. The figures of the release run are below, with the abstract
+of release 1.1, which blocked every layer over the whole die, as the
+check's bad input.
 
-The Liberty models are written from a copy of the ``func`` constraints
-without ``set_driving_cell``, because the model would otherwise count the
-clock port's driver into every arc. Their arcs are indexed by slew and
-load, so the top applies its own drivers and loads. The SDC views keep
-the driver, and their port delays count from the register nearest the
-mean clock arrival (``-reference_pin``), as inside the block.
+=====================================  =============  =============
+Figure                                 Release 1.1    Release 1.2
+=====================================  =============  =============
+signal pins                            954            954
+pins with an access point              0              954
+router DRC violations                  0              0
+top wires over an obstruction          954            0
+open nets                              0              0
+verdict                                FAIL           PASS
+=====================================  =============  =============
 
-Every setup and hold arc of the models equals flat timing of the routed
-block at the same corner to within 0.01 ps. The clock-to-output arcs carry
-no OCV derate. On r09 the late arcs are up to 25.6 ps short of flat timing
-at SS (14.0 ps at FF), and the early arcs up to 24.6 ps long (13.4 ps at
-FF). On r03 they equalled flat timing without derates to within 0.6 ps, so
-a top that applies the derates of the Hollandite-PSW Specification to the
-model's cell arcs times the outputs as flat timing does. The models time
-``rst_n`` as a setup check against the synchronizer's clock, since a
-Liberty arc cannot hold its ``set_max_delay`` bound, so the top must bound
-the reset as the block's constraints do.
+The check does not route the supplies, and it reaches each pin only
+straight along its own track. A top's congestion near the block edge and
+wires arriving from other layers are not tried.
+
+7.2 Timing Models
+-----------------
+
+The Liberty models are written from a copy of each mode's constraints
+without ``set_driving_cell``, because the model would otherwise count
+the clock port's driver into every arc. The ``shift`` copy also drops the
+case analysis on ``scan_en``, so that ``scan_en`` gets setup and hold
+arcs. In every other arc the shift models equal the functional ones.
+The arcs are indexed by slew and load, so the top applies its own drivers
+and loads.
+
+The timing model writer leaves the OCV derates out of the clock-to-output
+and clock tree arcs, and keeps them in the setup and hold arcs. After it
+has written a model, the flow scales the late clock-to-output and clock
+tree tables by the late derate of the constraints (1.05) and the early
+ones by the early derate (0.95). Every derate in the constraints applies
+to cells and nets alike, and no port path passes an SRAM, so the scaled
+tables equal derated flat timing. The models thus carry the block's OCV,
+and the top must not derate the ``psw`` instance again::
+
+   set_timing_derate -early -cell_delay 1.0 [get_cells u_psw]
+   set_timing_derate -late  -cell_delay 1.0 [get_cells u_psw]
+
+``make handoff`` compares every arc of every model with flat timing of
+the routed block at the same corner, mode and parasitics, at zero slew
+and the constraints' load. Late arcs (setup, hold and the latest clock
+to output) are optimistic for the top when shorter than flat timing, and
+early arcs (the earliest clock to output) when longer. The comparison
+fails on an arc that is optimistic by more than 1 ps and on an arc that
+only one side has. The release run's figures are below, with the models
+as the writer leaves them, which are the models of release 1.1, against
+the same flat timing.
+
+============  =======  =====================================  =====================================
+Model         Arcs     Release 1.1, worst optimistic (ps)     Release 1.2, worst optimistic and
+                                                              pessimistic (ps)
+============  =======  =====================================  =====================================
+func, SS      3,768    -25.58, ``index_valid`` late rise      -0.49, ``packed_data[27]`` late rise;
+                                                              +0.86, ``index_valid`` late fall
+func, FF      3,768    -14.02, ``scan_out[2]`` late fall      -0.08, ``packed_data[31]`` late rise;
+                                                              +0.39, ``packed_data[71]`` late fall
+shift, SS     3,772    -25.14, ``index_valid`` late rise      -0.48, ``packed_data[48]`` late rise;
+                                                              +0.97, ``index_valid`` late fall
+shift, FF     3,772    -14.02, ``scan_out[2]`` late fall      -0.15, ``packed_data[35]`` late rise;
+                                                              +0.40, ``packed_data[135]`` late fall
+============  =======  =====================================  =====================================
+
+In release 1.1, 1,620 arcs of each model were optimistic by more than
+1 ps. The setup and hold arcs of both releases lie within 0.01 ps of flat
+timing. The remaining differences of release 1.2 come from the linear
+interpolation of the load tables. The ``scan_en`` arcs of the shift
+models are listed below, at zero slew.
+
+========  ===============  ===============  ===============  ===============
+Corner    Setup rise (ps)  Setup fall (ps)  Hold rise (ps)   Hold fall (ps)
+========  ===============  ===============  ===============  ===============
+SS        1,490.97         1,387.04         104.02           123.17
+FF        698.76           702.09           87.62            98.08
+========  ===============  ===============  ===============  ===============
+
+The models time ``rst_n`` as a setup check against ``clk``, since a
+Liberty arc cannot hold the ``set_max_delay`` bound of the block's
+constraints, and that arc already subtracts the block's clock insertion.
+Inside the block the path from the pin to the synchronizer's first stage
+takes 67.5 ps of the 345 ps bound at SS (33.9 ps at FF). The top disables
+the model's arc and bounds its own wire to the pin with the port budget
+of the reset, 345 ps in the ``func`` mode and 2,000 ps in the ``shift``
+mode, from a driver at least as strong as ``BUFx4``::
+
+   set_false_path -hold -to [get_pins u_psw/rst_n]
+   set_disable_timing -from clk -to rst_n [get_cells u_psw]
+   set_max_delay 345 -ignore_clock_latency -to [get_pins u_psw/rst_n]
+
+With a plain ``set_max_delay`` and the arc left in, a scratch top that
+loaded ``psw_SS.lib`` read the bound as 511.4 ps at the pin, 166 ps
+looser than meant.
 
 No port path starts or ends at an SRAM. The SRAM macros have a typical
 view only, so the clock figures of the models (insertion delay and
 minimum period), which include the SRAM clock pins and paths, are
-estimates.
+estimates. No top has been timed with the models.
+
+7.3 Parasitics
+--------------
+
+The kit's extraction rules hold a single process corner, so the three SPEF
+files carry the same parasitics under the name of each corner. Sign-off
+extracts the layout again with its own rules. ``make compare-extraction``
+times every endpoint with each SPEF in the same session, and the figures
+of the release layout are below, as sign-off's slack less the SPEF
+view's.
+
+==================  ==========  ===========  ===========  ====================================
+Check               Endpoints   Mean (ps)    Least (ps)   Endpoint of the least
+==================  ==========  ===========  ===========  ====================================
+setup, SS, func     36,137      +4.1         -10.8        ``u_input.g_entry[0].entry[158]``
+setup, SS, shift    32,805      +4.1         -10.9        ``u_input.g_entry[0].entry[158]``
+hold, FF, func      36,136      -1.0         -10.9        ``u_emitter.emit_position[159]``
+hold, FF, shift     32,804      -1.0         -10.9        ``u_emitter.emit_position[159]``
+==================  ==========  ===========  ===========  ====================================
+
+Both endpoints of the least difference keep over 100 ps of slack. The
+worst setup slack reads +29.8 ps with the SPEF view and +33.3 ps with
+sign-off's extraction, and the worst hold slack +10.1 ps and +9.8 ps.

@@ -659,7 +659,7 @@ section 9 describes.
 
 The flow extracts the routed layout with the platform's rules, and
 sign-off extracts it again with its own. The flow's repair margins cover
-the difference, which was measured endpoint by endpoint on two layouts
+the difference, which was measured endpoint by endpoint on three layouts
 (``make compare-extraction``). Each endpoint is timed twice in the same
 session, once with each SPEF, and the table gives sign-off's slack less
 the flow's. A negative value means that sign-off reads less slack.
@@ -674,6 +674,10 @@ r04     setup, SS, func     36,102      +3.8         -5.5         -10.9
 r04     setup, SS, shift    32,770      +3.9         -5.6         -10.9
 r04     hold, FF, func      36,101      -0.8         -5.4         -7.9
 r04     hold, FF, shift     32,769      -0.8         -5.1         -7.1
+r10     setup, SS, func     36,137      +4.1         -5.2         -10.8
+r10     setup, SS, shift    32,805      +4.1         -3.6         -10.9
+r10     hold, FF, func      36,136      -1.0         -6.6         -10.9
+r10     hold, FF, shift     32,804      -1.0         -5.8         -10.9
 ======  ==================  ==========  ===========  ===========  ===========
 
 The largest setup differences lie on long nets of high fanout, such as
@@ -689,8 +693,11 @@ differences lie at SRAM data inputs and scan paths. Hold is repaired up to
 10 ps in both corners, so that the worst endpoint difference of 7.9 ps
 still leaves sign-off a positive slack. Sign-off read +9.4 ps of hold at
 FF in both modes on the release layout of release 1.1 (r09), and +8.1 ps
-on r05, whose comparison gave the figures of r04 within 0.2 ps. The
-comparison was not run again on r09.
+on r05, whose comparison gave the figures of r04 within 0.2 ps. On the
+release layout (r10, the layout of r09) the largest hold difference,
+10.9 ps, lies at ``u_emitter.emit_position[159]``, which keeps over 100 ps
+of slack, and the worst hold slack reads +10.1 ps with the flow's SPEF and
++9.8 ps with sign-off's.
 
 13. Idle Power
 ==============
@@ -755,9 +762,10 @@ test that measured it.
 - The position buffers use at most 17 of their 256 rows (section 4,
   testbench fill monitor at commit ``6ad357e``).
 - The flow's extraction differs from sign-off's by up to 10.9 ps of setup
-  and 7.9 ps of hold at single endpoints (section 12), and the routed
-  margins (38 ps setup, 10 ps hold) rest on the comparison of two layouts
-  and on the trials of r09.
+  and 10.9 ps of hold at single endpoints (section 12), more than the
+  10 ps hold margin, though at endpoints with over 100 ps of slack. The
+  routed margins (38 ps setup, 10 ps hold) rest on the comparison of
+  three layouts and on the trials of r09.
 - The clock network at full load takes 8.5% less power than in release
   1.0, short of the aim of 15% (record r08).
 - The batched threshold swap leaves 1.5% more leakage at SS than the
