@@ -47,14 +47,15 @@ check-abstract: $(ABSTRACT_CHECK_LEF)
 # no case is taken as caught for a fault that the abstract already has. A
 # case spoils a copy of the abstract, or with ABSTRACT_EDIT the routed top
 # before it is counted.
-ABSTRACT_LEF_CASES  = abstract_whole_die abstract_pin_buried abstract_pin_overlap
+ABSTRACT_LEF_CASES  = abstract_whole_die abstract_pin_buried abstract_pin_overlap abstract_supply_covered
 ABSTRACT_EDIT_CASES = abstract_open_wire
 ABSTRACT_CASE_MAKE  = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-abstract
 
-ABSTRACT_FAULT_abstract_whole_die   = pins without access
-ABSTRACT_FAULT_abstract_pin_buried  = pins without access
-ABSTRACT_FAULT_abstract_pin_overlap = router DRC violations
-ABSTRACT_FAULT_abstract_open_wire   = open nets
+ABSTRACT_FAULT_abstract_whole_die      = pins without access
+ABSTRACT_FAULT_abstract_pin_buried     = pins without access
+ABSTRACT_FAULT_abstract_pin_overlap    = router DRC violations
+ABSTRACT_FAULT_abstract_open_wire      = open nets
+ABSTRACT_FAULT_abstract_supply_covered = supply shapes under obstructions
 
 # Release 1.1 wrote this abstract from the same routed database.
 $(ABSTRACT_CASE_DIR)/abstract_whole_die.lef: $(HANDOFF_DB) tests/cases/checks/abstract_whole_die.tcl

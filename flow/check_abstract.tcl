@@ -11,13 +11,14 @@ file mkdir $top_dir
 file delete -force $drc_report [file join $top_dir top.odb]
 
 # Every count that cannot be taken stays "-", and the check then fails.
-array set count {pins - access - drc - covered - opens -}
+array set count {pins - access - drc - covered - opens - supplies - buried -}
 set faults {}
 
 proc verdict {} {
     global count faults
     set figures "pins $count(pins) access $count(access) drc $count(drc) covered $count(covered) opens $count(opens)"
-    foreach name {access drc covered opens} {
+    append figures " supplies $count(supplies) buried $count(buried)"
+    foreach name {access drc covered opens supplies buried} {
         if {$count($name) eq "-"} {
             lappend faults "$name not counted"
         }
@@ -35,6 +36,12 @@ proc verdict {} {
     }
     if {$count(opens) ni {- 0}} {
         lappend faults "open nets"
+    }
+    if {$count(supplies) in {- 0}} {
+        lappend faults "no supply pin read"
+    }
+    if {$count(buried) ni {- 0}} {
+        lappend faults "supply shapes under obstructions"
     }
     if {[llength $faults]} {
         puts "CHECK abstract FAIL $figures ([join $faults {; }])"
@@ -116,6 +123,28 @@ proc over_obstruction {layer x1 y1 x2 y2} {
         }
     }
     return 0
+}
+
+# ============================================================================
+# Supply pins
+# ============================================================================
+# The top connects to the supply shapes from its own layers, so none may
+# lie under an obstruction of its layer.
+set count(supplies) 0
+set count(buried) 0
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    incr count(supplies)
+    foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+            set layer [$shape getTechLayer]
+            if {$layer eq "NULL"} continue
+            if {[over_obstruction [$layer getName] [expr {[$shape xMin] + $offset}] [expr {[$shape yMin] + $offset}] \
+                                                   [expr {[$shape xMax] + $offset}] [expr {[$shape yMax] + $offset}]]} {
+                incr count(buried)
+            }
+        }
+    }
 }
 
 # ============================================================================
