@@ -196,7 +196,8 @@ the margin on the same layer. The router's pin access, global route and
 detailed route then run on it. The router takes a pin under an
 obstruction of its own layer as reachable, so the check counts an access
 point inside an obstruction as none and a top wire over an obstruction
-as a fault. The figures of the release run are below, with the abstract
+as a fault. It also fails on a supply strap under an obstruction of its
+layer. The figures of the release run are below, with the abstract
 of release 1.1, which blocked every layer over the whole die, as the
 check's bad input.
 
@@ -208,11 +209,12 @@ pins with an access point              0              954
 router DRC violations                  0              0
 top wires over an obstruction          954            0
 open nets                              0              0
+supply straps under an obstruction     22             0
 verdict                                FAIL           PASS
 =====================================  =============  =============
 
-The check does not route the supplies, and it reaches each pin only
-straight along its own track. A top's congestion near the block edge and
+The check does not route to the supply straps, and it reaches each
+signal pin only straight along its own track. A top's congestion near the block edge and
 wires arriving from other layers are not tried.
 
 7.2 Timing Models
