@@ -113,8 +113,8 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Its grid has
 M1 and M2 rails, straps on the middle layers and a mesh on M8 and M9, on
 which the top connects. For IR analysis each SRAM counts as 2 mW on top
 of its own Liberty power, as an estimate. The static drop inside the
-block was 1.21% (8.4 mV) on the worst rail in r09, of the 3% limit, so the top
-keeps the rest of the limit for its own grid.
+block was 1.21% (8.4 mV) on the worst rail in r09 and r10, of the 3%
+limit, so the top keeps the rest of the limit for its own grid.
 
 Signals are routed on M1 to M7 and the supply mesh fills M8 and M9, so
 the top routes nothing over the block. The core lies 2.16 um inside the
@@ -128,12 +128,12 @@ mesh over the same straps or by V9 vias from above. No obstruction of the
 LEF abstract covers them, since the M9 obstruction stops 1.0 um short of
 every strap (section 7).
 
-======  ======  ===========  ==========  ==================================
-Pin     Layer   Straps       Width (um)  Centre lines (um from the west)
-======  ======  ===========  ==========  ==================================
-``VSS`` M9      11           1.6         6.16 to 222.16, every 21.6
-``VDD`` M9      11           1.6         8.76 to 224.76, every 21.6
-======  ======  ===========  ==========  ==================================
+=======  ======  ===========  ==========  ==================================
+Pin      Layer   Straps       Width (um)  Centre lines (um from the west)
+=======  ======  ===========  ==========  ==================================
+``VSS``  M9      11           1.6         6.16 to 222.16, every 21.6
+``VDD``  M9      11           1.6         8.76 to 224.76, every 21.6
+=======  ======  ===========  ==========  ==================================
 
 7. Views
 ========
@@ -148,21 +148,21 @@ sizes in the release run (r10).
 =========================  =========  ===========  ===================================  ========  ===================================
 File                       Corner     Mode         Made by                              Size      Leaves out
 =========================  =========  ===========  ===================================  ========  ===================================
-``psw.gds``                all        all          copy of the flow's merged GDS        128.4 MB  nothing
+``psw.gds``                all        all          copy of the flow's merged GDS        127.8 MB  nothing
 ``psw.lef``                all        all          abstract of the routed database,     190 kB    every shape inside the block
                                                    with an obstruction cut back
                                                    around each pin
-``psw_SS.lib``             SS         ``func``     timing model of the extracted        2.5 MB    the bound on ``rst_n``
+``psw_SS.lib``             SS         ``func``     timing model of the extracted        2.6 MB    the bound on ``rst_n``
                                                    layout, clock propagated, with
                                                    the OCV derates
-``psw_FF.lib``             FF         ``func``     as ``psw_SS.lib``                    2.5 MB    as ``psw_SS.lib``
-``psw_shift_SS.lib``       SS         ``shift``    as ``psw_SS.lib``, with ``scan_en``  2.5 MB    as ``psw_SS.lib``
+``psw_FF.lib``             FF         ``func``     as ``psw_SS.lib``                    2.6 MB    as ``psw_SS.lib``
+``psw_shift_SS.lib``       SS         ``shift``    as ``psw_SS.lib``, with ``scan_en``  2.6 MB    as ``psw_SS.lib``
                                                    free
-``psw_shift_FF.lib``       FF         ``shift``    as ``psw_shift_SS.lib``              2.5 MB    as ``psw_SS.lib``
-``psw.v``                  all        all          netlist of the routed database       11.7 MB   taps, fill, decap and supplies
-``psw_physical.v``         all        all          netlist with every cell and the      22.0 MB   nothing
+``psw_shift_FF.lib``       FF         ``shift``    as ``psw_shift_SS.lib``              2.6 MB    as ``psw_SS.lib``
+``psw.v``                  all        all          netlist of the routed database       11.4 MB   taps, fill, decap and supplies
+``psw_physical.v``         all        all          netlist with every cell and the      21.4 MB   nothing
                                                    supply connections
-``psw_SS.spef``,           SS, TT,    all          extraction of the routed layout      127.8 MB  nothing
+``psw_SS.spef``,           SS, TT,    all          extraction of the routed layout      125.8 MB  nothing
 ``psw_TT.spef``,           FF                                                           each
 ``psw_FF.spef``
 ``psw_func.sdc``,          SS         ``func``,    constraints of the mode, written     0.4 MB    nothing

@@ -19,25 +19,33 @@ for idle power, after a split of release 1.0's power by group (record
 r06) and a design review of the change (Hollandite-PSW Design Review,
 findings 15 to 21).
 
-**Release 1.1.** The routed layout r09 is signed off. One `make signoff`
-with the release bars, from a fresh clone of commit `de4f1fe` beside the
+**Release 1.2.** The routed layout r09 of release 1.1 is signed off
+again, unchanged, with hand-off views that a chip top can read. The LEF
+abstract leaves each pin open on its own layer, the Liberty models carry
+the OCV derates and cover the `shift` mode as well, and `make handoff`
+reads every view back: a top routed to every signal pin from the abstract
+alone, and every model arc against flat timing. One `make signoff` with
+the release bars, from a fresh clone of commit `1ab372e` beside the
 project's locked limits, with an empty `build/` and an empty `HOME`,
 rebuilt every result from the committed files and gave SIGNOFF PASS
-(lock included), and every own check passed in the same run
-(`runs/r09_release.rst`). Release 1.1 adds a second clock gating level
-that stops each unit's tree at idle (specification section 5.1), a clock
-tree sized by level, scan chains stitched again after the tree by clock
-gate, and a batched threshold swap. Figures that involve the SRAMs rest
-on their typical-only timing views and on 2 mW of power for each macro,
-and are estimates.
+(lock included), and every own check and view check passed in the same
+run (`runs/r10_release.rst`). Figures that involve the SRAMs rest on
+their typical-only timing views and on 2 mW of power for each macro, and
+are estimates.
 
-**Release 1.0** (layout r05, commit `4838e06`) stays buildable from that
-commit (`runs/r05_release.rst`).
+**Release 1.1** (layout r09, commit `de4f1fe`, `runs/r09_release.rst`)
+added a second clock gating level that stops each unit's tree at idle
+(specification section 5.1), a clock tree sized by level, scan chains
+stitched again after the tree by clock gate, and a batched threshold
+swap. **Release 1.0** (layout r05, commit `4838e06`,
+`runs/r05_release.rst`). Both stay buildable from their commits.
 
 ## Targets
 
 The targets of the specification are compared with the measured figures
-below. Unless another run is named, each figure comes from r09.
+below. Unless another run is named, each figure comes from r09, and the
+release run of release 1.2 (r10) gave every one of them again on the same
+layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -63,10 +71,15 @@ TT. The aims of the release and their results are listed in
 ## Hand-off
 
 `make handoff` writes every view from the final routed database into
-`build/handoff/`: the GDS, a LEF abstract, Liberty timing models at SS
-and FF, the netlist with and without physical cells, SPEF for SS, TT and
-FF, and the SDC of both modes as read after the tree. It checks the pin
-order of the LEF against the floorplan. The Hollandite-PSW Integration
+`build/handoff/`: the GDS, a LEF abstract, Liberty timing models of both
+modes at SS and FF, the netlist with and without physical cells, SPEF for
+SS, TT and FF, and the SDC of both modes as read after the tree. It then
+reads the views back. It checks the pin order of the LEF against the
+floorplan, routes a top to every signal pin from the technology LEF and
+the abstract alone (`make check-abstract`), and compares every arc of the
+models with flat timing, failing on one that is optimistic by more than
+1 ps. Each of these checks runs with its bad inputs, among them the
+abstract and the models of release 1.1. The Hollandite-PSW Integration
 Notes list the views, the pins, the port budgets, the clock latency to
 give the chip-level tree, reset, scan and supplies. The clock report of
 the release, with every SRAM clock pin at SS, FF and TT, is
@@ -84,9 +97,9 @@ The items below are known and not closed.
 | Mutant 15 (every unit gate held open) survives sign-off's mutant run, since no output changes. `make check-unit-gates` catches it. | | sign-off, r09 |
 | The wake terms of the unit gates rest on simulation with lost-edge monitors, not on a proof (specification, section 14). | 0 lost edges in 24 runs | `make check-lost-edges`, r09 |
 | The position buffers hold at most 17 of their 256 rows, because the hash unit's 16-beat queue stops the input first. | 17 rows (`repeat`) | bench fill monitor, commit `6ad357e` |
-| The flow's extraction differs from sign-off's by up to 10.9 ps of setup and 7.9 ps of hold at single endpoints. The routed margins (38 ps setup, 10 ps hold) rest on that comparison and on the trials of r08. | hold +9.4 ps at sign-off | `make compare-extraction`, r03, r04 |
-| The Liberty models carry no OCV derate on clock-to-output arcs, and time `rst_n` as a setup arc. | up to 25.6 ps short at SS | `make handoff`, r09 |
-| The LEF abstract leaves each pin open on its own layer but has not been read by a chip top. The three SPEF views hold the same parasitics, since the kit's extraction rules have one process corner. | | `make handoff`, r09 |
+| The flow's extraction differs from sign-off's by up to 10.9 ps of setup and 10.9 ps of hold at single endpoints, more than the 10 ps hold margin, though at endpoints with over 100 ps of slack. The routed margins (38 ps setup, 10 ps hold) rest on that comparison and on the trials of r08. | hold +10.1 ps flow, +9.8 ps sign-off extraction | `make compare-extraction`, r03, r04, r10 |
+| No chip top has been timed with the Liberty models. They equal derated flat timing within 1 ps, with the OCV of clock-to-output arcs added by scaling the writer's tables. They time `rst_n` as a setup arc, which the top disables (integration notes, section 7.2). | worst -0.49 ps optimistic, SS | `make handoff`, r10 |
+| The LEF abstract was read by a top that routes one straight wire to each signal pin. No chip top has routed to it, and no wire was routed to its supply straps. The three SPEF views hold the same parasitics, since the kit's extraction rules have one process corner. | 954 of 954 pins routed | `make check-abstract`, r10 |
 | SRAM timing and power rest on typical-only views, so every figure that involves them is an estimate. | | |
 
 ## Contents
@@ -118,7 +131,7 @@ tools named in `tools/README.rst`.
 | `make final` | clock tree, routing, timing ECO, threshold swap, extraction and GDS |
 | `make signoff` | every result to the GDS, then the sign-off command, the own checks and the hand-off views |
 | `make checks` | the own checks on the final layout |
-| `make handoff` | the hand-off views in `build/handoff/`, with the pin-order check |
+| `make handoff` | the hand-off views in `build/handoff/`, read back by the pin-order, abstract and model checks with their bad inputs |
 | `make clock-report` | the clock report, copied to `runs/psw_clock_report.txt` |
 | `make compare-extraction` | every endpoint timed with the flow's and sign-off's parasitics |
 | `make check-unit-gates` | the bench runs with the unit clock gates as designed and forced open, compared at the ports, and the gates' open share at idle |
@@ -130,6 +143,7 @@ tools named in `tools/README.rst`.
 | `make check-floorplan` | floorplan, outline and scan targets of the placed design |
 | `make check-route`, `make check-route-cases` | routed-layout gate and its bad inputs |
 | `make check-abstract`, `make check-abstract-case` | a top routed to every signal pin of the LEF abstract, from the abstract alone, and its bad inputs |
+| `make check-model-case` | the model comparison on each model as the writer leaves it, without the OCV derates |
 | `make equivalence` | equivalence of the routed netlist with the RTL |
 | `make model-test`, `make model-throughput` | reference model tests, throughput table |
 | `bash .ci/run` | the CI steps in order (18.2 minutes from a fresh clone, `runs/runs.rst`) |
