@@ -186,8 +186,9 @@ and M5 and 1.0 um around the M9 straps, and a signal pin's cut-out runs
 on to the die edge. A top wire of minimum width can therefore run onto a
 signal pin along its layer from outside the die. The end-of-line, corner
 and keep-out distances of M4 and M5 are 0.048 um at most, so they are met
-as well. The cut-outs were narrowed to 0.048 and 0.024 um in a trial top,
-and the router then reported about 1,900 spacing violations.
+as well. With the cut-outs narrowed to 0.048 and 0.024 um, a trial top
+gave about 1,900 router violations each, nearly all of them spacing to
+the obstruction.
 
 ``make check-abstract`` reads the abstract at a top. The top holds the
 technology LEF and the abstract alone, places ``psw`` 17.28 um inside its
@@ -232,9 +233,9 @@ The timing model writer leaves the OCV derates out of the clock-to-output
 and clock tree arcs, and keeps them in the setup and hold arcs. After it
 has written a model, the flow scales the late clock-to-output and clock
 tree tables by the late derate of the constraints (1.05) and the early
-ones by the early derate (0.95). Every derate in the constraints applies
-to cells and nets alike, and no port path passes an SRAM, so the scaled
-tables equal derated flat timing. The models thus carry the block's OCV,
+ones by the early derate (0.95). The design-wide derates apply to cells
+and nets alike, and no port path passes an SRAM, whose derate is larger,
+so the scaled tables equal derated flat timing. The models thus carry the block's OCV,
 and the top must not derate the ``psw`` instance again::
 
    set_timing_derate -early -cell_delay 1.0 [get_cells u_psw]

@@ -97,7 +97,8 @@ own layer as reachable. The first version of the check therefore passed
 that abstract. The check now counts an access point inside an
 obstruction as none and a wire over one as a fault, and the release 1.1
 abstract fails it. In a trial top, cut-outs of 0.048 and 0.024 um gave
-about 1,900 spacing violations each, against none at 0.072 um.
+about 1,900 router violations each, nearly all of them spacing to the
+obstruction, against none at 0.072 um.
 
 5. Models against Flat Timing
 =============================
