@@ -59,28 +59,33 @@ the same final DEF, and it was signed off with the release bars.
 2. CI Time
 ==========
 
-CI (``.ci/run``) was timed on commit ``8b2d42e`` (release 1.1) from a
+CI (``.ci/run``) was timed on commit ``1ab372e`` (release 1.2) from a
 fresh clone, with an empty ``HOME`` and no other environment than the
-search path, at eight threads on an otherwise idle machine. All eleven
-steps passed in 1,092 s (18.2 minutes), within the aim of 30 minutes. The
-steps took the times below, beside those of commit ``8684064`` (release
-1.0, 1,523 s for nine steps).
+search path, at eight threads on an otherwise idle machine. All twelve
+steps passed in 952 s (15.9 minutes), within the aim of 30 minutes. The
+steps took the times below, beside those of commit ``8b2d42e`` (release
+1.1, 1,092 s for eleven steps) and ``8684064`` (release 1.0, 1,523 s for
+nine steps).
 
-================  ==========================================================  ========  ========
-Step              Command                                                     1.1 (s)   1.0 (s)
-================  ==========================================================  ========  ========
-model             ``make model-test``                                         0         1
-model-cases       ``make model-cases``                                        1         0
-function          sign-off of lock, design, bench, coverage and mutants       199       215
-unit-gates        ``make check-unit-gates check-unit-gates-case``             27        n/a
-flow              ``make final``, synthesis to GDS                            416       986
-lost-edges        ``make check-lost-edges check-lost-edges-case``             157       n/a
-early             ``make early``                                              159       187
-floorplan         ``make check-floorplan``                                    2         1
-route             ``make check-route``                                        12        13
-route-cases       ``make check-route-cases``                                  96        97
-equivalence       ``make equivalence``                                        23        23
-================  ==========================================================  ========  ========
+================  ==========================================================  ========  ========  ========
+Step              Command                                                     1.2 (s)   1.1 (s)   1.0 (s)
+================  ==========================================================  ========  ========  ========
+model             ``make model-test``                                         0         0         1
+model-cases       ``make model-cases``                                        1         1         0
+function          sign-off of lock, design, bench, coverage and mutants       169       199       215
+unit-gates        ``make check-unit-gates check-unit-gates-case``             22        27        n/a
+flow              ``make final``, synthesis to GDS                            364       416       986
+lost-edges        ``make check-lost-edges check-lost-edges-case``             118       157       n/a
+early             ``make early``                                              129       159       187
+floorplan         ``make check-floorplan``                                    1         2         1
+route             ``make check-route``                                        10        12        13
+route-cases       ``make check-route-cases``                                  81        96        97
+abstract          ``make check-abstract check-abstract-case``                 37        n/a       n/a
+equivalence       ``make equivalence``                                        20        23        23
+================  ==========================================================  ========  ========  ========
+
+The steps that release 1.1 also ran took 10 to 25% less time in release
+1.2, on the same flow files. The cause was not looked into.
 
 In release 1.0 the threshold swap took 14 of the flow step's 16 minutes.
 It spent nearly all of them in about 39,000 timing updates of its
