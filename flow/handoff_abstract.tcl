@@ -95,8 +95,100 @@ foreach bterm [$block getBTerms] {
                 [expr {max([$box xMin] - $space, [lindex $die_box 0])}] \
                 [expr {max([$box yMin] - $space, [lindex $die_box 1])}] \
                 [expr {min([$box xMax] + $space, [lindex $die_box 2])}] \
-                [expr {min([$box yMax] + $space, [lindex $die_box 3])}]]
+                [expr {min([$box yMax] + $space, [lindex $die_box 3])}] \
+                [[$bterm getNet] getName]]
         }
+    }
+}
+
+# ============================================================================
+# Block metal inside the cut-outs
+# ============================================================================
+# A cut-out reaches over the next tracks, where the block has wires of
+# other nets near some pins. Their metal inside a cut-out stays blocked, so
+# that the top finds only the pin and its own net's metal free there.
+set kept {}
+proc keep_metal {name net x1 y1 x2 y2} {
+    global cuts kept
+    if {![dict exists $cuts $name]} return
+    foreach cut [dict get $cuts $name] {
+        lassign $cut cut_x1 cut_y1 cut_x2 cut_y2 owner
+        if {$owner eq $net} continue
+        set left   [expr {max($x1, $cut_x1)}]
+        set bottom [expr {max($y1, $cut_y1)}]
+        set right  [expr {min($x2, $cut_x2)}]
+        set top    [expr {min($y2, $cut_y2)}]
+        if {$left < $right && $bottom < $top} {
+            lappend kept [list $name $left $bottom $right $top]
+        }
+    }
+}
+
+# A via's shapes are placed by the offset of its bounding box.
+proc keep_via {via net x1 y1 x2 y2} {
+    set bbox [$via getBBox]
+    set dx [expr {$x1 - [$bbox xMin]}]
+    set dy [expr {$y1 - [$bbox yMin]}]
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] eq "CUT"} continue
+        keep_metal [$layer getName] $net [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                                         [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]
+    }
+}
+
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    set net_name [$net getName]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            set corners [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {[$shape isVia]} {
+                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                keep_via $via $net_name {*}$corners
+            } else {
+                keep_metal [[$shape getTechLayer] getName] $net_name {*}$corners
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[$box isVia]} {
+                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                keep_via $via $net_name {*}$corners
+            } else {
+                keep_metal [[$box getTechLayer] getName] $net_name {*}$corners
+            }
+        }
+    }
+}
+
+# A cell is kept whole on each layer on which its master has shapes.
+set master_layers [dict create]
+foreach master [dict keys $masters] {
+    set names {}
+    foreach box [$master getObstructions] {
+        lappend names [[$box getTechLayer] getName]
+    }
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne "NULL"} {
+                    lappend names [[$box getTechLayer] getName]
+                }
+            }
+        }
+    }
+    dict set master_layers $master [lsort -unique $names]
+}
+foreach inst [$block getInsts] {
+    set bbox [$inst getBBox]
+    foreach name [dict get $master_layers [$inst getMaster]] {
+        keep_metal $name {} [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]
     }
 }
 
@@ -189,8 +281,15 @@ foreach name [lsort [array names in_use]] {
     foreach rect $rects {
         odb::dbObstruction_create $block $in_use($name) {*}$rect
     }
+    set metal 0
+    foreach rect $kept {
+        if {[lindex $rect 0] eq $name} {
+            odb::dbObstruction_create $block $in_use($name) {*}[lrange $rect 1 end]
+            incr metal
+        }
+    }
     set spacing [expr {[info exists clearance($name)] ? "[ord::dbu_to_microns $clearance($name)] um around [llength $layer_cuts] pin shapes" : "no pins"}]
-    puts [format "abstract %-6s %6d obstructions, %s" $name [llength $rects] $spacing]
+    puts [format "abstract %-6s %6d obstructions, %s, %d of block metal in the cut-outs" $name [expr {[llength $rects] + $metal}] $spacing $metal]
 }
 
 # Obstructions are written as made. The default factor would grow them
