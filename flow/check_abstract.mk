@@ -47,12 +47,14 @@ check-abstract: $(ABSTRACT_CHECK_LEF)
 # no case is taken as caught for a fault that the abstract already has. A
 # case spoils a copy of the abstract, or with ABSTRACT_EDIT the routed top
 # before it is counted.
-ABSTRACT_LEF_CASES  = abstract_whole_die abstract_pin_buried abstract_pin_overlap abstract_supply_covered
+ABSTRACT_LEF_CASES  = abstract_whole_die abstract_pin_buried abstract_pin_covered abstract_pin_overlap \
+                      abstract_supply_covered
 ABSTRACT_EDIT_CASES = abstract_open_wire
 ABSTRACT_CASE_MAKE  = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-abstract
 
 ABSTRACT_FAULT_abstract_whole_die      = pins without access
 ABSTRACT_FAULT_abstract_pin_buried     = pins without access
+ABSTRACT_FAULT_abstract_pin_covered    = 1 pins without access
 ABSTRACT_FAULT_abstract_pin_overlap    = router DRC violations
 ABSTRACT_FAULT_abstract_open_wire      = open nets
 ABSTRACT_FAULT_abstract_supply_covered = supply shapes under obstructions
@@ -87,3 +89,45 @@ check-abstract-case: $(ABSTRACT_LEF_CASES:%=$(ABSTRACT_CASE_DIR)/%.lef)
 	 $(foreach case,$(ABSTRACT_LEF_CASES),$(call abstract_case,$(case),ABSTRACT_CHECK_LEF=$(ABSTRACT_CASE_DIR)/$(case).lef)) \
 	 $(foreach case,$(ABSTRACT_EDIT_CASES),$(call abstract_case,$(case),ABSTRACT_EDIT=tests/cases/checks/$(case).tcl)) \
 	 exit $$failed
+
+# ============================================================================
+# Abstract against the block's metal
+# ============================================================================
+# Reads the routed database beside the abstract, and fails on block metal
+# that no obstruction covers, except beside a pin of its own net.
+ABSTRACT_LAYOUT_DIR ?= $(ABSTRACT_TOP_DIR)/layout
+
+.PHONY: check-abstract-layout check-abstract-layout-case
+
+check-abstract-layout: private NUM_CORES = $(ABSTRACT_THREADS)
+check-abstract-layout: $(ABSTRACT_CHECK_LEF) $(HANDOFF_DB)
+	@mkdir -p $(ABSTRACT_LAYOUT_DIR)
+	@log=$(ABSTRACT_LAYOUT_DIR)/$(notdir $(basename $<)).log; \
+	 STAGE_DB=$(HANDOFF_DB) ABSTRACT_LEF=$(abspath $<) DESIGN_NAME=$(DESIGN_NAME) \
+	    $(ABSTRACT_RUN) $(PNR_CMD) flow/check_abstract_layout.tcl > $$log 2>&1; \
+	 status=$$?; \
+	 line=$$(grep -h "^CHECK abstract_layout " $$log | tail -1); \
+	 case "$$status $$line" in \
+	    "0 CHECK abstract_layout PASS "*) echo "$$line";; \
+	    *) [ -n "$$line" ] || tail -8 $$log; grep -h "^exposed " $$log | head -5; \
+	       echo "$${line:-CHECK abstract_layout FAIL none, exit status $$status}"; exit 1;; \
+	 esac
+
+# The case drops the obstructions over block metal beside the pins from a
+# copy of the written abstract, and passes only when the check passes on
+# the abstract and fails on the copy.
+$(ABSTRACT_CASE_DIR)/abstract_metal_exposed.lef: $(HANDOFF_DIR)/psw.lef tests/cases/checks/abstract_metal_exposed.tcl
+	@mkdir -p $(@D)
+	$(TCLSH) tests/cases/checks/abstract_metal_exposed.tcl $< $@
+
+check-abstract-layout-case: $(ABSTRACT_CASE_DIR)/abstract_metal_exposed.lef
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-abstract-layout \
+	    > $(ABSTRACT_CASE_DIR)/abstract_layout.txt 2>&1 || \
+	    { cat $(ABSTRACT_CASE_DIR)/abstract_layout.txt; echo "the written abstract fails the check"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-abstract-layout \
+	    ABSTRACT_CHECK_LEF=$< > $(ABSTRACT_CASE_DIR)/abstract_metal_exposed.txt 2>&1 && status=0 || status=1; \
+	 line=$$(grep -h "^CHECK abstract_layout " $(ABSTRACT_CASE_DIR)/abstract_metal_exposed.txt | tail -1); \
+	 case "$$status $$line" in \
+	    "1 CHECK abstract_layout FAIL "*" exposed "[1-9]*) echo "CASE abstract_metal_exposed caught: $$line";; \
+	    *) echo "CASE abstract_metal_exposed not caught: $${line:-no line}"; exit 1;; \
+	 esac

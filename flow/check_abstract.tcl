@@ -11,6 +11,8 @@ file mkdir $top_dir
 file delete -force $drc_report [file join $top_dir top.odb]
 
 # Every count that cannot be taken stays "-", and the check then fails.
+# A step that stops is named on the summary line, and its message goes to
+# the log.
 array set count {pins - access - drc - covered - opens - supplies - buried -}
 set faults {}
 
@@ -227,7 +229,8 @@ foreach grid [$block getTrackGrids] {
 # Pin access
 # ============================================================================
 if {[catch {pin_access} message]} {
-    lappend faults "pin access stopped: [lindex [split $message \n] 0]"
+    puts "TOP pin access stopped: [lindex [split $message \n] 0]"
+    lappend faults "pin access stopped"
 }
 
 # A pin access that stops keeps no access point in the database, so the
@@ -277,10 +280,12 @@ puts "TOP access planar $planar via $via, access points under an obstruction $un
 # Routing
 # ============================================================================
 if {[catch {global_route} message]} {
-    lappend faults "global route stopped: [lindex [split $message \n] 0]"
+    puts "TOP global route stopped: [lindex [split $message \n] 0]"
+    lappend faults "global route stopped"
 }
 if {[catch {detailed_route -output_drc $drc_report} message]} {
-    lappend faults "detailed route stopped: [lindex [split $message \n] 0]"
+    puts "TOP detailed route stopped: [lindex [split $message \n] 0]"
+    lappend faults "detailed route stopped"
 }
 
 # A case of the check may spoil the routed top here.
@@ -333,7 +338,16 @@ foreach net [$block getNets] {
     $shapes begin $wire
     set over 0
     while {[$shapes next $shape]} {
-        if {[$shape isVia]} continue
+        if {[$shape isVia]} {
+            # A via counts on both of its metal layers, with its whole box.
+            set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+            foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+                if {[over_obstruction [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+                    set over 1
+                }
+            }
+            continue
+        }
         if {[over_obstruction [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
             set over 1
         }
