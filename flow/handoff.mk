@@ -27,8 +27,10 @@ $(HANDOFF_DIR)/%: private NUM_CORES = $(HANDOFF_THREADS)
 .PHONY: handoff check-pin-order check-pin-order-case
 
 # The views, then their read-back: the pin order, the abstract routed at a
-# top and the models against flat timing, each check with its bad inputs.
-handoff: $(HANDOFF_VIEWS) $(MODEL_REPORTS) check-pin-order check-abstract check-abstract-case check-model-case
+# top and held against the block's metal, and the models against flat
+# timing, each check with its bad inputs.
+handoff: $(HANDOFF_VIEWS) $(MODEL_REPORTS) check-pin-order check-abstract check-abstract-case \
+         check-abstract-layout check-abstract-layout-case check-model-case
 	@grep -h "^CHECK model_compare " $(MODEL_REPORTS)
 
 # The routed database is written with the final DEF.
@@ -143,14 +145,15 @@ $(foreach tag,$(MODEL_TAGS),$(eval $(call model_rules,$(tag),$(call model_mode,$
 # A failed comparison keeps its report beside the target as .failed.
 $(HANDOFF_DIR)/model_compare_%.txt: $(HANDOFF_DIR)/psw_%.lib $(HANDOFF_WORK)/port_timing_%.tsv flow/model_compare.py
 	@rm -f $@ $@.failed
-	@$(PYTHON) flow/model_compare.py --name psw_$* $< $(HANDOFF_WORK)/port_timing_$*.tsv > $@.new; \
+	@$(PYTHON) flow/model_compare.py --name psw_$* --mode $(call model_mode,$*) $< $(HANDOFF_WORK)/port_timing_$*.tsv > $@.new; \
 	 status=$$?; \
 	 grep -h "^CHECK model_compare " $@.new || echo "CHECK model_compare psw_$* FAIL no summary line"; \
 	 if [ $$status -ne 0 ]; then mv $@.new $@.failed; echo "report in $@.failed"; exit 1; fi
 	@mv $@.new $@
 
 # The case passes only when every model passes and the comparison fails on
-# each model as the timer writes it, with optimistic arcs and nothing else.
+# each model as the timer writes it, with optimistic arcs and nothing else,
+# and on a model and flat timing that both lack one port's arcs.
 MODEL_CASE_DIR = $(HANDOFF_DIR)/cases
 
 .PHONY: check-model-case
@@ -160,16 +163,28 @@ check-model-case: $(MODEL_REPORTS) $(MODEL_TAGS:%=$(HANDOFF_WORK)/psw_%_tool.lib
 	@result=0; \
 	 for tag in $(MODEL_TAGS); do \
 	    report=$(MODEL_CASE_DIR)/model_compare_$${tag}_tool.txt; \
-	    $(PYTHON) flow/model_compare.py --name psw_$${tag}_tool $(HANDOFF_WORK)/psw_$${tag}_tool.lib \
+	    case $$tag in shift_*) mode=shift;; *) mode=func;; esac; \
+	    $(PYTHON) flow/model_compare.py --name psw_$${tag}_tool --mode $$mode $(HANDOFF_WORK)/psw_$${tag}_tool.lib \
 	        $(HANDOFF_WORK)/port_timing_$$tag.tsv > $$report 2>&1; \
 	    status=$$?; \
 	    line=$$(grep -h "^CHECK model_compare " $$report); \
 	    case "$$status $$line" in \
-	       "1 CHECK model_compare psw_$${tag}_tool FAIL "[1-9]*" arcs optimistic over 1 ps, 0 one-sided, 0 unread;"*) \
+	       "1 CHECK model_compare psw_$${tag}_tool FAIL "[1-9]*" arcs optimistic over 1 ps, 0 one-sided, 0 untimed, 0 unread;"*) \
 	          echo "CASE model_tool_$$tag caught: $$line";; \
 	       *) echo "CASE model_tool_$$tag not caught: $${line:-no line}"; result=1;; \
 	    esac; \
 	 done; \
+	 $(PYTHON) tests/cases/checks/model_port_dropped.py $(HANDOFF_DIR)/psw_SS.lib $(HANDOFF_WORK)/port_timing_SS.tsv \
+	    $(MODEL_CASE_DIR)/model_port_dropped.lib $(MODEL_CASE_DIR)/model_port_dropped.tsv || result=1; \
+	 $(PYTHON) flow/model_compare.py --name model_port_dropped --mode func $(MODEL_CASE_DIR)/model_port_dropped.lib \
+	    $(MODEL_CASE_DIR)/model_port_dropped.tsv > $(MODEL_CASE_DIR)/model_port_dropped.txt 2>&1; \
+	 status=$$?; \
+	 line=$$(grep -h "^CHECK model_compare " $(MODEL_CASE_DIR)/model_port_dropped.txt); \
+	 case "$$status $$line" in \
+	    "1 CHECK model_compare model_port_dropped FAIL 0 of "*" 0 one-sided, 4 untimed, 0 unread;"*) \
+	       echo "CASE model_port_dropped caught: $$line";; \
+	    *) echo "CASE model_port_dropped not caught: $${line:-no line}"; result=1;; \
+	 esac; \
 	 exit $$result
 
 # ============================================================================

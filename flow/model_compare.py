@@ -35,6 +35,18 @@ EXCEPTIONS = {
                         'and the top bounds the reset at the instance pin',
 }
 
+# Port arcs that neither side has, each with its reason, by port, arc kinds
+# and the modes in which the constraints leave them untimed. Any other arc
+# that both sides lack fails, as does a reason that matches nothing.
+UNTIMED = [
+    (r'vertex_side\[([6-9]|1[0-5])\]', ('setup', 'hold'), ('func', 'shift'),
+     'reserved sideband bits, ignored by the block (Hollandite-PSW Interface, section 3.1)'),
+    (r'rst_n', ('hold',), ('func', 'shift'),
+     'asynchronous reset, no hold check in the constraints'),
+    (r'scan_en', ('setup', 'hold'), ('func',),
+     'held at 0 by case analysis in the func mode'),
+]
+
 FLAT_ARC = re.compile(r'^(setup|hold)_(rise|fall)$|^c2o_(max|min)_(rise|fall)(_unloaded|_underated)?$'
                       r'|^tree_(max|min)_(rise|fall)(_underated)?$')
 DIAGNOSTIC = ('_unloaded', '_underated')
@@ -213,6 +225,13 @@ def arc_kind(arc):
     return arc.rsplit('_', 1)[0]
 
 
+def untimed_reason(port, kind, mode):
+    for pattern, kinds, modes, reason in UNTIMED:
+        if re.fullmatch(pattern, port) and kind in kinds and mode in modes:
+            return reason
+    return None
+
+
 def cause(port, arc, model, flat, arcs):
     """Likely reason for an optimistic arc, from flat timing's diagnostic rows"""
     value, pin, cell = flat[(port, arc)]
@@ -229,6 +248,7 @@ def cause(port, arc, model, flat, arcs):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--name', required=True, help='model name in the report')
+    parser.add_argument('--mode', required=True, choices=('func', 'shift'), help='mode of the constraints')
     parser.add_argument('liberty')
     parser.add_argument('flat')
     options = parser.parse_args()
@@ -254,7 +274,8 @@ def main():
     one_sided = []
     excepted = []
     used = set()
-    absent = 0
+    absent = []
+    untimed = []
     for port, arc in keys:
         value, pin, cell = flat.get((port, arc), (None, '-', '-'))
         model = None
@@ -262,7 +283,11 @@ def main():
             load = float(pin) if arc.startswith('c2o') and value is not None else 0.0
             model = model_value(arcs[(port, arc)], load)
         if model is None and value is None:
-            absent += 1
+            reason = untimed_reason(port, arc_kind(arc), options.mode)
+            if reason is None:
+                absent.append((port, arc))
+            else:
+                untimed.append((port, arc, reason))
             continue
         if model is None or value is None:
             side = 'model' if value is None else 'flat timing'
@@ -277,8 +302,10 @@ def main():
         rows.append((port, arc, model, value, model - value, margin))
 
     unused = sorted(set(EXCEPTIONS) - used)
+    unmatched = [entry for entry in UNTIMED if options.mode in entry[2]
+                 and not any(reason == entry[3] for port, arc, reason in untimed)]
     optimistic = [row for row in rows if row[5] < -LIMIT_PS]
-    failed = bool(optimistic or one_sided or unread or unused)
+    failed = bool(optimistic or one_sided or unread or unused or absent or unmatched)
 
     # ========================================================================
     # Report
@@ -302,14 +329,22 @@ def main():
         print('%-20s %-14s %10s  %s' % (port, arc, show(margin), cause(port, arc, model, flat, arcs)))
 
     print()
-    print('Arcs on one side only: %d failing, %d with a written reason; %d port arcs on neither side'
-          % (len(one_sided), len(excepted), absent))
+    print('Arcs on one side only: %d failing, %d with a written reason' % (len(one_sided), len(excepted)))
     for port, arc, side, cell in one_sided:
         print('%-20s %-14s only in %s (%s)' % (port, arc, side, cell))
     for port, arc, side, reason in excepted:
         print('%-20s %-14s only in %s: %s' % (port, arc, side, reason))
     for port, kind in unused:
         print('%-20s %-14s reason given but no such arc on one side only' % (port, kind))
+
+    print()
+    print('Arcs on neither side: %d failing, %d with a written reason' % (len(absent), len(untimed)))
+    for port, arc in absent:
+        print('%-20s %-14s on neither side, no reason given' % (port, arc))
+    for port, arc, reason in untimed:
+        print('%-20s %-14s on neither side: %s' % (port, arc, reason))
+    for pattern, kinds, modes, reason in unmatched:
+        print('%-20s %-14s reason given but no such arc on neither side' % (pattern, '/'.join(kinds)))
 
     print()
     print('Unread lines: %d' % len(unread))
@@ -356,9 +391,9 @@ def main():
     else:
         extremes = 'no arcs on both sides'
         failed = True
-    print('CHECK model_compare %s %s %d of %d arcs optimistic over %.0f ps, %d one-sided, %d unread; %s'
+    print('CHECK model_compare %s %s %d of %d arcs optimistic over %.0f ps, %d one-sided, %d untimed, %d unread; %s'
           % (options.name, 'FAIL' if failed else 'PASS', len(optimistic), len(rows), LIMIT_PS,
-             len(one_sided) + len(unused), len(unread), extremes))
+             len(one_sided) + len(unused), len(absent) + len(unmatched), len(unread), extremes))
     return 1 if failed else 0
 
 
