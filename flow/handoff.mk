@@ -27,10 +27,11 @@ $(HANDOFF_DIR)/%: private NUM_CORES = $(HANDOFF_THREADS)
 .PHONY: handoff check-pin-order check-pin-order-case
 
 # The views, then their read-back: the pin order, the abstract routed at a
-# top and held against the block's metal, and the models against flat
-# timing, each check with its bad inputs.
+# top and held against the block's metal, the models against flat timing
+# and the reset constraint at a top, each check with its bad inputs.
 handoff: $(HANDOFF_VIEWS) $(MODEL_REPORTS) check-pin-order check-abstract check-abstract-case \
-         check-abstract-layout check-abstract-layout-case check-model-case
+         check-abstract-layout check-abstract-layout-case check-model-case \
+         check-reset-constraint check-reset-constraint-case
 	@grep -h "^CHECK model_compare " $(MODEL_REPORTS)
 
 # The routed database is written with the final DEF.
@@ -186,6 +187,40 @@ check-model-case: $(MODEL_REPORTS) $(MODEL_TAGS:%=$(HANDOFF_WORK)/psw_%_tool.lib
 	    *) echo "CASE model_port_dropped not caught: $${line:-no line}"; result=1;; \
 	 esac; \
 	 exit $$result
+
+# ============================================================================
+# Reset constraint of the top
+# ============================================================================
+# A top holding the block's model takes the reset constraint of the
+# integration notes, and the bound must end at the block's pin. The case
+# leaves the model's setup arc on rst_n in place, which moves the bound.
+RESET_TOP_DIR = $(HANDOFF_DIR)/reset_top
+RESET_BOUND_PS = 345
+reset_check = MODEL_LIB=$(HANDOFF_DIR)/psw_$(1).lib TOP_NETLIST=tests/cases/checks/reset_top.v TOP_SDC=$(2) \
+              RESET_BOUND_PS=$(RESET_BOUND_PS) $(HANDOFF_RUN) $(PNR_CMD) flow/check_reset_constraint.tcl
+
+.PHONY: check-reset-constraint check-reset-constraint-case
+
+check-reset-constraint: private NUM_CORES = 1
+check-reset-constraint: $(MODEL_CORNERS:%=$(HANDOFF_DIR)/psw_%.lib)
+	@mkdir -p $(RESET_TOP_DIR)
+	@result=0; \
+	 $(foreach corner,$(MODEL_CORNERS), \
+	    $(call reset_check,$(corner),tests/cases/checks/reset_top.sdc) > $(RESET_TOP_DIR)/$(corner).log 2>&1 || result=1; \
+	    grep -h "^CHECK reset_constraint " $(RESET_TOP_DIR)/$(corner).log || { tail -5 $(RESET_TOP_DIR)/$(corner).log; result=1; };) \
+	 exit $$result
+
+check-reset-constraint-case: private NUM_CORES = 1
+check-reset-constraint-case: $(HANDOFF_DIR)/psw_SS.lib
+	@mkdir -p $(RESET_TOP_DIR)
+	@sed '/set_disable_timing/d' tests/cases/checks/reset_top.sdc > $(RESET_TOP_DIR)/arc_kept.sdc
+	@$(call reset_check,SS,$(RESET_TOP_DIR)/arc_kept.sdc) > $(RESET_TOP_DIR)/arc_kept.log 2>&1; \
+	 status=$$?; \
+	 line=$$(grep -h "^CHECK reset_constraint " $(RESET_TOP_DIR)/arc_kept.log); \
+	 case "$$status $$line" in \
+	    "1 CHECK reset_constraint FAIL psw_SS required "*) echo "CASE reset_arc_kept caught: $$line";; \
+	    *) echo "CASE reset_arc_kept not caught: $${line:-no line}"; exit 1;; \
+	 esac
 
 # ============================================================================
 # Pin order
