@@ -149,7 +149,7 @@ sizes in the release run (r10).
 File                       Corner     Mode         Made by                              Size      Leaves out
 =========================  =========  ===========  ===================================  ========  ===================================
 ``psw.gds``                all        all          copy of the flow's merged GDS        127.8 MB  nothing
-``psw.lef``                all        all          abstract of the routed database,     190 kB    every shape inside the block
+``psw.lef``                all        all          abstract of the routed database,     191 kB    every shape inside the block
                                                    with an obstruction cut back
                                                    around each pin
 ``psw_SS.lib``             SS         ``func``     timing model of the extracted        2.6 MB    the bound on ``rst_n``
@@ -187,8 +187,17 @@ on to the die edge. A top wire of minimum width can therefore run onto a
 signal pin along its layer from outside the die. The end-of-line, corner
 and keep-out distances of M4 and M5 are 0.048 um at most, so they are met
 as well. With the cut-outs narrowed to 0.048 and 0.024 um, a trial top
-gave about 1,900 router violations each, nearly all of them spacing to
-the obstruction.
+that was not kept gave about 1,900 router violations each, nearly all of
+them spacing to the obstruction.
+
+A cut-out reaches over the next tracks, and beside 10 pins on the west
+and east edges the block has wires of other nets there. Their metal
+inside the cut-out stays blocked, which adds 10 rectangles to the M4
+obstruction (996 rectangles on all layers), so that only the pin and its
+own net's metal are free. ``make check-abstract-layout``
+holds the abstract against every shape of the routed block, 3,058,710 in
+all, and fails on metal that no obstruction covers unless it lies beside
+a pin of its own net, within the pin's spacing. It found none.
 
 ``make check-abstract`` reads the abstract at a top. The top holds the
 technology LEF and the abstract alone, places ``psw`` 17.28 um inside its
@@ -243,11 +252,14 @@ and the top must not derate the ``psw`` instance again::
 
 ``make handoff`` compares every arc of every model with flat timing of
 the routed block at the same corner, mode and parasitics, at zero slew
-and the constraints' load. Late arcs (setup, hold and the latest clock
-to output) are optimistic for the top when shorter than flat timing, and
-early arcs (the earliest clock to output) when longer. The comparison
-fails on an arc that is optimistic by more than 1 ps and on an arc that
-only one side has. The release run's figures are below, with the models
+and the constraints' load. Setup and hold constraints and the latest
+clock to output are optimistic for the top when smaller than flat timing,
+and the earliest clock to output when larger. The comparison fails on an
+arc that is optimistic by more than 1 ps, on an arc that only one side
+has, and on an arc that neither side has unless a written reason names
+it. The arcs that no model has are the setup and hold arcs of the
+reserved bits ``vertex_side[15:6]``, which the block ignores, the hold
+arcs of ``rst_n`` and, in the ``func`` models, those of ``scan_en``. The release run's figures are below, with the models
 as the writer leaves them, which are the models of release 1.1, against
 the same flat timing.
 
@@ -291,9 +303,10 @@ mode, from a driver at least as strong as ``BUFx4``::
    set_disable_timing -from clk -to rst_n [get_cells u_psw]
    set_max_delay 345 -ignore_clock_latency -to [get_pins u_psw/rst_n]
 
-With a plain ``set_max_delay`` and the arc left in, a scratch top that
-loaded ``psw_SS.lib`` read the bound as 511.4 ps at the pin, 166 ps
-looser than meant.
+``make check-reset-constraint`` builds a top that holds the block's
+model, applies these lines and reads the bound as 345.00 ps at the pin
+at SS and at FF. With the model's arc left in place the bound reads
+517.31 ps at SS, 172 ps looser than meant.
 
 No port path starts or ends at an SRAM. The SRAM macros have a typical
 view only, so the clock figures of the models (insertion delay and

@@ -76,10 +76,13 @@ modes at SS and FF, the netlist with and without physical cells, SPEF for
 SS, TT and FF, and the SDC of both modes as read after the tree. It then
 reads the views back. It checks the pin order of the LEF against the
 floorplan, routes a top to every signal pin from the technology LEF and
-the abstract alone (`make check-abstract`), and compares every arc of the
-models with flat timing, failing on one that is optimistic by more than
-1 ps. Each of these checks runs with its bad inputs, among them the
-abstract and the models of release 1.1. The Hollandite-PSW Integration
+the abstract alone (`make check-abstract`), holds the abstract against
+every shape of the routed block (`make check-abstract-layout`), compares
+every arc of the models with flat timing, failing on one that is
+optimistic by more than 1 ps, and reads the reset constraint of the
+integration notes at a top that holds the model
+(`make check-reset-constraint`). Each of these checks runs with its bad
+inputs, among them the abstract and the models of release 1.1. The Hollandite-PSW Integration
 Notes list the views, the pins, the port budgets, the clock latency to
 give the chip-level tree, reset, scan and supplies. The clock report of
 the release, with every SRAM clock pin at SS, FF and TT, is
@@ -131,7 +134,7 @@ tools named in `tools/README.rst`.
 | `make final` | clock tree, routing, timing ECO, threshold swap, extraction and GDS |
 | `make signoff` | every result to the GDS, then the sign-off command, the own checks and the hand-off views |
 | `make checks` | the own checks on the final layout |
-| `make handoff` | the hand-off views in `build/handoff/`, read back by the pin-order, abstract and model checks with their bad inputs |
+| `make handoff` | the hand-off views in `build/handoff/`, read back by the pin-order, abstract, model and reset checks with their bad inputs |
 | `make clock-report` | the clock report, copied to `runs/psw_clock_report.txt` |
 | `make compare-extraction` | every endpoint timed with the flow's and sign-off's parasitics |
 | `make check-unit-gates` | the bench runs with the unit clock gates as designed and forced open, compared at the ports, and the gates' open share at idle |
@@ -143,7 +146,9 @@ tools named in `tools/README.rst`.
 | `make check-floorplan` | floorplan, outline and scan targets of the placed design |
 | `make check-route`, `make check-route-cases` | routed-layout gate and its bad inputs |
 | `make check-abstract`, `make check-abstract-case` | a top routed to every signal pin of the LEF abstract, from the abstract alone, and its bad inputs |
-| `make check-model-case` | the model comparison on each model as the writer leaves it, without the OCV derates |
+| `make check-abstract-layout`, `make check-abstract-layout-case` | the LEF abstract against every shape of the routed block, and its bad input |
+| `make check-model-case` | the model comparison on each model as the writer leaves it, without the OCV derates, and on a model and flat timing that both lack one port |
+| `make check-reset-constraint`, `make check-reset-constraint-case` | the reset constraint of the integration notes at a top that holds the model, and its bad input |
 | `make equivalence` | equivalence of the routed netlist with the RTL |
 | `make model-test`, `make model-throughput` | reference model tests, throughput table |
 | `bash .ci/run` | the CI steps in order (15.9 minutes from a fresh clone, `runs/runs.rst`) |
