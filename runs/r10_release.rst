@@ -18,34 +18,53 @@ models covered the ``func`` mode only, and no view had been read back.
 
 The layout stays that of r09. The abstract is now written with every
 layer in use blocked over the die less a cut-out around each pin on its
-own layer (0.072 um on M4 and M5, 1.0 um around the M9 straps), from a
-copy of the routed database in the same session. The clock-to-output and
-clock tree tables of each model are scaled by the derates of the
-constraints after the writer, and two ``shift`` models are added, whose
-constraints leave ``scan_en`` free. ``make handoff`` now routes a top to
-the abstract and compares every model arc with flat timing, and both
-checks run with their bad inputs, among them the views of release 1.1.
+own layer (0.072 um on M4 and M5, 1.0 um around the M9 straps), in which
+the block's metal of other nets stays blocked, from a copy of the routed
+database in the same session. The clock-to-output and clock tree tables
+of each model are scaled by the derates of the constraints after the
+writer, and two ``shift`` models are added, whose constraints leave
+``scan_en`` free. ``make handoff`` now routes a top to the abstract,
+holds the abstract against the block's metal, compares every model arc
+with flat timing and reads the reset constraint at a top, and each check
+runs with its bad inputs, among them the views of release 1.1.
 
-2. Run
-======
+2. Runs
+=======
 
 A fresh clone of commit ``1ab372e`` beside the project's locked limits,
-with an empty ``build/`` and an empty ``HOME``, was built with one
+with an empty ``build/`` and an empty ``HOME``, was first built with one
 command::
 
    make signoff SIGNOFF_ARGS="-j 8 --release"
 
-It took 2,281 s (38 minutes), and make reported no error. The sign-off
-command gave SIGNOFF PASS with the release bars, 29 checks passed and
-the rest not applicable, with the lock and record checks passed and both
-goals met (die area 47,215.9 um2, lane throughput 0.995). Every own check
-passed, ``make handoff`` built every view, and the view checks and their
-cases passed. The verdict lines and the check lines are in
+It took 2,281 s and gave SIGNOFF PASS with every own check and view
+check passing. A review of the change then showed block metal of other
+nets inside the cut-outs beside 10 pins on M4 (a wire of
+``vertex_data[159]`` 0.024 um beside the pin of ``vertex_data[146]``, for
+one), which the abstract showed as free and no check read. The review
+also found that the model comparison passed an arc that neither side
+had, that the abstract check skipped vias, and that the reset constraint
+of the integration notes rested on a top that was not kept. The abstract
+now keeps that metal blocked, ``make check-abstract-layout`` holds the
+abstract against every shape of the block, the comparison fails on an
+arc that neither side has without a written reason, the abstract check
+counts vias, and ``make check-reset-constraint`` reads the reset
+constraint at a top.
+
+The release run was then made the same way on commit ``740021f``. It
+took 2,415 s (40 minutes), and make ended with exit status 0. The
+sign-off command gave SIGNOFF PASS with the release bars, 29 checks
+passed and the rest not applicable, with the lock and record checks
+passed and both goals met
+(die area 47,215.9 um2, lane throughput 0.995). Every own check passed,
+``make handoff`` built every view, and the view checks and their cases
+passed. The verdict lines and the check lines are in
 ``excerpts/r10_signoff.txt``. The layout is that of r09. Sign-off's
 figures line equals r09's in every figure (setup +38.1 ps at SS, hold
 +9.4 ps at FF, wire length 790,520 um, 68,942 timed endpoints), and the
-final DEF of the run equals byte for byte the one built from commit
-``d0b3cbb`` of release 1.1 before the view changes. The own checks' figures equal r09's as well.
+final DEF of both runs equals byte for byte the one built from commit
+``d0b3cbb`` of release 1.1 before the view changes. The own checks'
+figures equal r09's as well.
 
 3. Views
 ========
@@ -56,7 +75,7 @@ The views that the run wrote are listed below with their sizes.
 File                       Bytes         Content
 =========================  ============  =========================================
 ``psw.gds``                127,793,938   merged layout
-``psw.lef``                190,415       abstract, 986 obstruction rectangles
+``psw.lef``                190,825       abstract, 996 obstruction rectangles
 ``psw_SS.lib``             2,607,292     ``func`` model, SS
 ``psw_FF.lib``             2,572,544     ``func`` model, FF
 ``psw_shift_SS.lib``       2,609,691     ``shift`` model, SS
@@ -75,9 +94,9 @@ File                       Bytes         Content
 built from the technology LEF and the abstract alone, faced each signal
 pin with a top-level pin on the same layer and track, and ran the
 router's pin access, global route and detailed route. Each detailed
-route took under a second on 4 threads, and the check with its five cases
-36 s. The figures are below. The abstract of release 1.1 was written
-from the same routed database by the writer of that release.
+route took under a second on 4 threads, and the check with its six
+cases about 35 s. The figures are below. The abstract of release 1.1 was
+written from the same routed database by the writer of that release.
 
 =====================================  =============  =============
 Figure                                 Release 1.1    Release 1.2
@@ -95,10 +114,22 @@ The router itself reached every pin of the release 1.1 abstract and
 reported no violation, since it takes a pin under an obstruction of its
 own layer as reachable. The first version of the check therefore passed
 that abstract. The check now counts an access point inside an
-obstruction as none and a wire over one as a fault, and the release 1.1
-abstract fails it. In a trial top, cut-outs of 0.048 and 0.024 um gave
-about 1,900 router violations each, nearly all of them spacing to the
-obstruction, against none at 0.072 um.
+obstruction as none and a wire or via over one as a fault, and the
+release 1.1 abstract fails it. In a trial top that was not kept,
+cut-outs of 0.048 and 0.024 um gave about 1,900 router violations each,
+nearly all of them spacing to the obstruction, against none at 0.072 um.
+
+``make check-abstract-layout`` read the 3,058,710 shapes of the routed
+block against the abstract and found none that no obstruction covers
+away from a pin of its own net. Its case drops the kept rectangles from
+a copy of the abstract, as in the first run, and the check then finds 22
+pieces of metal open. The writer blocks 22 pieces, which the abstract
+holds as 10 rectangles.
+
+``make check-reset-constraint`` linked a top that holds the ``func``
+model, applied the reset lines of the integration notes and read the
+bound as 345.00 ps at the ``rst_n`` pin at SS and FF. With the model's
+setup arc left in, it read 517.31 ps at SS.
 
 5. Models against Flat Timing
 =============================
@@ -124,7 +155,11 @@ shift, FF     3,772    -14.02, ``scan_out[2]``         -0.15, ``packed_data[35]`
 
 In release 1.1, 1,620 arcs of each model were optimistic by more than
 1 ps (every clock-to-output and clock tree arc), and the worst early arc
-was 24.6 ps long at SS. In release 1.2 none is. The worst pessimistic arc
+was 24.6 ps long at SS. In release 1.2 none is. No model and no flat
+timing has the arcs of the reserved ``vertex_side[15:6]``, the hold arcs
+of ``rst_n`` or, in the ``func`` mode, the arcs of ``scan_en``, each with
+its written reason (46 arcs in the ``func`` models, 42 in the ``shift``
+models), and no other arc is missing. The worst pessimistic arc
 of release 1.1 was +0.01 ps. The ``shift`` models add the four
 ``scan_en`` arcs and otherwise hold the tables of the ``func`` models.
 
@@ -152,10 +187,9 @@ worst endpoints the two extractions read +29.8 and +33.3 ps of setup and
 7. Not Run
 ==========
 
-No top has been timed with the models, and the check's top routes only
-one straight wire to each signal pin, so congestion at the block's edge,
-wires from other layers and the supply straps were not routed to. The
-``rst_n`` constraint of the integration notes was tried in a scratch top
-that loaded ``psw_SS.lib`` and was not kept. The DRC seeds of r09 were
-not run again, since the GDS is the same. The layout picture is that of
-r09.
+No top has been timed with the models beyond the reset path, and the
+check's top routes only one straight wire to each signal pin, so
+congestion at the block's edge, wires from other layers and the supply
+straps were not routed to. The model comparison reads each arc at zero
+slew and the constraints' load only. The DRC seeds of r09 were not run
+again, since the GDS is the same. The layout picture is that of r09.

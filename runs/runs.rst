@@ -35,7 +35,7 @@ r07  n/a        global      +17.0      0.0        +5.0       7         n/a    13
 r07  n/a        global      +21.4      0.0        +5.0       n/a       n/a    n/a        ``r07_hold_cells.rst``
 r08  85d3181    routed      +38.1      0.0        +9.4       20        0      13,343     ``r08_unit_gates.rst``
 r09  de4f1fe    sign-off    +38.1      0.0        +9.4       20        0      13,343     ``r09_release.rst``
-r10  1ab372e    sign-off    +38.1      0.0        +9.4       20        0      13,343     ``r10_release.rst``
+r10  740021f    sign-off    +38.1      0.0        +9.4       20        0      13,343     ``r10_release.rst``
 ===  =========  ==========  =========  =========  =========  ========  =====  =========  ==========================
 
 The r04 row is the tree of the slow corner with a routed setup margin of
@@ -53,8 +53,10 @@ slack check alone), and r09 the release 1.1: the flow of commit
 sign-off's figures), signed off with the release bars. The overflow of
 r08 and r09 is 20 global-route edges over their adjusted capacity, all
 with free tracks. r10 is release 1.2, which changes only the hand-off
-views. Its flow rebuilt the layout of r09 from commit ``1ab372e``, with
-the same final DEF, and it was signed off with the release bars.
+views. Its flow rebuilt the layout of r09 from commit ``740021f``, with
+the same final DEF, and it was signed off with the release bars. An
+earlier release run of commit ``1ab372e`` passed as well, before a review
+of the views called for the changes that its record lists.
 
 2. CI Time
 ==========

@@ -25,7 +25,7 @@ abstract leaves each pin open on its own layer, the Liberty models carry
 the OCV derates and cover the `shift` mode as well, and `make handoff`
 reads every view back: a top routed to every signal pin from the abstract
 alone, and every model arc against flat timing. One `make signoff` with
-the release bars, from a fresh clone of commit `1ab372e` beside the
+the release bars, from a fresh clone of commit `740021f` beside the
 project's locked limits, with an empty `build/` and an empty `HOME`,
 rebuilt every result from the committed files and gave SIGNOFF PASS
 (lock included), and every own check and view check passed in the same
@@ -101,7 +101,7 @@ The items below are known and not closed.
 | The wake terms of the unit gates rest on simulation with lost-edge monitors, not on a proof (specification, section 14). | 0 lost edges in 24 runs | `make check-lost-edges`, r09 |
 | The position buffers hold at most 17 of their 256 rows, because the hash unit's 16-beat queue stops the input first. | 17 rows (`repeat`) | bench fill monitor, commit `6ad357e` |
 | The flow's extraction differs from sign-off's by up to 10.9 ps of setup and 10.9 ps of hold at single endpoints, more than the 10 ps hold margin, though at endpoints with over 100 ps of slack. The routed margins (38 ps setup, 10 ps hold) rest on that comparison and on the trials of r08. | hold +10.1 ps flow, +9.8 ps sign-off extraction | `make compare-extraction`, r03, r04, r10 |
-| No chip top has been timed with the Liberty models. They equal derated flat timing within 1 ps, with the OCV of clock-to-output arcs added by scaling the writer's tables. They time `rst_n` as a setup arc, which the top disables (integration notes, section 7.2). | worst -0.49 ps optimistic, SS | `make handoff`, r10 |
+| No chip top has been timed with the Liberty models beyond the reset path (`make check-reset-constraint`). They equal derated flat timing within 1 ps, with the OCV of clock-to-output arcs added by scaling the writer's tables. They time `rst_n` as a setup arc, which the top disables (integration notes, section 7.2). | worst -0.49 ps optimistic, SS | `make handoff`, r10 |
 | The LEF abstract was read by a top that routes one straight wire to each signal pin. No chip top has routed to it, and no wire was routed to its supply straps. The three SPEF views hold the same parasitics, since the kit's extraction rules have one process corner. | 954 of 954 pins routed | `make check-abstract`, r10 |
 | SRAM timing and power rest on typical-only views, so every figure that involves them is an estimate. | | |
 
