@@ -194,10 +194,10 @@ A cut-out reaches over the next tracks, and beside 10 pins on the west
 and east edges the block has wires of other nets there. Their metal
 inside the cut-out stays blocked, which adds 10 rectangles to the M4
 obstruction (996 rectangles on all layers), so that only the pin and its
-own net's metal are free. ``make check-abstract-layout``
-holds the abstract against every shape of the routed block, 3,058,710 in
-all, and fails on metal that no obstruction covers unless it lies beside
-a pin of its own net, within the pin's spacing. It found none.
+own net's metal are free. ``make check-abstract-layout`` holds the
+abstract against every shape of the routed block, 3,058,710 in all, and
+fails on metal that no obstruction covers unless it lies beside a pin of
+its own net, within the pin's spacing. It found none.
 
 ``make check-abstract`` reads the abstract at a top. The top holds the
 technology LEF and the abstract alone, places ``psw`` 17.28 um inside its
@@ -224,8 +224,8 @@ verdict                                FAIL           PASS
 =====================================  =============  =============
 
 The check does not route to the supply straps, and it reaches each
-signal pin only straight along its own track. A top's congestion near the block edge and
-wires arriving from other layers are not tried.
+signal pin only straight along its own track. A top's congestion near
+the block edge and wires arriving from other layers are not tried.
 
 7.2 Timing Models
 -----------------
@@ -244,8 +244,9 @@ has written a model, the flow scales the late clock-to-output and clock
 tree tables by the late derate of the constraints (1.05) and the early
 ones by the early derate (0.95). The design-wide derates apply to cells
 and nets alike, and no port path passes an SRAM, whose derate is larger,
-so the scaled tables equal derated flat timing. The models thus carry the block's OCV,
-and the top must not derate the ``psw`` instance again::
+so the scaled tables equal derated flat timing. The models thus carry
+the block's OCV, and the top must not derate the ``psw`` instance
+again::
 
    set_timing_derate -early -cell_delay 1.0 [get_cells u_psw]
    set_timing_derate -late  -cell_delay 1.0 [get_cells u_psw]
@@ -259,9 +260,10 @@ arc that is optimistic by more than 1 ps, on an arc that only one side
 has, and on an arc that neither side has unless a written reason names
 it. The arcs that no model has are the setup and hold arcs of the
 reserved bits ``vertex_side[15:6]``, which the block ignores, the hold
-arcs of ``rst_n`` and, in the ``func`` models, those of ``scan_en``. The release run's figures are below, with the models
-as the writer leaves them, which are the models of release 1.1, against
-the same flat timing.
+arcs of ``rst_n`` and, in the ``func`` models, those of ``scan_en``.
+The release run's figures are below, with the models as the writer
+leaves them, which are the models of release 1.1, against the same flat
+timing.
 
 ============  =======  =====================================  =====================================
 Model         Arcs     Release 1.1, worst optimistic (ps)     Release 1.2, worst optimistic and
@@ -311,7 +313,7 @@ at SS and at FF. With the model's arc left in place the bound reads
 No port path starts or ends at an SRAM. The SRAM macros have a typical
 view only, so the clock figures of the models (insertion delay and
 minimum period), which include the SRAM clock pins and paths, are
-estimates. No top has been timed with the models.
+estimates. No top has been timed with the models beyond the reset path.
 
 7.3 Parasitics
 --------------
