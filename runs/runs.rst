@@ -61,33 +61,34 @@ of the views called for the changes that its record lists.
 2. CI Time
 ==========
 
-CI (``.ci/run``) was timed on commit ``1ab372e`` (release 1.2) from a
-fresh clone, with an empty ``HOME`` and no other environment than the
-search path, at eight threads on an otherwise idle machine. All twelve
-steps passed in 952 s (15.9 minutes), within the aim of 30 minutes. The
-steps took the times below, beside those of commit ``8b2d42e`` (release
-1.1, 1,092 s for eleven steps) and ``8684064`` (release 1.0, 1,523 s for
-nine steps).
+CI (``.ci/run``) was timed on commit ``cb6d446`` (release 1.2, the code of
+``740021f``) from a fresh clone, with an empty ``HOME`` and no other
+environment than the search path, at eight threads. An extraction
+comparison at four threads shared the machine for its first five
+minutes. All twelve steps passed in 1,093 s (18.2 minutes), within the
+aim of 30 minutes. The steps took the times below, beside those of
+commit ``8b2d42e`` (release 1.1, 1,092 s for eleven steps) and
+``8684064`` (release 1.0, 1,523 s for nine steps).
 
 ================  ==========================================================  ========  ========  ========
 Step              Command                                                     1.2 (s)   1.1 (s)   1.0 (s)
 ================  ==========================================================  ========  ========  ========
-model             ``make model-test``                                         0         0         1
-model-cases       ``make model-cases``                                        1         1         0
-function          sign-off of lock, design, bench, coverage and mutants       169       199       215
-unit-gates        ``make check-unit-gates check-unit-gates-case``             22        27        n/a
-flow              ``make final``, synthesis to GDS                            364       416       986
-lost-edges        ``make check-lost-edges check-lost-edges-case``             118       157       n/a
-early             ``make early``                                              129       159       187
-floorplan         ``make check-floorplan``                                    1         2         1
+model             ``make model-test``                                         1         0         1
+model-cases       ``make model-cases``                                        0         1         0
+function          sign-off of lock, design, bench, coverage and mutants       185       199       215
+unit-gates        ``make check-unit-gates check-unit-gates-case``             29        27        n/a
+flow              ``make final``, synthesis to GDS                            392       416       986
+lost-edges        ``make check-lost-edges check-lost-edges-case``             138       157       n/a
+early             ``make early``                                              145       159       187
+floorplan         ``make check-floorplan``                                    2         2         1
 route             ``make check-route``                                        10        12        13
-route-cases       ``make check-route-cases``                                  81        96        97
-abstract          ``make check-abstract check-abstract-case``                 37        n/a       n/a
-equivalence       ``make equivalence``                                        20        23        23
+route-cases       ``make check-route-cases``                                  86        96        97
+abstract          the abstract at a top and against the layout, with cases    86        n/a       n/a
+equivalence       ``make equivalence``                                        19        23        23
 ================  ==========================================================  ========  ========  ========
 
-The steps that release 1.1 also ran took 10 to 25% less time in release
-1.2, on the same flow files. The cause was not looked into.
+An earlier timing of commit ``1ab372e``, whose abstract step held only
+the top check and its cases (37 s), passed in 952 s on an idle machine.
 
 In release 1.0 the threshold swap took 14 of the flow step's 16 minutes.
 It spent nearly all of them in about 39,000 timing updates of its
