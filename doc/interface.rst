@@ -82,8 +82,12 @@ Bits         Field           Description
 [15:6]       reserved        Ignored
 ===========  ==============  ====================================================
 
-The lane mask must be contiguous from lane 0 (0000, 0001, 0011, 0111 or
-1111). Any other mask gives undefined output streams. Vertices are in
+The lane mask should be contiguous from lane 0 (0000, 0001, 0011, 0111
+or 1111). Up to release 1.3 any other mask gives undefined output streams.
+From release 1.4 such a mask is taken as its run of ones from lane 0: the
+lane at its lowest 0 bit and every lane above it are dropped, so 1101 is
+taken as 0001 and 0110 as 0000. A beat whose mask is taken as empty
+follows the rules of an empty beat below. Vertices are in
 program order by beat, then by lane. A partial beat may appear anywhere in
 a draw.
 

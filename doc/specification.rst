@@ -776,3 +776,155 @@ test that measured it.
   below the ECO's figure (r09).
 - The cell count is 70,248 in synthesis's report and 70,212 in
   sign-off's, since only synthesis counts the 36 SRAM macros (r09).
+
+15. Spare Cells and ECOs
+========================
+
+From release 1.3 the base layers carry spare cells, so that a late
+functional change can be made in metal alone. Release 1.4 makes one such
+change, the lane-mask rule of section 15.6, as a metal-only ECO on the
+routed database of release 1.3. This section is the plan of both.
+
+15.1 Spare group
+----------------
+
+Spares are placed in groups of 16 cells. A group holds gates from which
+any two-level function of its inputs can be built (NAND-NAND or NOR-NOR,
+with the complex gates for one level less), non-inverting gates, drivers,
+a delay cell for hold, a flop and its own tie cells.
+
+====================  ======  ==========  ==================================
+Cell                  Count   Width (um)  Use in an ECO
+====================  ======  ==========  ==================================
+``NAND2x1``           2       0.324       sum of products, NAND-NAND
+``NOR2x1``            2       0.324       product of sums, NOR-NOR
+``AOI21x1``           1       0.432       two levels in one cell
+``OAI21x1``           1       0.432       two levels in one cell
+``AND2x2``            1       0.324       non-inverting AND
+``OR2x2``             1       0.324       non-inverting OR
+``XOR2x1``            1       0.648       compare and parity
+``INVx2``             2       0.216       polarity
+``BUFx4``             1       0.378       a driver for a longer net
+``HB2xp67``           1       0.270       hold delay on a new short path
+``DFFHQNx1``          1       1.080       a new state bit
+``TIELOx1``           1       0.162       ties the group's inputs; a 0
+``TIEHIx1``           1       0.162       a 1
+====================  ======  ==========  ==================================
+
+A group is 5.94 um of row, 1.60 um2. Every spare is an LVT cell, like
+the rest of the logic at placement, and the threshold swap of the routed
+layout turns each to RVT, since a spare has no path to time. An ECO thus
+builds its gates from RVT cells, whose delay at SS is about a third above
+LVT's, and pays for that with a shorter path or a larger spare.
+
+15.2 Count and spread
+---------------------
+
+The routed layout of release 1.2 has 85,190 standard cells (r09). At
+1.5% that is 1,278 spares, or 80 groups of 16. The groups stand on a
+square grid over the core whose pitch follows from the free area: the
+core less the macros and their halos is about 28,900 um2, and 80 groups
+over it give a pitch of sqrt(28,900 / 80) = 19.0 um. The pitch is
+rounded to 19.44 um (72 rows), which puts 12 x 10 = 120 grid points on
+the core of 233.28 x 194.40 um. A point that falls on a macro or its halo
+is dropped, so that the groups follow the standard-cell area, where the
+logic is, and none goes where no logic can be: about 78 points remain.
+Each group is placed at the free row position nearest to its point,
+found by query of the placed rows, then legalized with the other cells.
+A standard-cell row position thus has a spare of every type within about
+14 um (half the grid's diagonal) in open rows, and more at a macro's
+edge. No point is moved or added for the change of section 15.6.
+
+The spares add about 125 um2 of cell area (0.9%) and about 0.3 points of
+routed utilization. They count in every figure where cells count: cells,
+utilization, SLVT share, leakage and idle power.
+
+15.3 Ties, outputs and clocks
+-----------------------------
+
+Every input of a group, the flop's data input included, is tied to the
+group's ``TIELOx1``. Outputs are left open. The tie cell and the
+``TIEHIx1`` stay in place for an ECO's constants. Spares other than the
+flop are set ``dont_touch`` at insertion, so that repair, the tree
+builder and the ECOs of the flow keep them. The spares are inserted after
+the scan chains are stitched and are not scan flops, so no chain holds
+them, and the restitch after the tree takes only scan flops.
+
+The spare flop is clocked in the base layers: its clock pin is on
+``clk`` at insertion, ahead of every clock gate, and the tree builder
+balances it with the other sinks of the free clock. A spare flop that
+an ECO uses then needs no change of the clock tree, whose cells and wires
+stay frozen. An unclocked flop would cost no clock power, but an ECO that
+used it would join a clock net by hand, with a skew that no tree builder
+balanced and a change of the frozen clock tree. The cost of the clocked
+flops is about 80 clock pins on the free clock, which runs at idle: the
+plan's estimate is under 0.1 mW at TT, against 0.98 mW of idle power in
+release 1.2, and a few leaf buffers. Both are measured on release 1.3.
+The flop is not ``dont_touch``, since the tree builder stops on such a
+sink, so its tie and open output are held by the flow's checks.
+
+15.4 ECO procedure
+------------------
+
+A functional change after the base layers are released is made as
+follows. Each step is a script of the ECO stage (``make eco``).
+
+1. The change is a patch in ``eco/`` to the RTL, the testbench and the
+   reference model. The stage applies it to a copy in the build folder,
+   so the committed sources stay those of the base release.
+2. The patched RTL is synthesized with the base release's synthesis
+   script and settings.
+3. The patched netlist is compared with the base netlist register by
+   register. The registers whose next state differs are the change, and
+   the patched netlist gives each one's new next-state function over the
+   ports and registers.
+4. The changed registers are traced back in the routed database to the
+   net where their old function enters them. A change is taken as a new
+   function of that net's signal when every register that the net
+   reaches is changed alike. Other changes stop the stage with a message.
+5. The new function is synthesized from the spare types alone and each
+   gate is mapped, from the inputs on, to the nearest free spare of its
+   type, by query of the database.
+6. The spares' inputs leave the tie net for the new function's inputs,
+   and the cut net takes the new function's output. No cell is added,
+   removed, moved or resized, fill included.
+7. The nets whose pins changed are routed again and every other net is
+   held: in a scratch session its wiring stands as fixed special wiring,
+   the changed nets are routed around it, and their wiring is spliced
+   into the patched layout. Signals may change on M1 to M7 and their
+   vias. The supply grid on M8 and M9, the pins and every base layer
+   stay.
+8. The result is extracted and timed at every corner. A new path that
+   misses hold takes a spare delay cell near its end, in metal again.
+9. The hand-off views are written from the ECO database and read back by
+   the view checks, and sign-off runs on the ECO configuration, whose
+   frozen table starts from the base release's routed database.
+
+15.5 ECO targets of release 1.4
+-------------------------------
+
+Set before the ECO's first run, for the change of section 15.6:
+
+- spares used: at most 8, no cell added, removed, moved or resized;
+- nets rerouted: at most 16;
+- layers whose GDS shapes change: metal and via layers from M1 to M5
+  only; the base layers, M6 to M9 and their vias unchanged;
+- timing: sign-off setup and hold not negative in both modes at every
+  corner, and no endpoint outside the changed paths losing more than
+  2 ps against release 1.3.
+
+15.6 The change of release 1.4: lane masks that are not contiguous
+------------------------------------------------------------------
+
+Up to release 1.3 a vertex beat whose lane mask is not contiguous from
+lane 0 gives undefined output streams (Hollandite-PSW Interface, section
+3.1). From release 1.4 such a mask is taken as its run of ones from lane
+0: the lane at its lowest 0 bit and every lane above it are dropped, so
+1101 is taken as 0001 and 0110 as 0000. A beat taken as empty follows
+the rules of an empty beat: it ends the draw when it carries end of draw,
+and is ignored otherwise. A configuration beat is unchanged.
+
+The RTL takes the mask at the pin registers of ``psw_input``: each entry
+stores lane ``l``'s bit as the AND of the mask bits 0 to ``l``. The
+entries' mask bits 1 to 3 are the only registers whose next state
+changes, and every later use of the mask sees the taken mask.
