@@ -47,7 +47,7 @@ ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WOR
 # every stage from there on loads their views.
 ORFS_ROUTED = $(ORFS) ASAP7_USE_VT="$(ASAP7_USE_VT) RVT"
 
-.PHONY: all synth floorplan place cts grt route eco leakage final early check-floorplan picture routed-picture clean
+.PHONY: all synth floorplan place cts grt route repair-routed leakage final early check-floorplan picture routed-picture clean
 all: place
 
 # ============================================================================
@@ -142,12 +142,12 @@ $(FILLCELL_DB): $(GRT_DB) $(STAMPS)/route.md5
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # ============================================================================
-# ECO
+# Routed repair
 # ============================================================================
 # Repairs what the routed, extracted layout misses of setup and hold, and
 # routes the touched nets again. A layout that meets both passes as it is.
 # The stage's log is piped, so its result file tells whether it ended.
-eco: $(ECO_DB)
+repair-routed: $(ECO_DB)
 
 $(ECO_DB): $(FILLCELL_DB) $(STAMPS)/eco.md5
 	rm -f $(RESULTS)/5_4_* $(RESULTS)/5_5_* $(RESULTS)/5_route.odb $(REPORTS)/5_4_eco_drc.rpt
@@ -235,3 +235,4 @@ include flow/check_route.mk
 include flow/handoff.mk
 include flow/check_abstract.mk
 include flow/extraction.mk
+include eco/eco.mk
