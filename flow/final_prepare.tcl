@@ -2,7 +2,7 @@
 # final_prepare.tcl  Mesh resistance and port budgets for the final report
 # ============================================================================
 # The platform gives M8 and M9 no resistance, which stops the drop analysis
-# of the final report (PSM-0021). The values are those of the extraction
+# of the final report. The values are those of the extraction
 # rules, in ohm per square.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
