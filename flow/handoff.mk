@@ -4,6 +4,8 @@
 HANDOFF_DIR       ?= $(BUILD_DIR)/handoff
 HANDOFF_WORK       = $(HANDOFF_DIR)/work
 HANDOFF_DB        ?= $(RESULTS)/6_final.odb
+HANDOFF_DEF       ?= $(FINAL_DEF)
+HANDOFF_GDS       ?= $(FINAL_GDS)
 HANDOFF_THREADS   ?= 4
 HANDOFF_TIMEOUT   ?= 900
 HANDOFF_RUN        = timeout $(HANDOFF_TIMEOUT)
@@ -34,8 +36,8 @@ handoff: $(HANDOFF_VIEWS) $(MODEL_REPORTS) check-pin-order check-abstract check-
          check-reset-constraint check-reset-constraint-case
 	@grep -h "^CHECK model_compare " $(MODEL_REPORTS)
 
-# The routed database is written with the final DEF.
-$(HANDOFF_DB): $(FINAL_DEF) ;
+# The routed database is written with its DEF.
+$(HANDOFF_DB): $(HANDOFF_DEF) ;
 
 # ============================================================================
 # Session of one view
@@ -58,7 +60,7 @@ session = CORNER=$(1) SPEF=$(2) SDC=$(3) STAGE_DB=$(HANDOFF_DB) LIB_DIR=$(LIB_DI
 # ============================================================================
 # Layout
 # ============================================================================
-$(HANDOFF_DIR)/psw.gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/psw.gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	@rm -f $@
 	cp $< $@
