@@ -10,7 +10,10 @@ Hollandite-PSW Design Review
 The plan was read against the requirements in two rounds by reviewers who
 had no part in it. The second clock gating level of release 1.1 changed
 the clocking architecture and was reviewed in a third round, before its
-RTL (findings 15 to 21). Each finding below was worked through a concrete case.
+RTL (findings 15 to 21). The plan of spare cells and metal-only ECOs
+(Hollandite-PSW Specification, section 15) was reviewed in a fourth
+round, before its scripts, against the released layout of release 1.2
+(findings 22 to 32). Each finding below was worked through a concrete case.
 The severity is the reviewers'. Every fix is part of the specification,
 and each finding names the testbench run or flow stage that covers it.
 
@@ -196,3 +199,96 @@ The findings of both rounds are listed in the table below.
      - low
      - The emitter and the delta coder share ``emitter_awake``.
      - RTL (section 5.1 of the specification)
+   * - 22
+     - The plan named neither the cut net nor where the new gates take their
+       inputs, and each ``vertex_side`` bit has three or four copies along its
+       hold chain. A trial in memory with six spare gates beside the input
+       buffers read -33.2 ps of hold at FF with inputs at the pins, and +15.4
+       ps of setup at SS with RVT spares cut at the input buffer outputs, where
+       three hold cells end up in series.
+     - high
+     - The cut is at the changed registers' data pins, and the inputs are taken
+       at the port buffers' outputs, after the hold cells ahead of them
+       (section 15.4, step 5). The trial read +66 ps of setup and +16.7 ps of
+       hold that way. New paths are estimated at SS and FF before routing.
+     - ``make eco`` (timing of the new paths), sign-off slack on the ECO
+       configuration
+   * - 23
+     - Spare flops on the free clock run at idle and need their own branches of
+       the free tree, which spends 21 buffers on its 15 flops today: an
+       estimate of 0.2 to 1.5 mW at TT, against 0.98 mW of idle power.
+     - medium
+     - Each spare flop is clocked from the unit clock of the nearest functional
+       flop's unit, so it stops with the unit (section 15.3).
+     - idle-power check and clock report on release 1.3
+   * - 24
+     - The floorplan check requires every flop to be a scan flop, so the plain
+       spare flops fail it.
+     - high
+     - The spare flops are exempt by name and structure (data on the group's
+       tie net, no load), and any other plain flop still fails (section 15.3).
+     - ``make check-floorplan`` and its spare case
+   * - 25
+     - A 19.44 um grid that drops points on macros keeps 66 of 120 points,
+       1,056 spares (1.24%), and leaves 19% of the logic cells over 25 um from
+       a group, the hash-bank channel among them.
+     - medium
+     - A 10 x 8 grid whose pitch follows from the core and 80 groups, each
+       group moved to the free row position nearest to its cell's centre
+       (section 15.2).
+     - spare report and floorplan check (count and largest distance by type)
+   * - 26
+     - The threshold swap skips ``dont_touch`` cells, so the spares would stay
+       LVT while the plan sized ECO paths on RVT delay.
+     - low
+     - Spares stay LVT by plan, for ECO speed, at about 10 uW of leakage
+       (section 15.1).
+     - spare report (masters by flavour) on release 1.3
+   * - 27
+     - Nothing showed that the ECO starts from the signed-off database: a
+       rebuilt or stale base in the build folder would pass the frozen check.
+     - medium
+     - The ECO stage holds its start DEF and GDS against the checksums of
+       release 1.3 that ``eco/`` keeps, and stops on a difference (section
+       15.4, step 2).
+     - ``make eco`` on a start DEF with one byte changed
+   * - 28
+     - The procedure let the ECO's nets use M1 to M7 while the target allows
+       changes on M1 to M5 only.
+     - low
+     - The ECO routes on M2 to M5, with M1 for pin access, and the GDS of both
+       releases is compared layer by layer.
+     - ``make eco-check`` (layers changed), sign-off's frozen layers
+   * - 29
+     - No testbench run offers a mask that is not contiguous, so a netlist
+       whose spares computed OR in place of AND would pass the bench.
+     - medium
+     - The bench patch of release 1.4 offers all sixteen masks in every
+       position and mixes them into sustained traffic.
+     - ``+test=masks`` and ``+test=masks_random`` on the patched RTL and the
+       ECO netlist
+   * - 30
+     - One group cannot build any two-level function: it has no three-input
+       gate, and the change of release 1.4 alone takes its NAND, NOR and
+       inverter cells.
+     - low
+     - The group's capacity is stated (section 15.1), and larger changes take
+       the neighbouring groups.
+     - ECO record (gates per group)
+   * - 31
+     - The spare flops have no RTL partner in the equivalence check of the
+       routed netlist, and the register comparison of the ECO may trip on the
+       hash unit's re-encoded registers.
+     - low
+     - The equivalence check is run on a layout with spares, and the ECO
+       compares only registers that keep their names, then proves the whole
+       netlist.
+     - ``make equivalence`` on release 1.3, ECO equivalence against the patched
+       RTL
+   * - 32
+     - The timing target named changed paths without defining them, and the new
+       taps cost the ``entry[512]`` flops 7 to 8 ps of setup in the trial.
+     - low
+     - A changed path is one whose data or clock cone holds a net whose pins or
+       wires changed (section 15.5).
+     - ECO record (endpoint comparison against release 1.3)

@@ -301,15 +301,15 @@ The block has no register port. Its only visible state is loaded by
 configuration beats. Reset sets every field to 0 (minimum 0.0, exponent
 0, base 0, draw number 0).
 
-===============  =====  ==================================================
-Register         Width  Loaded from
-===============  =====  ==================================================
-minimum x, y, z  3x32   Configuration beat bits [95:0]
-exponent x, y, z 3x8    Configuration beat bits [119:96]
-stream base      64     Configuration beat bits [191:128]
-draw number      16     Configuration beat bits [207:192], then +1 per draw
-===============  =====  ==================================================
-
+================  =====  ==================================================
+Register          Width  Loaded from
+================  =====  ==================================================
+minimum x, y, z   3x32   Configuration beat bits [95:0]
+exponent x, y, z  3x8    Configuration beat bits [119:96]
+stream base       64     Configuration beat bits [191:128]
+draw number       16     Configuration beat bits [207:192], then +1 per draw
+================  =====  ==================================================
+ 
 8. Ordering and Conflicts
 =========================
 

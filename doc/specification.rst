@@ -788,10 +788,12 @@ routed database of release 1.3. This section is the plan of both.
 15.1 Spare group
 ----------------
 
-Spares are placed in groups of 16 cells. A group holds gates from which
-any two-level function of its inputs can be built (NAND-NAND or NOR-NOR,
-with the complex gates for one level less), non-inverting gates, drivers,
-a delay cell for hold, a flop and its own tie cells.
+Spares are placed in groups of 16 cells. A group holds two-input gates
+of both polarities, complex gates, drivers, a delay cell for hold, a flop
+and its own tie cells. One group builds a function of up to four inputs
+with two product terms in two levels (NAND-NAND or NOR-NOR, or one level
+less with the complex gates). A larger change takes gates from the
+neighbouring groups.
 
 ====================  ======  ==========  ==================================
 Cell                  Count   Width (um)  Use in an ECO
@@ -812,56 +814,58 @@ Cell                  Count   Width (um)  Use in an ECO
 ====================  ======  ==========  ==================================
 
 A group is 5.94 um of row, 1.60 um2. Every spare is an LVT cell, like
-the rest of the logic at placement, and the threshold swap of the routed
-layout turns each to RVT, since a spare has no path to time. An ECO thus
-builds its gates from RVT cells, whose delay at SS is about a third above
-LVT's, and pays for that with a shorter path or a larger spare.
+most of the logic, and stays LVT: the threshold swap leaves the spares
+alone, so that an ECO path is as fast as the logic around it. Against
+RVT spares this costs about 10 uW of leakage at SS for all groups.
 
 15.2 Count and spread
 ---------------------
 
 The routed layout of release 1.2 has 85,190 standard cells (r09). At
 1.5% that is 1,278 spares, or 80 groups of 16. The groups stand on a
-square grid over the core whose pitch follows from the free area: the
-core less the macros and their halos is about 28,900 um2, and 80 groups
-over it give a pitch of sqrt(28,900 / 80) = 19.0 um. The pitch is
-rounded to 19.44 um (72 rows), which puts 12 x 10 = 120 grid points on
-the core of 233.28 x 194.40 um. A point that falls on a macro or its halo
-is dropped, so that the groups follow the standard-cell area, where the
-logic is, and none goes where no logic can be: about 78 points remain.
-Each group is placed at the free row position nearest to its point,
-found by query of the placed rows, then legalized with the other cells.
-A standard-cell row position thus has a spare of every type within about
-14 um (half the grid's diagonal) in open rows, and more at a macro's
-edge. No point is moved or added for the change of section 15.6.
+grid of 10 columns and 8 rows over the core, whose pitch, 23.33 x 24.30
+um, follows from the core of 233.28 x 194.40 um and sqrt(45,350 / 80)
+= 23.8 um, and whose 10:8 shape follows the core's 1.2:1. Each group is
+placed at the free row position nearest to the centre of its grid cell,
+found by query of the rows, the macros with their halos and the placed
+cells, and is then legalized with the other cells. A centre on a macro
+thus moves to the macro's edge or channel, where the logic beside the
+macro stands. Every grid cell keeps its group, which gives 80 groups,
+1,280 spares. No point is moved or added for the change of section 15.6.
 
-The spares add about 125 um2 of cell area (0.9%) and about 0.3 points of
+The spares add about 128 um2 of cell area (1.0%) and about 0.3 points of
 routed utilization. They count in every figure where cells count: cells,
-utilization, SLVT share, leakage and idle power.
+utilization, SLVT share, leakage and idle power. The record of release
+1.3 gives, for each spare type, the largest distance from a standard-cell
+row position to the nearest spare of that type.
 
-15.3 Ties, outputs and clocks
------------------------------
+15.3 Ties, outputs, clocks and scan
+-----------------------------------
 
 Every input of a group, the flop's data input included, is tied to the
 group's ``TIELOx1``. Outputs are left open. The tie cell and the
 ``TIEHIx1`` stay in place for an ECO's constants. Spares other than the
 flop are set ``dont_touch`` at insertion, so that repair, the tree
-builder and the ECOs of the flow keep them. The spares are inserted after
-the scan chains are stitched and are not scan flops, so no chain holds
-them, and the restitch after the tree takes only scan flops.
+builder, the routed repair and the threshold swap keep them.
 
-The spare flop is clocked in the base layers: its clock pin is on
-``clk`` at insertion, ahead of every clock gate, and the tree builder
-balances it with the other sinks of the free clock. A spare flop that
-an ECO uses then needs no change of the clock tree, whose cells and wires
-stay frozen. An unclocked flop would cost no clock power, but an ECO that
-used it would join a clock net by hand, with a skew that no tree builder
-balanced and a change of the frozen clock tree. The cost of the clocked
-flops is about 80 clock pins on the free clock, which runs at idle: the
-plan's estimate is under 0.1 mW at TT, against 0.98 mW of idle power in
-release 1.2, and a few leaf buffers. Both are measured on release 1.3.
-The flop is not ``dont_touch``, since the tree builder stops on such a
-sink, so its tie and open output are held by the flow's checks.
+The spare flop is clocked in the base layers, from the unit clock (the
+output of ``u_gate_unit``) of the unit that clocks the functional flop
+nearest to it. The tree builder balances it with that unit's sinks, and
+the flop stops with its unit at idle. A spare flop that an ECO uses
+then needs no change of the clock tree, and runs on the clock of the
+logic around it. A flop on the free clock would instead run at idle and
+need its own branches of the free tree (an estimate of 0.2 to 1.5 mW at
+TT from the 21 buffers that the free tree spends on its 15 flops), and
+an unclocked flop would join a clock net by hand in an ECO, with a skew
+that no tree builder balanced. The flop is not ``dont_touch``, since the
+tree builder stops on such a sink.
+
+The spare flops are not scan flops and stand on no chain, since they
+hold no state of the design. The full-scan check of the floorplan
+exempts them by name and structure (data input on its group's tie net,
+output without load), and fails on any other flop outside the chains. A
+spare flop that an ECO uses stays outside the chains, which the ECO's
+record lists.
 
 15.4 ECO procedure
 ------------------
@@ -872,33 +876,41 @@ follows. Each step is a script of the ECO stage (``make eco``).
 1. The change is a patch in ``eco/`` to the RTL, the testbench and the
    reference model. The stage applies it to a copy in the build folder,
    so the committed sources stay those of the base release.
-2. The patched RTL is synthesized with the base release's synthesis
+2. The routed database that the ECO starts from is held against the
+   checksums of the base release's DEF and GDS, which its record gives
+   and ``eco/`` keeps. The stage stops on a difference.
+3. The patched RTL is synthesized with the base release's synthesis
    script and settings.
-3. The patched netlist is compared with the base netlist register by
-   register. The registers whose next state differs are the change, and
-   the patched netlist gives each one's new next-state function over the
-   ports and registers.
-4. The changed registers are traced back in the routed database to the
-   net where their old function enters them. A change is taken as a new
-   function of that net's signal when every register that the net
-   reaches is changed alike. Other changes stop the stage with a message.
-5. The new function is synthesized from the spare types alone and each
+4. The patched netlist is compared with the base netlist register by
+   register, over the registers that keep their names. The registers
+   whose next state differs are the change, and the patched netlist gives
+   each one's new next-state function over ports and registers. The
+   equivalence check then proves the ECO netlist against the patched RTL
+   as a whole.
+5. The new function drives the data pins of the changed registers, so
+   the cut is at each changed register's data input. Its inputs are
+   taken where the sources are buffered once: the output of a port's
+   input buffer, after the hold cells ahead of it, or a register's
+   output. Buffers and hold cells that then drive nothing stay in place,
+   unloaded, and the ECO's record lists them. A change of another kind
+   stops the stage with a message.
+6. The new function is synthesized from the spare types alone, and each
    gate is mapped, from the inputs on, to the nearest free spare of its
-   type, by query of the database.
-6. The spares' inputs leave the tie net for the new function's inputs,
-   and the cut net takes the new function's output. No cell is added,
-   removed, moved or resized, fill included.
-7. The nets whose pins changed are routed again and every other net is
-   held: in a scratch session its wiring stands as fixed special wiring,
-   the changed nets are routed around it, and their wiring is spliced
-   into the patched layout. Signals may change on M1 to M7 and their
-   vias. The supply grid on M8 and M9, the pins and every base layer
-   stay.
-8. The result is extracted and timed at every corner. A new path that
-   misses hold takes a spare delay cell near its end, in metal again.
-9. The hand-off views are written from the ECO database and read back by
-   the view checks, and sign-off runs on the ECO configuration, whose
-   frozen table starts from the base release's routed database.
+   type, by query of the database. Setup and hold of the new paths are
+   estimated at SS and FF before routing, and a path that misses hold
+   takes a spare delay cell.
+7. The spares' inputs leave the tie net for the new function's inputs,
+   and the changed registers' data pins take the new function's outputs.
+   No cell is added, removed, moved or resized, fill included.
+8. The nets whose pins changed are routed again, on M2 to M5 with M1 for
+   pin access, and every other net is held: in a scratch session its
+   wiring stands as fixed special wiring, the changed nets are routed
+   around it, and their wiring is spliced into the patched layout. The
+   supply grid, the pins and every base layer stay.
+9. The result is extracted and timed at every corner. The hand-off views
+   are written from the ECO database and read back by the view checks,
+   and sign-off runs on the ECO configuration, whose frozen table starts
+   from the base release's routed database.
 
 15.5 ECO targets of release 1.4
 -------------------------------
@@ -908,10 +920,11 @@ Set before the ECO's first run, for the change of section 15.6:
 - spares used: at most 8, no cell added, removed, moved or resized;
 - nets rerouted: at most 16;
 - layers whose GDS shapes change: metal and via layers from M1 to M5
-  only; the base layers, M6 to M9 and their vias unchanged;
+  only; the base layers, V5 and M6 to M9 unchanged;
 - timing: sign-off setup and hold not negative in both modes at every
   corner, and no endpoint outside the changed paths losing more than
-  2 ps against release 1.3.
+  2 ps against release 1.3. A changed path is one whose data or clock
+  cone holds a net whose pins or wires changed.
 
 15.6 The change of release 1.4: lane masks that are not contiguous
 ------------------------------------------------------------------
