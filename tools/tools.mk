@@ -7,8 +7,10 @@ LIB_DIR        := $(PLATFORM_DIR)/lib/NLDM
 # ============================================================================
 # Threads
 # ============================================================================
+# Synthesis gives another netlist at another thread count, and the ECO's
+# synthesis must match the base's, so its count is fixed.
 NUM_CORES      ?= 8
-SYNTH_THREADS  ?= $(NUM_CORES)
+SYNTH_THREADS  := 8
 
 # ============================================================================
 # Synthesis
