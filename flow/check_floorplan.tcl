@@ -9,6 +9,7 @@ foreach macro $::env(MACROS) {
     read_lef $platform/lef/$macro.lef
 }
 read_def $::env(PLACED_DEF)
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
@@ -26,6 +27,9 @@ set signal_layers      {M2 M3 M4 M5 M6 M7}
 set power_layers       {M8 M9}
 set channel_um         14.0
 set halo_um            $::env(MACRO_HALO_UM)
+set spare_prefix       $::env(SPARE_PREFIX)
+set spare_share_pct    $::env(SPARE_SHARE_PERCENT)
+set spare_base_cells   $::env(SPARE_BASE_CELLS)
 array set edge_of {vertex west index north packed east clk south rst south scan south}
 
 set failures 0
@@ -220,7 +224,7 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
         incr flops
-    } elseif {[regexp {^(DFF|SDFL|ASYNC)} $master]} {
+    } elseif {[regexp {^(DFF|SDFL|ASYNC)} $master] && ![string match $spare_prefix* [$inst getName]]} {
         incr plain
     }
 }
@@ -281,6 +285,91 @@ foreach inst [$block getInsts] {
     }
 }
 result scan_enable [expr {$unreached == 0}] "$unreached scan flops not reached from scan_en through buffers"
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+# One group for each cell of the grid, each near its cell's centre. A row
+# position lies within half a cell's diagonal of its cell's centre, so
+# where that centre is free its group's cells must be within the half
+# diagonal, a quarter of the smaller pitch (the detailed placer's move)
+# and half the group's width. Where the centre is on a macro, the group
+# stands beside the macro, and each type must be within two pitches.
+set group_size  [dict size [spare_group]]
+set group_width 0
+foreach cell [dict values [spare_group]] {
+    incr group_width [[[ord::get_db] findMaster ${cell}_ASAP7_75t_L] getWidth]
+}
+set groups   [expr {int(round(ceil($spare_share_pct * $spare_base_cells / 100.0) / $group_size))}]
+lassign [spare_grid $core $groups] columns lines pitch_x pitch_y
+set halo     [expr {round($halo_um * [$block getDefUnits])}]
+set planned  [expr {$columns * $lines * $group_size}]
+
+proc on_keepout {x y} {
+    upvar macros macros halo halo
+    foreach macro $macros {
+        set box [$macro getBBox]
+        if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo && $y >= [$box yMin] - $halo && $y <= [$box yMax] + $halo} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set cells  0
+set spares 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    incr cells
+    incr spares [string match $spare_prefix* [$inst getName]]
+}
+result spare_count [expr {$spares == $planned}] \
+    [format "%d spares in %d groups, planned %d on a grid of %d x %d, %.2f%% of %d cells" \
+         $spares [expr {$spares / $group_size}] $planned $columns $lines \
+         [expr {100.0 * $spares / max(1, $cells)}] $cells]
+
+# Row positions every 1.08 um along every fourth row, split by whether
+# their cell's centre is free or on a macro
+set step  [expr {round(1.08 * [$block getDefUnits])}]
+set open  {}
+set edge  {}
+foreach {x y} [row_positions $block $step 4] {
+    set column [expr {min($columns - 1, int(($x - [$core xMin]) / $pitch_x))}]
+    set line   [expr {min($lines - 1, int(($y - [$core yMin]) / $pitch_y))}]
+    set centre_x [expr {[$core xMin] + round(($column + 0.5) * $pitch_x)}]
+    set centre_y [expr {[$core yMin] + round(($line + 0.5) * $pitch_y)}]
+    if {[on_keepout $centre_x $centre_y]} {
+        lappend edge $x $y
+    } else {
+        lappend open $x $y
+    }
+}
+set open_bound [expr {hypot($pitch_x, $pitch_y) / 2 + min($pitch_x, $pitch_y) / 4 + $group_width / 2.0}]
+set edge_bound [expr {2.0 * max($pitch_x, $pitch_y)}]
+set bin        [expr {round(max($pitch_x, $pitch_y))}]
+set far        {}
+set worst_open 0.0
+set worst_edge 0.0
+set present    [spares_by_type $block $spare_prefix]
+foreach type [lsort -unique [dict values [spare_group]]] {
+    set insts [expr {[dict exists $present $type] ? [dict get $present $type] : {}}]
+    foreach {class bound} [list open $open_bound edge $edge_bound] {
+        lassign [largest_distance [set $class] $insts $bin] distance x y
+        set worst_$class [expr {max([set worst_$class], $distance)}]
+        if {$distance > $bound} {
+            lappend far [format "%s %.1f um from (%.1f, %.1f)" $type [um $distance] [um $x] [um $y]]
+        }
+    }
+}
+result spare_spread [expr {![llength $far]}] \
+    [format "farthest spare of a type %.1f um in free cells (bound %.1f), %.1f um in cells on macros (bound %.1f)%s" \
+         [um $worst_open] [um $open_bound] [um $worst_edge] [um $edge_bound] \
+         [expr {[llength $far] ? ", [join [lrange $far 0 2] {, }]" : ""}]]
+
+set faults [spare_faults $block $spare_prefix]
+result spare_ties [expr {![llength $faults]}] \
+    [expr {[llength $faults] ? "[llength $faults] faults, [join [lrange $faults 0 2] {, }]" : "every input on its group's tie, outputs open, no scan flop, flops on unit clocks"}]
 
 # ============================================================================
 # Layers

@@ -74,4 +74,13 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_report.tcl
 export PLACE_DENSITY      = 0.60
 export TNS_END_PERCENT    = 100
 
+# ============================================================================
+# Spare cells
+# ============================================================================
+# 1.5% of the routed cell count of release 1.2, in groups on a grid of the
+# core's shape
+export SPARE_PREFIX        = spare_
+export SPARE_SHARE_PERCENT = 1.5
+export SPARE_BASE_CELLS    = 85190
+
 include $(FLOW_DIR)/closure.mk

@@ -139,7 +139,9 @@ proc candidates {threshold} {
         set inst   [sta::sta_to_db_inst $cell]
         set master [$inst getMaster]
         set name   [$master getName]
+        # Spares keep their flavour, the flop too, which is not dont_touch
         if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP|ICG|HB)} $name] || [$inst isDoNotTouch]
+                || [string match $::env(SPARE_PREFIX)* [$inst getName]]
                 || [dict exists $::clock_cells [$inst getName]]} continue
         if {[slower_master $name] eq ""} continue
         set worst 1e9
