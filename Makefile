@@ -47,7 +47,7 @@ ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WOR
 # every stage from there on loads their views.
 ORFS_ROUTED = $(ORFS) ASAP7_USE_VT="$(ASAP7_USE_VT) RVT"
 
-.PHONY: all synth floorplan place cts grt route repair-routed leakage final early check-floorplan picture routed-picture clean
+.PHONY: all synth floorplan place cts grt route repair-routed leakage final early check-floorplan spare-report picture routed-picture clean
 all: place
 
 # ============================================================================
@@ -59,7 +59,8 @@ all: place
 STAMP_synth     = $(RTL) $(SYNTH_SCRIPT) $(SYNTH_SDC) tools/tools.mk
 STAMP_floorplan = $(SYNTH_NET) $(SYNTH_SDC) flow/config.mk flow/outline.tcl flow/floorplan.tcl \
                   flow/pin_order.tcl flow/scan_swap.tcl flow/scan_timing.tcl flow/tapcell.tcl flow/pdn.tcl
-STAMP_place     = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/place_report.tcl
+STAMP_place     = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/spares.tcl flow/spare_cells.tcl \
+                  flow/place_report.tcl
 STAMP_cts       = $(SYNTH_SDC) flow/closure.mk flow/cts.tcl flow/reports.tcl \
                   flow/scan_timing.tcl flow/scan_order.tcl flow/scan_restitch.tcl tools/tools.mk
 STAMP_grt       = flow/closure.mk flow/route_layers.tcl flow/global_route.tcl flow/reports.tcl
@@ -187,14 +188,53 @@ $(FINAL_GDS): $(FINAL_DEF)
 early: $(PLACE_DEF)
 	signoff run signoff/psw.toml -D build=$(BUILD) --early $(PLACE_DEF)
 
-check-floorplan: $(PLACE_DEF)
-	FLOW_HOME=$(FLOW_HOME) PLACED_DEF=$(PLACE_DEF) $(PNR_CMD) flow/check_floorplan.tcl
+FLOORPLAN_CHECK_DEF ?= $(PLACE_DEF)
+
+check-floorplan: $(FLOORPLAN_CHECK_DEF)
+	FLOW_HOME=$(FLOW_HOME) PLACED_DEF=$(FLOORPLAN_CHECK_DEF) $(PNR_CMD) flow/check_floorplan.tcl
+
+# Each spare case edits a copy of the placed layout, and counts as caught
+# only when its own item fails and the layout passes that item.
+SPARE_CASE_DIR = $(BUILD_DIR)/checks/cases/floorplan
+SPARE_CASES    = spares_group_removed:spare_count spares_columns_moved:spare_spread spares_output_used:spare_ties
+
+.PHONY: check-floorplan-cases
+check-floorplan-cases: $(PLACE_DEF)
+	@rm -rf $(SPARE_CASE_DIR) && mkdir -p $(SPARE_CASE_DIR)
+	@FLOW_HOME=$(FLOW_HOME) PLACED_DEF=$(PLACE_DEF) $(PNR_CMD) flow/check_floorplan.tcl > $(SPARE_CASE_DIR)/layout.log 2>&1 || true
+	@failed=0; \
+	 for pair in $(SPARE_CASES); do \
+	    case=$${pair%%:*}; item=$${pair##*:}; \
+	    STAGE_DB=$(PLACE_DB) OUTPUT=$(SPARE_CASE_DIR)/$$case.def \
+	        $(PNR_CMD) tests/cases/checks/$$case.tcl > $(SPARE_CASE_DIR)/$$case.case.log 2>&1; \
+	    FLOW_HOME=$(FLOW_HOME) PLACED_DEF=$(SPARE_CASE_DIR)/$$case.def \
+	        $(PNR_CMD) flow/check_floorplan.tcl > $(SPARE_CASE_DIR)/$$case.log 2>&1; \
+	    line=$$(grep -h "^FAIL $$item " $(SPARE_CASE_DIR)/$$case.log); \
+	    if [ -n "$$line" ] && grep -qs "^PASS $$item " $(SPARE_CASE_DIR)/layout.log; then \
+	        echo "CASE $$case caught: $$line"; \
+	    else \
+	        echo "CASE $$case not caught: $$(grep -h " $$item " $(SPARE_CASE_DIR)/$$case.log || echo no line)"; failed=1; \
+	    fi; \
+	 done; \
+	 if [ $$failed = 0 ]; then echo "CHECK floorplan_cases PASS $(words $(SPARE_CASES)) cases"; \
+	 else echo "CHECK floorplan_cases FAIL"; exit 1; fi
+
+# Spares by type, their share and spread, and their ties and open outputs,
+# on the final layout unless SPARE_DB names another
+SPARE_DB ?= $(RESULTS)/6_final.odb
+
+.PHONY: spare-report
+spare-report:
+	@mkdir -p $(REPORTS)
+	@STAGE_DB=$(SPARE_DB) REPORTS_DIR=$(REPORTS) $(PNR_CMD) flow/spares_report.tcl > $(LOGS)/spares_report.log 2>&1; \
+	 status=$$?; grep -v "^\[\|^read \|generated-by" $(LOGS)/spares_report.log; exit $$status
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 # Every result from the RTL to the GDS, then the sign-off command, the
-# project's own checks and the hand-off views. A failure of any fails the
+# project's own checks and the hand-off views of the base layout, then the
+# same for its metal-only ECO (eco/eco.mk). A failure of any fails the
 # target, after all have run. SIGNOFF_ARGS=--record renews the figures in
 # runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -204,7 +244,9 @@ signoff: $(FINAL_GDS)
 	@status=0; \
 	 signoff run signoff/psw.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	 $(MAKE) --no-print-directory checks || status=1; \
+	 $(MAKE) --no-print-directory check-floorplan-cases || status=1; \
 	 $(MAKE) --no-print-directory handoff || status=1; \
+	 $(MAKE) --no-print-directory eco-signoff || status=1; \
 	 exit $$status
 
 # ============================================================================

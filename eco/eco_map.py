@@ -1,0 +1,253 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_map.py  New logic mapped onto the spare types
+# ============================================================================
+"""Build the new functions of all target nets and map them onto spare cells.
+
+All targets are synthesized together, so that shared terms are built once.
+The library is cut down at run time to the cell types of the free spares,
+and the mapped netlist is simulated against the truth tables. Each gate
+then takes the nearest free spare of its type, from the inputs on. Where
+a gate's spare lies beyond the reach limit, its type is left out and the
+logic mapped again, and the mapping whose spares lie nearest is kept.
+"""
+import os
+import re
+import subprocess
+import sys
+
+from eco_liberty import evaluate, open_text, read_cells, read_netlist
+
+
+def read_trace(path):
+    targets, sources, spares, places = [], {}, [], {}
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "target":
+            net, driver, pin, parity, table = fields[1:6]
+            leaves = list(zip(fields[6::2], fields[7::2]))
+            targets.append({"net": net, "driver": driver, "pin": pin, "parity": int(parity),
+                            "table": table, "leaves": leaves})
+        elif fields[0] == "source":
+            sources[(fields[1], fields[2])] = (fields[3], int(fields[4]))
+        elif fields[0] == "spare":
+            spares.append({"name": fields[1], "master": fields[2], "x": int(fields[3]), "y": int(fields[4])})
+        elif fields[0] == "place":
+            values = [float(value) for value in fields[2:6]]
+            places[fields[1]] = {"driver": tuple(values[0:2]), "loads": tuple(values[2:4])}
+    return targets, sources, spares, places
+
+
+def cut_library(paths, keep, out_path):
+    """Write one Liberty file with only the named cells of all the given ones.
+
+    The mapper refuses a library of fewer than three kinds of cell, so the
+    cells are gathered under the first file's header. The kit's files share
+    their table templates.
+    """
+    header, groups = None, []
+    for path in paths:
+        text = open_text(path).read()
+        starts = [match.start() for match in re.finditer(r"^\s*cell\s*\(", text, re.M)]
+        if not starts:
+            continue
+        if header is None:
+            header = text[:starts[0]]
+        for index, start in enumerate(starts):
+            end = starts[index + 1] if index + 1 < len(starts) else text.rindex("}")
+            name = re.match(r"\s*cell\s*\(\s*\"?([\w$]+)", text[start:]).group(1)
+            if name in keep:
+                groups.append(text[start:end])
+    open(out_path, "w").write(header + "".join(groups) + "}\n")
+    return len(groups)
+
+
+def write_function(targets, signals, signal_nets, path):
+    """The targets' functions as sums of minterms over the signals."""
+    ports = ["input s%d;" % index for index in range(len(signal_nets))]
+    ports += ["output t%d;" % index for index in range(len(targets))]
+    body = []
+    for index, target in enumerate(targets):
+        terms = []
+        for row, bit in enumerate(target["table"]):
+            if bit != "1":
+                continue
+            literals = []
+            for position, leaf in enumerate(target["leaves"]):
+                net, parity = signals[leaf]
+                value = (row >> position & 1) ^ parity
+                literals.append(("" if value else "~") + "s%d" % signal_nets.index(net))
+            terms.append("(" + " & ".join(literals or ["1'b1"]) + ")")
+        expression = " | ".join(terms) or "1'b0"
+        if target["parity"]:
+            expression = "~(%s)" % expression
+        body.append("assign t%d = %s;" % (index, expression))
+    names = ["s%d" % index for index in range(len(signal_nets))] + ["t%d" % index for index in range(len(targets))]
+    with open(path, "w") as out:
+        out.write("module eco_logic(%s);\n" % ", ".join(names))
+        out.write("\n".join("  " + line for line in ports + body) + "\nendmodule\n")
+
+
+def map_logic(verilog, types, libraries, cells, work_dir, targets, signals, signal_nets):
+    """Gates from the inputs on, as (cell, {pin: net}), checked against the tables."""
+    library = os.path.join(work_dir, "spares.lib")
+    if cut_library(libraries, set(types), library) != len(types):
+        sys.exit("eco_map: not every spare type is in the libraries")
+    mapped = os.path.join(work_dir, "eco_logic_mapped.v")
+    buffer = next((name for name in types if name.startswith("BUF")), None)
+    script = ["read_verilog %s" % verilog, "synth -top eco_logic -flatten",
+              "abc -liberty %s" % library, "opt_clean -purge"]
+    if buffer:
+        script.append("insbuf -buf %s A Y" % buffer)
+    script += ["stat", "write_verilog -noattr -noexpr %s" % mapped]
+    environment = dict(os.environ, TERM="xterm", TMPDIR="/tmp")
+    with open(os.path.join(work_dir, "yosys.log"), "w") as log:
+        status = subprocess.call(["yosys", "-p", "; ".join(script)], stdout=log, stderr=subprocess.STDOUT,
+                                 env=environment, timeout=300)
+    if status:
+        return None
+    if re.search(r"^\s*assign\b", open(mapped).read(), re.M):
+        sys.exit("eco_map: the mapped logic holds a constant or a plain connection")
+    inputs, outputs, instances = read_netlist(mapped)
+
+    # Simulation of the mapped logic over every input combination
+    rows = 1 << len(signal_nets)
+    full = (1 << rows) - 1
+    values = {}
+    for index in range(len(signal_nets)):
+        values["s%d" % index] = sum(1 << row for row in range(rows) if row >> index & 1)
+    order = []
+    pending = dict(instances)
+    while pending:
+        ready = [name for name, (cell, pins) in pending.items()
+                 if all(pins[pin] in values for pin in cells[cell]["inputs"])]
+        if not ready:
+            sys.exit("eco_map: the mapped logic has a loop or an undriven input")
+        for name in sorted(ready):
+            cell, pins = pending.pop(name)
+            for pin, function in cells[cell]["outputs"].items():
+                local = {input_pin: values[pins[input_pin]] for input_pin in cells[cell]["inputs"]}
+                values[pins[pin]] = evaluate(function, local, full)
+            order.append(name)
+    for index, target in enumerate(targets):
+        expected = 0
+        for row in range(rows):
+            leaves = 0
+            for position, leaf in enumerate(target["leaves"]):
+                net, parity = signals[leaf]
+                leaves |= ((row >> signal_nets.index(net) & 1) ^ parity) << position
+            expected |= (int(target["table"][leaves]) ^ target["parity"]) << row
+        if values.get("t%d" % index) != expected:
+            sys.exit("eco_map: the mapped logic of %s differs from its function" % target["net"])
+
+    # Layout names: signals, targets, and new nets between gates
+    names = {"s%d" % index: net for index, net in enumerate(signal_nets)}
+    names.update({"t%d" % index: target["net"] for index, target in enumerate(targets)})
+    gates = []
+    for name in order:
+        cell, pins = instances[name]
+        for net in pins.values():
+            if net not in names:
+                names[net] = "eco_net_%d" % sum(1 for value in names.values() if value.startswith("eco_net_"))
+        gates.append((cell, {pin: names[net] for pin, net in pins.items()}))
+    return gates
+
+
+def place_gates(gates, cells, spares, places, targets):
+    """Nearest free spare of each gate's type to the mean place of what it connects."""
+    target_nets = {target["net"] for target in targets}
+    driven = {}
+    used = set()
+    result = []
+    for cell, pins in gates:
+        points = []
+        for pin, net in pins.items():
+            if pin in cells[cell]["outputs"]:
+                if net in target_nets:
+                    points.append(places[net]["loads"])
+            elif net in driven:
+                points.append(driven[net])
+            elif net.startswith("eco_source_"):
+                points.append(places[net[len("eco_source_"):]]["driver"])
+            else:
+                points.append(places[net]["driver"])
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        free = [spare for spare in spares if spare["master"] == cell and spare["name"] not in used]
+        if not free:
+            return None
+        spare = min(free, key=lambda item: (abs(item["x"] - x) + abs(item["y"] - y), item["name"]))
+        used.add(spare["name"])
+        for pin, net in pins.items():
+            if pin in cells[cell]["outputs"]:
+                driven[net] = (spare["x"], spare["y"])
+        result.append((cell, pins, spare, abs(spare["x"] - x) + abs(spare["y"] - y)))
+    return result
+
+
+def main():
+    if len(sys.argv) < 6:
+        sys.exit("usage: eco_map.py TRACE.txt WORK_DIR GATES.txt REACH_UM LIBERTY...")
+    trace_path, work_dir, gates_path = sys.argv[1:4]
+    reach_limit = float(sys.argv[4]) * 1000
+    libraries = sys.argv[5:]
+    targets, sources, spares, places = read_trace(trace_path)
+    cells = read_cells(libraries)
+    os.makedirs(work_dir, exist_ok=True)
+
+    # Spare types that can compute: combinational, with inputs
+    types = sorted({spare["master"] for spare in spares
+                    if spare["master"] in cells and not cells[spare["master"]]["sequential"]
+                    and cells[spare["master"]]["inputs"] and cells[spare["master"]]["outputs"]})
+    if not types:
+        sys.exit("eco_map: no free spare of a logic type")
+
+    # Signals: a target's own old signal comes from its moved driver
+    target_nets = {target["net"] for target in targets}
+    signals = {}
+    for leaf, (net, parity) in sorted(sources.items()):
+        if net in target_nets:
+            net = "eco_source_" + net
+        signals[leaf] = (net, parity)
+    signal_nets = sorted({net for net, _ in signals.values()})
+    verilog = os.path.join(work_dir, "eco_logic.v")
+    write_function(targets, signals, signal_nets, verilog)
+
+    # Mapping and placing, leaving out the types whose spares lie too far
+    best = None
+    left_out = set()
+    while True:
+        gates = map_logic(verilog, [name for name in types if name not in left_out], libraries, cells,
+                          work_dir, targets, signals, signal_nets)
+        placed = gates and place_gates(gates, cells, spares, places, targets)
+        if not placed:
+            break
+        reach = max(item[3] for item in placed)
+        print("eco_map: %d gates without %s, farthest spare %.2f um"
+              % (len(placed), " ".join(sorted(left_out)) or "any type left out", reach / 1000))
+        score = (reach > reach_limit, len(placed) if reach <= reach_limit else reach)
+        if best is None or score < best[0]:
+            best = (score, placed)
+        far = {item[0] for item in placed if item[3] > reach_limit} - left_out
+        if not far:
+            break
+        left_out |= far
+    if best is None:
+        sys.exit("eco_map: the logic could not be mapped onto the free spares, see %s/yosys.log" % work_dir)
+    placed = best[1]
+
+    with open(gates_path, "w") as out:
+        for target in targets:
+            if "eco_source_" + target["net"] in signal_nets:
+                out.write("\t".join(["move", target["driver"], target["pin"], "eco_source_" + target["net"]]) + "\n")
+        for cell, pins, spare, reach in placed:
+            ordered = cells[cell]["inputs"] + list(cells[cell]["outputs"])
+            function = "; ".join("%s = %s" % (pin, text) for pin, text in cells[cell]["outputs"].items())
+            out.write("\t".join(["gate", cell, spare["name"], "%.3f" % (reach / 1000)]
+                                + ["%s=%s" % (pin, pins[pin]) for pin in ordered] + [function]) + "\n")
+    print("eco_map: %d gates for %d targets over %d signals, farthest spare %.2f um from its pins"
+          % (len(placed), len(targets), len(signal_nets), max(item[3] for item in placed) / 1000))
+
+
+if __name__ == "__main__":
+    main()
