@@ -207,10 +207,12 @@ The findings of both rounds are listed in the table below.
        ps of setup at SS with RVT spares cut at the input buffer outputs, where
        three hold cells end up in series.
      - high
-     - The cut is at the changed registers' data pins, and the inputs are taken
-       at the port buffers' outputs, after the hold cells ahead of them
-       (section 15.4, step 5). The trial read +66 ps of setup and +16.7 ps of
-       hold that way. New paths are estimated at SS and FF before routing.
+     - The cut is at the port buffer's output net, which keeps its loads,
+       wires and hold cells, and the inputs are the other port buffers'
+       outputs (section 15.4, step 5). The trial read +37.8 ps of setup
+       with LVT spares that way, and +87.3 ps with a cut at the data pins,
+       which would leave two hold cells unloaded. Spares stay LVT (finding
+       26), and the new paths are timed at SS and FF in the ECO stage.
      - ``make eco`` (timing of the new paths), sign-off slack on the ECO
        configuration
    * - 23

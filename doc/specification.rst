@@ -887,27 +887,31 @@ follows. Each step is a script of the ECO stage (``make eco``).
    each one's new next-state function over ports and registers. The
    equivalence check then proves the ECO netlist against the patched RTL
    as a whole.
-5. The new function drives the data pins of the changed registers, so
-   the cut is at each changed register's data input. Its inputs are
-   taken where the sources are buffered once: the output of a port's
-   input buffer, after the hold cells ahead of it, or a register's
-   output. Buffers and hold cells that then drive nothing stay in place,
-   unloaded, and the ECO's record lists them. A change of another kind
-   stops the stage with a message.
+5. The cut is at the net where the changed registers' old function is
+   last driven by a cell other than a hold cell, which for a port is the
+   output of its input buffer. That driver moves to a new net, which
+   feeds the new function, and the new function drives the old net,
+   which keeps its loads, its wires and its hold cells. The function's
+   other inputs are taken at the same kind of net (a port buffer's
+   output, or a register's output). The stage stops with a message
+   unless every register that the old net reaches is changed alike.
 6. The new function is synthesized from the spare types alone, and each
    gate is mapped, from the inputs on, to the nearest free spare of its
-   type, by query of the database. Setup and hold of the new paths are
-   estimated at SS and FF before routing, and a path that misses hold
-   takes a spare delay cell.
+   type, by query of the database. A type whose nearest free spare lies
+   over 14 um away is left out, and the function is mapped again from
+   the other types.
 7. The spares' inputs leave the tie net for the new function's inputs,
-   and the changed registers' data pins take the new function's outputs.
+   and the cut nets take the new function's outputs.
    No cell is added, removed, moved or resized, fill included.
 8. The nets whose pins changed are routed again, on M2 to M5 with M1 for
    pin access, and every other net is held: in a scratch session its
    wiring stands as fixed special wiring, the changed nets are routed
    around it, and their wiring is spliced into the patched layout. The
    supply grid, the pins and every base layer stay.
-9. The result is extracted and timed at every corner. The hand-off views
+9. The result is extracted and timed at SS and FF in both modes, beside
+   the base, endpoint by endpoint. The stage places no delay cell: a new
+   path that missed hold would fail the ECO's sign-off and take a spare
+   delay cell in a second round. The hand-off views
    are written from the ECO database and read back by the view checks,
    and sign-off runs on the ECO configuration, whose frozen table starts
    from the base release's routed database.
