@@ -207,12 +207,13 @@ The findings of both rounds are listed in the table below.
        ps of setup at SS with RVT spares cut at the input buffer outputs, where
        three hold cells end up in series.
      - high
-     - The cut is at the port buffer's output net, which keeps its loads,
-       wires and hold cells, and the inputs are the other port buffers'
-       outputs (section 15.4, step 5). The trial read +37.8 ps of setup
-       with LVT spares that way, and +87.3 ps with a cut at the data pins,
-       which would leave two hold cells unloaded. Spares stay LVT (finding
-       26), and the new paths are timed at SS and FF in the ECO stage.
+     - The cut is at the changed registers' data pins, and the inputs are
+       taken at the port buffers' outputs, after the hold cells ahead of
+       them (section 15.4, step 5). A first ECO run cut at the port
+       buffer's output net instead and read -90.4 ps of setup at SS,
+       through the hold cells of two ports in series. The new function is
+       mapped for least depth, and the new paths are timed at SS and FF in
+       the ECO stage.
      - ``make eco`` (timing of the new paths), sign-off slack on the ECO
        configuration
    * - 23

@@ -887,21 +887,25 @@ follows. Each step is a script of the ECO stage (``make eco``).
    each one's new next-state function over ports and registers. The
    equivalence check then proves the ECO netlist against the patched RTL
    as a whole.
-5. The cut is at the net where the changed registers' old function is
-   last driven by a cell other than a hold cell, which for a port is the
-   output of its input buffer. That driver moves to a new net, which
-   feeds the new function, and the new function drives the old net,
-   which keeps its loads, its wires and its hold cells. The function's
-   other inputs are taken at the same kind of net (a port buffer's
-   output, or a register's output). The stage stops with a message
-   unless every register that the old net reaches is changed alike.
-6. The new function is synthesized from the spare types alone, and each
-   gate is mapped, from the inputs on, to the nearest free spare of its
-   type, by query of the database. A type whose nearest free spare lies
-   over 14 um away is left out, and the function is mapped again from
-   the other types.
+5. The cut is at the changed registers' data pins. Each data pin leaves
+   its net for a new net, which the new function drives, and registers
+   with the same new function share that net. The function's inputs are
+   taken where each source is buffered once: a port at the output of its
+   input buffer, whose driver stays in place, and a register at ``Q``,
+   or at ``QN`` read inverted, since the scan flops have ``QN`` only.
+   Hold and repair buffers behind the old data pins that then drive
+   nothing stay in place without a load, and the ECO report lists them.
+   The stage stops with a message when a changed register has no driven
+   data pin in the routed layout.
+6. The new function is synthesized from the spare types alone, at
+   several delay targets, and the mapping of least depth, then fewest
+   gates, is kept and checked against the truth tables. Each gate is
+   mapped, from the inputs on, to the nearest free spare of its type, by
+   query of the database. A type whose nearest free spare lies over 14
+   um away is left out, and the function is mapped again from the other
+   types.
 7. The spares' inputs leave the tie net for the new function's inputs,
-   and the cut nets take the new function's outputs.
+   and the changed registers' data pins join the new function's outputs.
    No cell is added, removed, moved or resized, fill included.
 8. The nets whose pins changed are routed again, on M2 to M5 with M1 for
    pin access, and every other net is held: in a scratch session its

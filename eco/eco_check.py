@@ -89,12 +89,18 @@ def write_report(result, checks, path):
     for fields in result["registers"]:
         leaves = ", ".join(fields[3::2])
         lines.append("  %-42s %s over %s" % (fields[0], fields[1], leaves))
-    lines += ["", "Nets of the change in the base layout:", ""]
+    lines += ["", "Data pins that take the new logic, with their old nets:", ""]
     for fields in result["trace"]:
-        if fields[0] == "target":
-            lines.append("  %-20s takes the new logic, old driver %s/%s moves to its input" % (fields[1], fields[2], fields[3]))
-        elif fields[0] == "source":
+        if fields[0] == "register":
+            lines.append("  %-42s %-12s from %s" % (fields[1], fields[2], fields[3]))
+    lines += ["", "Inputs of the new logic:", ""]
+    for fields in result["trace"]:
+        if fields[0] == "source":
             lines.append("  %-20s read from %s%s" % (fields[2], fields[3], " inverted" if fields[4] == "1" else ""))
+    unloaded = [fields for fields in result["trace"] if fields[0] == "unloaded"]
+    lines += ["", "Buffers left in place without a load (%d):" % len(unloaded), ""]
+    for fields in unloaded:
+        lines.append("  %-20s %-22s output %s" % (fields[1], fields[2], fields[3]))
 
     lines += ["", "Spares used (%d):" % len(result["spares"]), "",
               "  %-22s %-22s %18s %9s  %s" % ("Instance", "Cell", "Place (um)", "Reach", "Function and pins")]

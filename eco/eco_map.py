@@ -4,12 +4,14 @@
 # ============================================================================
 """Build the new functions of all target nets and map them onto spare cells.
 
-All targets are synthesized together, so that shared terms are built once.
-The library is cut down at run time to the cell types of the free spares,
-and the mapped netlist is simulated against the truth tables. Each gate
-then takes the nearest free spare of its type, from the inputs on. Where
-a gate's spare lies beyond the reach limit, its type is left out and the
-logic mapped again, and the mapping whose spares lie nearest is kept.
+The library is cut down at run time to the cell types of the free spares.
+The targets are written as balanced trees and mapped together at several
+delay targets, once with the mapper's own restructuring and once on the
+written structure. Every mapping is simulated against the truth tables. The mapping of least depth, then fewest gates, is kept, and
+each of its gates takes the nearest free spare of its type, from the
+inputs on. Where a gate's spare lies beyond the reach limit, or where a
+type is worth trying without, that type is left out and the logic mapped
+again.
 """
 import os
 import re
@@ -24,10 +26,9 @@ def read_trace(path):
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
         if fields[0] == "target":
-            net, driver, pin, parity, table = fields[1:6]
-            leaves = list(zip(fields[6::2], fields[7::2]))
-            targets.append({"net": net, "driver": driver, "pin": pin, "parity": int(parity),
-                            "table": table, "leaves": leaves})
+            net, parity, table = fields[1:4]
+            leaves = list(zip(fields[4::2], fields[5::2]))
+            targets.append({"net": net, "parity": int(parity), "table": table, "leaves": leaves})
         elif fields[0] == "source":
             sources[(fields[1], fields[2])] = (fields[3], int(fields[4]))
         elif fields[0] == "spare":
@@ -62,12 +63,23 @@ def cut_library(paths, keep, out_path):
     return len(groups)
 
 
-def write_function(targets, signals, signal_nets, path):
-    """The targets' functions as sums of minterms over the signals."""
+def balanced(items, operator):
+    """Items joined as a balanced tree, so that targets share their first pairs."""
+    while len(items) > 1:
+        items = ["(%s %s %s)" % (items[index], operator, items[index + 1]) if index + 1 < len(items)
+                 else items[index] for index in range(0, len(items), 2)]
+    return items[0]
+
+
+def write_function(targets, signals, signal_nets, path, chosen=None):
+    """The chosen targets' functions as sums of minterms over the signals."""
+    chosen = range(len(targets)) if chosen is None else chosen
     ports = ["input s%d;" % index for index in range(len(signal_nets))]
-    ports += ["output t%d;" % index for index in range(len(targets))]
+    ports += ["output t%d;" % index for index in chosen]
     body = []
     for index, target in enumerate(targets):
+        if index not in chosen:
+            continue
         terms = []
         for row, bit in enumerate(target["table"]):
             if bit != "1":
@@ -77,45 +89,54 @@ def write_function(targets, signals, signal_nets, path):
                 net, parity = signals[leaf]
                 value = (row >> position & 1) ^ parity
                 literals.append(("" if value else "~") + "s%d" % signal_nets.index(net))
-            terms.append("(" + " & ".join(literals or ["1'b1"]) + ")")
-        expression = " | ".join(terms) or "1'b0"
+            terms.append(balanced(literals or ["1'b1"], "&"))
+        expression = balanced(terms or ["1'b0"], "|")
         if target["parity"]:
             expression = "~(%s)" % expression
         body.append("assign t%d = %s;" % (index, expression))
-    names = ["s%d" % index for index in range(len(signal_nets))] + ["t%d" % index for index in range(len(targets))]
+    names = ["s%d" % index for index in range(len(signal_nets))] + ["t%d" % index for index in chosen]
     with open(path, "w") as out:
         out.write("module eco_logic(%s);\n" % ", ".join(names))
         out.write("\n".join("  " + line for line in ports + body) + "\nendmodule\n")
 
 
-def map_logic(verilog, types, libraries, cells, work_dir, targets, signals, signal_nets):
-    """Gates from the inputs on, as (cell, {pin: net}), checked against the tables."""
-    library = os.path.join(work_dir, "spares.lib")
-    if cut_library(libraries, set(types), library) != len(types):
-        sys.exit("eco_map: not every spare type is in the libraries")
-    mapped = os.path.join(work_dir, "eco_logic_mapped.v")
-    buffer = next((name for name in types if name.startswith("BUF")), None)
-    script = ["read_verilog %s" % verilog, "synth -top eco_logic -flatten",
-              "abc -liberty %s" % library, "opt_clean -purge"]
+def run_mapper(verilog, library, buffer, delay, keep, work_dir, tag):
+    """Instances of one mapping, or None where the mapper failed."""
+    mapped = os.path.join(work_dir, "mapped_%s.v" % tag)
+    if keep:
+        abc_script = os.path.join(work_dir, "map_%s.abc" % tag)
+        open(abc_script, "w").write("strash; map%s\n" % (" -D %d" % delay if delay else ""))
+        script = ["read_verilog %s" % verilog, "hierarchy -top eco_logic", "proc", "opt_clean", "techmap",
+                  "opt_clean", "abc -script %s -liberty %s" % (abc_script, library)]
+    else:
+        script = ["read_verilog %s" % verilog, "synth -top eco_logic -flatten",
+                  "abc %s-liberty %s" % ("-D %d " % delay if delay else "", library)]
+    script.append("opt_clean -purge")
     if buffer:
         script.append("insbuf -buf %s A Y" % buffer)
     script += ["stat", "write_verilog -noattr -noexpr %s" % mapped]
     environment = dict(os.environ, TERM="xterm", TMPDIR="/tmp")
-    with open(os.path.join(work_dir, "yosys.log"), "w") as log:
+    with open(os.path.join(work_dir, "yosys_%s.log" % tag), "w") as log:
         status = subprocess.call(["yosys", "-p", "; ".join(script)], stdout=log, stderr=subprocess.STDOUT,
                                  env=environment, timeout=300)
     if status:
         return None
     if re.search(r"^\s*assign\b", open(mapped).read(), re.M):
-        sys.exit("eco_map: the mapped logic holds a constant or a plain connection")
-    inputs, outputs, instances = read_netlist(mapped)
+        sys.exit("eco_map: the mapped logic holds a constant or a plain connection, see %s" % mapped)
+    return read_netlist(mapped)[2]
 
-    # Simulation of the mapped logic over every input combination
+
+def check_logic(instances, cells, targets, signals, signal_nets):
+    """Gates in order from the inputs on, and the depth, after simulation over every input.
+
+    A mapping that differs from the tables gives None and the reason.
+    """
     rows = 1 << len(signal_nets)
     full = (1 << rows) - 1
-    values = {}
+    values, depth = {}, {}
     for index in range(len(signal_nets)):
         values["s%d" % index] = sum(1 << row for row in range(rows) if row >> index & 1)
+        depth["s%d" % index] = 0
     order = []
     pending = dict(instances)
     while pending:
@@ -125,9 +146,11 @@ def map_logic(verilog, types, libraries, cells, work_dir, targets, signals, sign
             sys.exit("eco_map: the mapped logic has a loop or an undriven input")
         for name in sorted(ready):
             cell, pins = pending.pop(name)
+            level = 1 + max(depth[pins[pin]] for pin in cells[cell]["inputs"])
             for pin, function in cells[cell]["outputs"].items():
                 local = {input_pin: values[pins[input_pin]] for input_pin in cells[cell]["inputs"]}
                 values[pins[pin]] = evaluate(function, local, full)
+                depth[pins[pin]] = level
             order.append(name)
     for index, target in enumerate(targets):
         expected = 0
@@ -138,19 +161,48 @@ def map_logic(verilog, types, libraries, cells, work_dir, targets, signals, sign
                 leaves |= ((row >> signal_nets.index(net) & 1) ^ parity) << position
             expected |= (int(target["table"][leaves]) ^ target["parity"]) << row
         if values.get("t%d" % index) != expected:
-            sys.exit("eco_map: the mapped logic of %s differs from its function" % target["net"])
+            return None, "the mapped logic of %s differs from its function" % target["net"]
+    return order, max(depth["t%d" % index] for index in range(len(targets)))
+
+
+# Delay targets in ps, where 0 maps for area
+DELAY_TARGETS = (0, 10, 50, 200)
+
+
+def map_logic(types, libraries, cells, work_dir, targets, signals, signal_nets):
+    """Mappings of the targets onto the given types, as (depth, gates), each gate (cell, {pin: net})."""
+    library = os.path.join(work_dir, "spares.lib")
+    if cut_library(libraries, set(types), library) != len(types):
+        sys.exit("eco_map: not every spare type is in the libraries")
+    buffer = next((name for name in types if name.startswith("BUF")), None)
+    verilog = os.path.join(work_dir, "eco_logic.v")
+    write_function(targets, signals, signal_nets, verilog)
+    mappings = []
+    for delay in DELAY_TARGETS:
+        for keep in (False, True):
+            tag = "%s_%d" % ("kept" if keep else "restructured", delay)
+            instances = run_mapper(verilog, library, buffer, delay, keep, work_dir, tag)
+            if instances is not None:
+                mappings.append((tag, instances))
 
     # Layout names: signals, targets, and new nets between gates
-    names = {"s%d" % index: net for index, net in enumerate(signal_nets)}
-    names.update({"t%d" % index: target["net"] for index, target in enumerate(targets)})
-    gates = []
-    for name in order:
-        cell, pins = instances[name]
-        for net in pins.values():
-            if net not in names:
-                names[net] = "eco_net_%d" % sum(1 for value in names.values() if value.startswith("eco_net_"))
-        gates.append((cell, {pin: names[net] for pin, net in pins.items()}))
-    return gates
+    result = []
+    for tag, instances in mappings:
+        order, depth = check_logic(instances, cells, targets, signals, signal_nets)
+        if order is None:
+            print("eco_map: mapping %s onto %d types dropped, %s" % (tag, len(types), depth))
+            continue
+        names = {"s%d" % index: net for index, net in enumerate(signal_nets)}
+        names.update({"t%d" % index: target["net"] for index, target in enumerate(targets)})
+        gates = []
+        for name in order:
+            cell, pins = instances[name]
+            for net in pins.values():
+                if net not in names:
+                    names[net] = "eco_net_%d" % sum(1 for value in names.values() if value.startswith("eco_net_"))
+            gates.append((cell, {pin: names[net] for pin, net in pins.items()}))
+        result.append((depth, gates))
+    return result
 
 
 def place_gates(gates, cells, spares, places, targets):
@@ -167,8 +219,6 @@ def place_gates(gates, cells, spares, places, targets):
                     points.append(places[net]["loads"])
             elif net in driven:
                 points.append(driven[net])
-            elif net.startswith("eco_source_"):
-                points.append(places[net[len("eco_source_"):]]["driver"])
             else:
                 points.append(places[net]["driver"])
         x = sum(point[0] for point in points) / len(points)
@@ -202,51 +252,59 @@ def main():
     if not types:
         sys.exit("eco_map: no free spare of a logic type")
 
-    # Signals: a target's own old signal comes from its moved driver
-    target_nets = {target["net"] for target in targets}
-    signals = {}
-    for leaf, (net, parity) in sorted(sources.items()):
-        if net in target_nets:
-            net = "eco_source_" + net
-        signals[leaf] = (net, parity)
+    signals = dict(sorted(sources.items()))
     signal_nets = sorted({net for net, _ in signals.values()})
-    verilog = os.path.join(work_dir, "eco_logic.v")
-    write_function(targets, signals, signal_nets, verilog)
 
-    # Mapping and placing, leaving out the types whose spares lie too far
+    # Mapping and placing. The kept mapping is the one within reach of least
+    # depth, then fewest gates, then nearest spares. A type whose spare lies
+    # beyond reach is left out and the logic mapped again, and so is, once,
+    # each type that the best mapping so far uses.
     best = None
-    left_out = set()
-    while True:
-        gates = map_logic(verilog, [name for name in types if name not in left_out], libraries, cells,
-                          work_dir, targets, signals, signal_nets)
-        placed = gates and place_gates(gates, cells, spares, places, targets)
-        if not placed:
-            break
-        reach = max(item[3] for item in placed)
-        print("eco_map: %d gates without %s, farthest spare %.2f um"
-              % (len(placed), " ".join(sorted(left_out)) or "any type left out", reach / 1000))
-        score = (reach > reach_limit, len(placed) if reach <= reach_limit else reach)
-        if best is None or score < best[0]:
-            best = (score, placed)
-        far = {item[0] for item in placed if item[3] > reach_limit} - left_out
-        if not far:
-            break
-        left_out |= far
+    tried = set()
+    queue = [frozenset()]
+    while queue and len(tried) < 6:
+        left_out = queue.pop(0)
+        kept_types = [name for name in types if name not in left_out]
+        if left_out in tried or not kept_types:
+            continue
+        tried.add(left_out)
+        own, far = None, set()
+        for depth, gates in map_logic(kept_types, libraries, cells, work_dir, targets, signals, signal_nets):
+            placed = place_gates(gates, cells, spares, places, targets)
+            if not placed:
+                continue
+            reach = max(item[3] for item in placed)
+            if reach > reach_limit:
+                score = (True, reach, depth, len(placed))
+            else:
+                score = (False, depth, len(placed), reach)
+            far |= {item[0] for item in placed if item[3] > reach_limit}
+            if own is None or score < own[0]:
+                own = (score, placed)
+        if own is None:
+            print("eco_map: without %s, no mapping placed" % " ".join(sorted(left_out)))
+            continue
+        depth, gates = own[0][1:3] if not own[0][0] else own[0][2:4]
+        print("eco_map: without %s, %d levels, %d gates, farthest spare %.2f um"
+              % (" ".join(sorted(left_out)) or "any type left out", depth, gates,
+                 max(item[3] for item in own[1]) / 1000))
+        if far - left_out:
+            queue.append(left_out | far)
+        if best is None or own[0] < best[0]:
+            best = own
+            queue += [left_out | {cell} for cell in sorted({item[0] for item in own[1]})]
     if best is None:
-        sys.exit("eco_map: the logic could not be mapped onto the free spares, see %s/yosys.log" % work_dir)
+        sys.exit("eco_map: the logic could not be mapped onto the free spares, see %s" % work_dir)
     placed = best[1]
 
     with open(gates_path, "w") as out:
-        for target in targets:
-            if "eco_source_" + target["net"] in signal_nets:
-                out.write("\t".join(["move", target["driver"], target["pin"], "eco_source_" + target["net"]]) + "\n")
         for cell, pins, spare, reach in placed:
             ordered = cells[cell]["inputs"] + list(cells[cell]["outputs"])
             function = "; ".join("%s = %s" % (pin, text) for pin, text in cells[cell]["outputs"].items())
             out.write("\t".join(["gate", cell, spare["name"], "%.3f" % (reach / 1000)]
                                 + ["%s=%s" % (pin, pins[pin]) for pin in ordered] + [function]) + "\n")
-    print("eco_map: %d gates for %d targets over %d signals, farthest spare %.2f um from its pins"
-          % (len(placed), len(targets), len(signal_nets), max(item[3] for item in placed) / 1000))
+    print("eco_map: %d gates in %d levels for %d targets over %d signals, farthest spare %.2f um from its pins"
+          % (len(placed), best[0][2 if best[0][0] else 1], len(targets), len(signal_nets), max(item[3] for item in placed) / 1000))
 
 
 if __name__ == "__main__":

@@ -30,33 +30,34 @@ proc rewire {iterm net} {
 }
 
 # ============================================================================
-# Free spares
+# Free spares and data pins
 # ============================================================================
 set spares [dict create]
+set registers {}
 set stream [open $::env(ECO_TRACE)]
 foreach line [split [string trim [read $stream]] "\n"] {
     set fields [split $line "\t"]
-    if {[lindex $fields 0] eq "spare"} {
-        lassign $fields - name master x y
-        dict set spares $name [list $master $x $y]
+    switch [lindex $fields 0] {
+        spare {
+            lassign $fields - name master x y
+            dict set spares $name [list $master $x $y]
+        }
+        register {
+            lappend registers [lrange $fields 1 2]
+        }
     }
 }
 close $stream
 
-# ============================================================================
-# Moved drivers
-# ============================================================================
-# Each old driver of a target net now drives a new net, which the new logic
-# reads where the change uses the old signal.
-set stream [open $::env(ECO_GATES)]
-set lines  [split [string trim [read $stream]] "\n"]
-close $stream
-foreach line $lines {
-    set fields [split $line "\t"]
-    if {[lindex $fields 0] ne "move"} continue
-    lassign $fields - inst_name pin net_name
-    set inst [$block findInst $inst_name]
-    rewire [$inst findITerm $pin] [find_net $net_name]
+# Each changed register's data pin leaves its old net for the new net of
+# its function. The old driver stays, with its other loads if any.
+foreach register $registers {
+    lassign $register name net_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm D] eq "NULL"} {
+        error "ECO patch: $name is not a register with a data pin"
+    }
+    rewire [$inst findITerm D] [find_net $net_name]
 }
 
 # ============================================================================
@@ -64,6 +65,9 @@ foreach line $lines {
 # ============================================================================
 # Each gate goes to the spare that the map chose for it, which must be a
 # free spare of the gate's type.
+set stream [open $::env(ECO_GATES)]
+set lines  [split [string trim [read $stream]] "\n"]
+close $stream
 set used {}
 set report [open $::env(ECO_SPARES) w]
 foreach line $lines {

@@ -24,6 +24,11 @@ proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+proc mean_place {points} {
+    set count [expr {max(1, [llength $points])}]
+    list [expr {[tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 0}]] / $count}] \
+         [expr {[tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 1}]] / $count}]
+}
 proc input_iterm {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
@@ -39,31 +44,6 @@ proc output_iterm {inst} {
         }
     }
     return NULL
-}
-
-# Registers reached from a net through buffers and inverters, each with the
-# parity of the inverters on the way; any other load is listed as other.
-proc reached {net parity} {
-    set found {}
-    if {[llength [$net getBTerms]]} {
-        lappend found [list other "port of [plain $net]"]
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set pin  [[$iterm getMTerm] getName]
-        if {[is_buffer $inst]} {
-            set next [[output_iterm $inst] getNet]
-            if {$next ne "NULL"} {
-                lappend found {*}[reached $next [expr {$parity ^ [is_inverter $inst]}]]
-            }
-        } elseif {[is_flop $inst] && $pin eq "D"} {
-            lappend found [list register [plain $inst] $parity]
-        } else {
-            lappend found [list other "[plain $inst]/$pin"]
-        }
-    }
-    return $found
 }
 
 # ============================================================================
@@ -84,44 +64,22 @@ close $stream
 # ============================================================================
 # Target nets
 # ============================================================================
-# Walking back from a changed register's data pin through buffers and
-# inverters, the farthest net that is driven by a cell other than a hold
-# cell and reaches only registers of the same new function is taken. Hold
-# cells in front of it stay in front of the new logic, so that the hold
-# padding of the old path is kept.
+# The new logic drives the changed registers' data pins. Registers of the
+# same new function share one new net.
 set targets [dict create]
+set old_nets [dict create]
 dict for {register key} $function {
-    set net    [[[$block findInst $register] findITerm D] getNet]
-    set parity 0
-    set chosen {}
-    while {1} {
-        set driver [$net getFirstOutput]
-        set valid  [expr {$driver ne "NULL" && ![is_hold [$driver getInst]]}]
-        if {$valid} {
-            foreach load [reached $net 0] {
-                lassign $load kind name load_parity
-                if {$kind ne "register" || ![dict exists $function $name] ||
-                    [dict get $function $name] ne $key || $load_parity != $parity} {
-                    set valid 0
-                    break
-                }
-            }
-        }
-        if {$valid} {
-            set chosen [list $net $parity]
-        }
-        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
-        set parity [expr {$parity ^ [is_inverter [$driver getInst]]}]
-        set net [[input_iterm [$driver getInst]] getNet]
+    set inst [$block findInst $register]
+    set data [expr {[is_flop $inst] ? [$inst findITerm D] : "NULL"}]
+    if {$data eq "NULL" || [$data getNet] eq "NULL" || [[$data getNet] getFirstOutput] eq "NULL"} {
+        error "ECO trace: $register has no driven data pin in the routed layout;\
+               this change is not a new function at a register's data pin and needs a change by hand"
     }
-    if {![llength $chosen]} {
-        error "ECO trace: no net before $register reaches only registers of its new function;\
-               this change is not a new function of one net and needs a change by hand"
+    if {![dict exists $targets $key]} {
+        dict set targets $key "eco_data_[dict size $targets]"
     }
-    lassign $chosen net parity
-    set driver [$net getFirstOutput]
-    dict set targets [plain $net] [list [plain [$driver getInst]] [[$driver getMTerm] getName] $parity $key]
-    dict lappend target_registers [plain $net] $register
+    dict lappend target_registers [dict get $targets $key] $register
+    dict set old_nets $register [plain [$data getNet]]
 }
 
 # ============================================================================
@@ -167,23 +125,67 @@ dict for {register leaf_list} $leaves {
 }
 
 # ============================================================================
+# Unloaded buffers
+# ============================================================================
+# Buffers behind the old data pins whose outputs then reach no load other
+# than such buffers stay in place without a load, since no cell is removed.
+set source_nets [lmap source [dict values $sources] {lindex $source 0}]
+set dead_pins [dict create]
+dict for {register net} $old_nets {
+    dict set dead_pins "$register D" 1
+}
+set unloaded {}
+set queue [lsort -unique [dict values $old_nets]]
+while {[llength $queue]} {
+    set name  [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set net   [$block findNet $name]
+    if {$name in $source_nets || [llength [$net getBTerms]]} continue
+    set live 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![dict exists $dead_pins "[plain [$iterm getInst]] [[$iterm getMTerm] getName]"]} {
+            set live 1
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$live || $driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
+    set inst  [$driver getInst]
+    set input [input_iterm $inst]
+    lappend unloaded [list [plain $inst] [[$inst getMaster] getName] $name]
+    dict set dead_pins "[plain $inst] [[$input getMTerm] getName]" 1
+    lappend queue [plain [$input getNet]]
+}
+
+# ============================================================================
 # Trace
 # ============================================================================
 set out [open $::env(ECO_TRACE) w]
-dict for {net target} $targets {
-    lassign $target inst pin parity key
-    puts $out [join [list target $net $inst $pin $parity {*}[split $key " "]] "\t"]
-    puts "ECO trace: $net (driven by $inst/$pin) carries the new function of\
-          [join [dict get $target_registers $net] {, }]"
+dict for {key net} $targets {
+    puts $out [join [list target $net 0 {*}[split $key " "]] "\t"]
+    foreach register [dict get $target_registers $net] {
+        puts $out [join [list register $register $net [dict get $old_nets $register]] "\t"]
+    }
+    puts "ECO trace: $net carries the new function of [join [dict get $target_registers $net] {, }]"
 }
 dict for {leaf source} $sources {
     lassign $source net parity
     puts $out [join [list source {*}[split $leaf " "] $net $parity] "\t"]
     puts "ECO trace: $leaf is read from $net[expr {$parity ? { inverted} : {}}]"
 }
+foreach buffer $unloaded {
+    puts $out [join [list unloaded {*}$buffer] "\t"]
+    puts "ECO trace: [lindex $buffer 0] ([lindex $buffer 1]) stays in place without a load"
+}
 
+# Places of the sources' drivers, and of the mean of each net's loads, in
+# DEF units. A new net's loads are its registers.
+dict for {net registers} $target_registers {
+    set place [mean_place [lmap register $registers {centre [$block findInst $register]}]]
+    puts $out [join [list place $net {*}$place {*}$place] "\t"]
+}
 # Places of the nets' drivers and of the mean of their loads, in DEF units
-foreach name [lsort -unique [concat [dict keys $targets] [lmap source [dict values $sources] {lindex $source 0}]]] {
+foreach name [lsort -unique $source_nets] {
     set net    [$block findNet $name]
     set driver [$net getFirstOutput]
     if {$driver ne "NULL"} {
@@ -193,9 +195,7 @@ foreach name [lsort -unique [concat [dict keys $targets] [lmap source [dict valu
         set driver_place [list [$box xMin] [$box yMin]]
     }
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [centre [$iterm getInst]] : [continue]} }]
-    set load_x [expr {[tcl::mathop::+ 0 {*}[lmap point $loads {lindex $point 0}]] / max(1, [llength $loads])}]
-    set load_y [expr {[tcl::mathop::+ 0 {*}[lmap point $loads {lindex $point 1}]] / max(1, [llength $loads])}]
-    puts $out [join [list place $name {*}$driver_place $load_x $load_y] "\t"]
+    puts $out [join [list place $name {*}$driver_place {*}[mean_place $loads]] "\t"]
 }
 
 # Free spares: every input on a net driven by a tie cell, and an output
