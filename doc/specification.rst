@@ -910,8 +910,10 @@ follows. Each step is a script of the ECO stage (``make eco``).
 8. The nets whose pins changed are routed again, on M2 to M5 with M1 for
    pin access, and every other net is held: in a scratch session its
    wiring stands as fixed special wiring, the changed nets are routed
-   around it, and their wiring is spliced into the patched layout. The
-   supply grid, the pins and every base layer stay.
+   around it at twice the normal spacing, so that they add little
+   coupling to the nets around them, and their wiring, at the default
+   width, is spliced into the patched layout. The supply grid, the pins
+   and every base layer stay.
 9. The result is extracted and timed at SS and FF in both modes, beside
    the base, endpoint by endpoint. The stage places no delay cell: a new
    path that missed hold would fail the ECO's sign-off and take a spare

@@ -2,6 +2,7 @@
 # ============================================================================
 # eco_splice.py  Splice routed nets into the patched DEF
 # ============================================================================
+import re
 import sys
 
 
@@ -40,7 +41,11 @@ def main():
         if name not in routed_entries:
             sys.exit("eco_splice: net %s was not routed in %s" % (name, routed_path))
         first, last = routed_entries[name]
-        replacement[patched_entries[name][0]] = (patched_entries[name][1], routed[first:last + 1])
+        # The router's spacing rule stays out of the layout, since the wires
+        # have the default width
+        lines = [re.sub(r" TAPERRULE \S+", "", line) for line in routed[first:last + 1]]
+        lines = [line for line in lines if not re.match(r"\s*\+ NONDEFAULTRULE\b", line)]
+        replacement[patched_entries[name][0]] = (patched_entries[name][1], lines)
 
     output = []
     index = 0

@@ -70,6 +70,13 @@ foreach name $changed {
     }
 }
 
+# The new wires keep twice the spacing from their neighbours, so that the
+# coupling they add to nets that did not change stays small.
+create_ndr -name eco_spacing -spacing *2
+foreach name $changed {
+    assign_ndr -ndr eco_spacing -net $name
+}
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_MAX_ROUTING_LAYER)
 global_route -verbose
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
@@ -86,4 +93,8 @@ if {[llength $open]} {
     error "ECO route: nets left without wiring: $open"
 }
 
+# The rule served the router alone, and the spliced layout does not hold it
+foreach name $changed {
+    [$block findNet $name] setNonDefaultRule NULL
+}
 write_def $::env(ECO_ROUTED_DEF)
