@@ -7,9 +7,10 @@
 The library is cut down at run time to the cell types of the free spares.
 The targets are written as balanced trees and mapped together at several
 delay targets, once with the mapper's own restructuring and once on the
-written structure. Every mapping is simulated against the truth tables. The mapping of least depth, then fewest gates, is kept, and
-each of its gates takes the nearest free spare of its type, from the
-inputs on. Where a gate's spare lies beyond the reach limit, or where a
+written structure. Every mapping is simulated against the truth tables.
+A target that keeps a hold delay gets a spare buffer after its logic.
+The mapping of least depth, then fewest gates, is kept, and each of its
+gates takes the nearest free spare of its type, from the inputs on. Where a gate's spare lies beyond the reach limit, or where a
 type is worth trying without, that type is left out and the logic mapped
 again.
 """
@@ -22,10 +23,12 @@ from eco_liberty import evaluate, open_text, read_cells, read_netlist
 
 
 def read_trace(path):
-    targets, sources, spares, places = [], {}, [], {}
+    targets, sources, spares, places, delayed = [], {}, [], {}, set()
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
-        if fields[0] == "target":
+        if fields[0] == "delay":
+            delayed.add(fields[1])
+        elif fields[0] == "target":
             net, parity, table = fields[1:4]
             leaves = list(zip(fields[4::2], fields[5::2]))
             targets.append({"net": net, "parity": int(parity), "table": table, "leaves": leaves})
@@ -36,7 +39,7 @@ def read_trace(path):
         elif fields[0] == "place":
             values = [float(value) for value in fields[2:6]]
             places[fields[1]] = {"driver": tuple(values[0:2]), "loads": tuple(values[2:4])}
-    return targets, sources, spares, places
+    return targets, sources, spares, places, delayed
 
 
 def cut_library(paths, keep, out_path):
@@ -205,6 +208,34 @@ def map_logic(types, libraries, cells, work_dir, targets, signals, signal_nets):
     return result
 
 
+def add_delays(gates, delayed, delay_cell, cells, targets):
+    """A delay cell between the logic and each target net that keeps a hold delay.
+
+    The targets of most leaves come first, so that their delay cells, which
+    take the nearest spares, cost the deeper logic the least wire.
+    """
+    if not delayed:
+        return gates
+    leaves = {target["net"]: len(target["leaves"]) for target in targets}
+    order = sorted(delayed, key=lambda net: (-leaves.get(net, 0), net))
+    taken = {net for _, pins in gates for net in pins.values()}
+    renamed = {}
+    for net in order:
+        index = 0
+        while "eco_net_%d" % index in taken or "eco_net_%d" % index in renamed.values():
+            index += 1
+        renamed[net] = "eco_net_%d" % index
+    result = []
+    for cell, pins in gates:
+        result.append((cell, {pin: renamed[net] if pin in cells[cell]["outputs"] and net in renamed else net
+                              for pin, net in pins.items()}))
+    (input_pin,) = cells[delay_cell]["inputs"]
+    (output_pin,) = cells[delay_cell]["outputs"]
+    for net in order:
+        result.append((delay_cell, {input_pin: renamed[net], output_pin: net}))
+    return result
+
+
 def place_gates(gates, cells, spares, places, targets):
     """Nearest free spare of each gate's type to the mean place of what it connects."""
     target_nets = {target["net"] for target in targets}
@@ -241,16 +272,25 @@ def main():
     trace_path, work_dir, gates_path = sys.argv[1:4]
     reach_limit = float(sys.argv[4]) * 1000
     libraries = sys.argv[5:]
-    targets, sources, spares, places = read_trace(trace_path)
+    targets, sources, spares, places, delayed = read_trace(trace_path)
     cells = read_cells(libraries)
     os.makedirs(work_dir, exist_ok=True)
 
-    # Spare types that can compute: combinational, with inputs
+    # Spare types that can compute: combinational, with inputs. The delay
+    # cells serve hold alone. A kept hold delay takes the group's buffer,
+    # which gives at FF about the 10 ps of the flow's hold margin and costs
+    # setup at SS half of what a delay cell does, or else a delay cell.
     types = sorted({spare["master"] for spare in spares
                     if spare["master"] in cells and not cells[spare["master"]]["sequential"]
-                    and cells[spare["master"]]["inputs"] and cells[spare["master"]]["outputs"]})
+                    and cells[spare["master"]]["inputs"] and cells[spare["master"]]["outputs"]
+                    and not spare["master"].startswith("HB")})
     if not types:
         sys.exit("eco_map: no free spare of a logic type")
+    delay_cells = sorted({spare["master"] for spare in spares if spare["master"].startswith("BUF")}) + \
+        sorted({spare["master"] for spare in spares if spare["master"].startswith("HB")})
+    if delayed and not delay_cells:
+        sys.exit("eco_map: %s keeps a hold delay, and no spare buffer or delay cell is free" % " ".join(sorted(delayed)))
+    delay_cell = delay_cells[0] if delay_cells else None
 
     signals = dict(sorted(sources.items()))
     signal_nets = sorted({net for net, _ in signals.values()})
@@ -270,6 +310,7 @@ def main():
         tried.add(left_out)
         own, far = None, set()
         for depth, gates in map_logic(kept_types, libraries, cells, work_dir, targets, signals, signal_nets):
+            gates = add_delays(gates, delayed, delay_cell, cells, targets)
             placed = place_gates(gates, cells, spares, places, targets)
             if not placed:
                 continue

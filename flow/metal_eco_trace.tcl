@@ -168,6 +168,19 @@ dict for {key net} $targets {
     }
     puts "ECO trace: $net carries the new function of [join [dict get $target_registers $net] {, }]"
 }
+# The base's hold repair put hold cells ahead of some of the changed
+# registers, and the cut leaves them behind. Such a new net keeps a hold
+# delay, which the map puts between the new logic and the registers.
+dict for {net registers} $target_registers {
+    foreach register $registers {
+        set driver [[$block findNet [dict get $old_nets $register]] getFirstOutput]
+        if {$driver ne "NULL" && [is_hold [$driver getInst]]} {
+            puts $out [join [list delay $net] "\t"]
+            puts "ECO trace: $net keeps a hold delay, since a hold cell drove $register"
+            break
+        }
+    }
+}
 dict for {leaf source} $sources {
     lassign $source net parity
     puts $out [join [list source {*}[split $leaf " "] $net $parity] "\t"]
