@@ -257,8 +257,13 @@ proc transpose {rects} {
 # ============================================================================
 # Instances, wires and earlier obstructions are removed from the session's
 # copy of the database, so that the writer gives only the pins and the
-# obstructions made here.
+# obstructions made here. The spares and their tie nets are dont_touch,
+# which the database must first be told to drop.
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
 }
 foreach net [$block getNets] {
