@@ -337,3 +337,24 @@ hold, FF, shift     32,804      -1.0         -10.9        ``u_emitter.emit_posit
 Both endpoints of the least difference keep over 100 ps of slack. The
 worst setup slack reads +29.8 ps with the SPEF view and +33.3 ps with
 sign-off's extraction, and the worst hold slack +10.1 ps and +9.8 ps.
+
+8. Spare Cells and the Release 1.4 ECO
+======================================
+
+From release 1.3 the base layers hold 80 groups of 16 spare cells (1,280
+cells), named ``spare_<group>_<cell>``, on a grid of 10 x 8 over the
+core (Hollandite-PSW Specification, section 15). Their inputs are tied
+to their group's ``TIELOx1``, their outputs are open, and the spare flops
+are clocked behind the unit gates. The spares count in the netlists, the
+LEF abstract's obstructions and every view like any cell. A chip-level
+ECO that needs a gate inside the block takes one of them, in metal alone.
+
+Release 1.4 is a metal-only ECO of release 1.3: it takes a lane mask
+that is not contiguous from lane 0 as its run of ones (Hollandite-PSW
+Interface, section 3.1). It shares every base layer, and M6 to M9 with
+their vias, with release 1.3. Its masks differ from those of release 1.3
+on M2 to M5 and V1 to V4 only, so a chip whose base layers hold release
+1.3 can take release 1.4 with those eight masks. Its pins, ports, pin
+order, outline, supply grid and clock tree equal those of release 1.3,
+and its views are written by ``make eco-handoff`` with the rules of
+section 7 from the ECO's routed database into ``build/eco/handoff/``.

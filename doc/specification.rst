@@ -714,11 +714,14 @@ prices it with the routed layout's parasitics at TT and at SS, 100 C.
 Standard-cell power is the timer's total less its macro and pad groups, so
 the SRAMs' clock and access energy are left out. The check fails unless
 both runs annotate the same pins and none is left without activity. The
-figures of the release layout (r09) and of release 1.0 (r05) are below.
+figures of the layouts of release 1.3 (r11), release 1.1 (r09) and
+release 1.0 (r05) are below.
 
 =======  =========  ===============  ===============  ===============  ==========
 Layout   Corner     Full load (mW)   Idle (mW)        Leakage (mW)     Ratio
 =======  =========  ===============  ===============  ===============  ==========
+r11      TT         36.15            1.11             0.14             3.06%
+r11      SS         30.03            1.81             1.03             6.02%
 r09      TT         35.51            0.98             0.14             2.75%
 r09      SS         29.52            1.70             1.02             5.76%
 r05      TT         36.01            3.63             0.13             10.08%
@@ -776,6 +779,27 @@ test that measured it.
   below the ECO's figure (r09).
 - The cell count is 70,248 in synthesis's report and 70,212 in
   sign-off's, since only synthesis counts the 36 SRAM macros (r09).
+- The tree ahead of the unit gates of release 1.3 has 61 buffers against
+  49 in release 1.1, which raises the idle power at TT from 0.98 to 1.11
+  mW. The spare flops stand behind the gates, and the cause was not
+  traced (r11).
+- Beside the macros a spare of each type lies up to 27.9 um from a row
+  position, against 20.2 um in open rows (r11).
+- The ECO of release 1.4 meets its targets of spares and rerouted nets
+  at their limits, 8 spares and 16 nets, since the two registers whose
+  hold cells the cut leaves behind each take a spare buffer (r12).
+- The ECO stage handles a change whose new next-state functions are of
+  ports and registers. Its hold delay follows from the base's hold cells,
+  not from timing, and it makes no second round of repair. Its losses
+  off the changed paths are read with the flow's extraction, not with
+  sign-off's (r12).
+- Sign-off's mutant run on the patched RTL drew no mutant in the new
+  mask logic. Seventeen faults planted by hand in that logic, in a copy,
+  each failed the new bench runs, and are not part of a make target.
+- The sign-off configuration of release 1.4 runs ten of the eleven
+  bench runs of release 1.3 and the two new ones, since sign-off takes at
+  most twelve: ``+test=random +seed=2`` is left out there, and ``make
+  eco-bench`` runs it.
 
 15. Spare Cells and ECOs
 ========================
@@ -833,11 +857,15 @@ thus moves to the macro's edge or channel, where the logic beside the
 macro stands. Every grid cell keeps its group, which gives 80 groups,
 1,280 spares. No point is moved or added for the change of section 15.6.
 
-The spares add about 128 um2 of cell area (1.0%) and about 0.3 points of
-routed utilization. They count in every figure where cells count: cells,
-utilization, SLVT share, leakage and idle power. The record of release
-1.3 gives, for each spare type, the largest distance from a standard-cell
-row position to the nearest spare of that type.
+The spares add 128.3 um2 of cell area (0.96%) and 0.2 points of routed
+utilization (r11). They count in every figure where cells count: cells,
+utilization, SLVT share, leakage and idle power. In the routed layout of
+release 1.3 every standard-cell row position has a spare of each type
+within 20.2 um where its grid cell's centre is free, and within 27.9 um
+where that centre lies on a macro (r11, sampled every 1.08 um along
+every fourth row). The floorplan check bounds the first distance by half
+a grid cell's diagonal, a quarter of the smaller pitch and half a group's
+width (25.6 um), and the second by two pitches (48.6 um).
 
 15.3 Ties, outputs, clocks and scan
 -----------------------------------
@@ -854,10 +882,11 @@ nearest to it. The tree builder balances it with that unit's sinks, and
 the flop stops with its unit at idle. A spare flop that an ECO uses
 then needs no change of the clock tree, and runs on the clock of the
 logic around it. A flop on the free clock would instead run at idle and
-need its own branches of the free tree (an estimate of 0.2 to 1.5 mW at
-TT from the 21 buffers that the free tree spends on its 15 flops), and
-an unclocked flop would join a clock net by hand in an ECO, with a skew
-that no tree builder balanced. The flop is not ``dont_touch``, since the
+need its own branches of the free tree: a trial layout with 66 such
+flops doubled the free tree from 49 to 99 buffers and raised the idle
+power at TT from 0.98 to 1.68 mW. With the unit clocks, release 1.3
+reads 1.11 mW (r11). An unclocked flop would join a clock net by hand
+in an ECO, with a skew that no tree builder balanced. The flop is not ``dont_touch``, since the
 tree builder stops on such a sink.
 
 The spare flops are not scan flops and stand on no chain, since they

@@ -112,6 +112,7 @@ The items below are known and not closed.
 | `rtl/` | SystemVerilog, one module per file, top `psw` |
 | `tb/` | self-checking testbench, SRAM and clock gate simulation models |
 | `model/` | reference model of both output streams, cycle model of the hash issue rules |
+| `eco/` | patches of release 1.4 (RTL, testbench, model), the ECO's design description, scripts and checksum of its start layout |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | flow settings, floorplan, pins, power grid, scan and stage scripts |
 | `tools/` | tool commands, synthesis script and tool notes (see `tools/README.rst`) |
@@ -132,7 +133,12 @@ tools named in `tools/README.rst`.
 | `make synth` | synthesized netlist in `build/synth/` |
 | `make place` | floorplan and placement in `build/orfs/` |
 | `make final` | clock tree, routing, timing ECO, threshold swap, extraction and GDS |
-| `make signoff` | every result to the GDS, then the sign-off command, the own checks and the hand-off views |
+| `make signoff` | every result to the GDS, then the sign-off command, the own checks and the hand-off views, of the base layout and of its metal-only ECO |
+| `make eco` | the metal-only ECO of release 1.4 on the final layout: patched copy, its synthesis, changed registers, spare mapping, routing of the changed nets, GDS, layer comparison, timing and equivalence, with its report |
+| `make eco-check`, `make eco-check-case`, `make eco-base-case` | the ECO's targets, and its bad inputs (a cell moved, a changed start layout) |
+| `make eco-bench` | every bench run of the patched copy in the four-state simulator |
+| `make eco-signoff` | the ECO, its checks, sign-off on `signoff/psw_eco.toml`, the own checks and the hand-off views of the ECO layout |
+| `make spare-report` | spares by type, share and reach on the final layout |
 | `make checks` | the own checks on the final layout |
 | `make handoff` | the hand-off views in `build/handoff/`, read back by the pin-order, abstract, model and reset checks with their bad inputs |
 | `make clock-report` | the clock report, copied to `runs/psw_clock_report.txt` |
@@ -143,7 +149,7 @@ tools named in `tools/README.rst`.
 | `make check-pin-order-case`, `make compare-extraction-case`, `make check-unit-gates-case`, `make check-lost-edges-case` | bad inputs of those checks |
 | `make routed-picture` | the layout picture `runs/psw_routed.png` |
 | `make early` | early sign-off of the placed DEF |
-| `make check-floorplan` | floorplan, outline and scan targets of the placed design |
+| `make check-floorplan`, `make check-floorplan-cases` | floorplan, outline, scan and spare targets of the placed design, and the spare cases |
 | `make check-route`, `make check-route-cases` | routed-layout gate and its bad inputs |
 | `make check-abstract`, `make check-abstract-case` | a top routed to every signal pin of the LEF abstract, from the abstract alone, and its bad inputs |
 | `make check-abstract-layout`, `make check-abstract-layout-case` | the LEF abstract against every shape of the routed block, and its bad input |
