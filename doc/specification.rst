@@ -631,7 +631,8 @@ with the unit gates of section 5.1, has 70,248 cells in synthesis's
 report, which counts the 36 SRAM macros, and 70,212 in sign-off's
 (r09). The released routed layout has 85,190 cells after placement, the
 clock tree and hold repair (taps and fill not counted), of which 5,072
-are hold buffers (r09).
+are hold buffers (r09). The layout of release 1.3 has 85,774, of which
+1,280 are spares and 4,324 hold buffers (r11).
 
 The unit figures come from trial synthesis of each unit alone and add up
 to a little more than the whole. The hash unit is larger than planned
@@ -647,7 +648,10 @@ register, which was made before the freeze. Later RTL changes need a
 reason from a report, a review or a failing test. Release 1.1 changed
 the clocking for idle power (section 5.1), on the split of release 1.0's
 power by group (record r06) and after the review of findings 15 to 21 of
-the design review. The outline stayed as it was, and the utilization at
+the design review. Release 1.4 changes the lane-mask rule of the
+interface by a patch in ``eco/`` that a metal-only ECO builds into the
+layout of release 1.3 (section 15), and the committed RTL stays that of
+release 1.3. The outline stayed as it was, and the utilization at
 the floorplan is 62.03% (r09).
 
 The outline is fixed with the RTL at a die of 237.60 x 198.72 um
