@@ -36,6 +36,8 @@ r07  n/a        global      +21.4      0.0        +5.0       n/a       n/a    n/
 r08  85d3181    routed      +38.1      0.0        +9.4       20        0      13,343     ``r08_unit_gates.rst``
 r09  de4f1fe    sign-off    +38.1      0.0        +9.4       20        0      13,343     ``r09_release.rst``
 r10  740021f    sign-off    +38.1      0.0        +9.4       20        0      13,343     ``r10_release.rst``
+r11  8b348a4    sign-off    +34.2      0.0        +9.6       10        0      13,422     ``r11_release.rst``
+r12  22fb4ad    ECO         +34.2      0.0        +9.4       n/a       0      13,422     ``r12_eco_release.rst``
 ===  =========  ==========  =========  =========  =========  ========  =====  =========  ==========================
 
 The r04 row is the tree of the slow corner with a routed setup margin of
@@ -56,35 +58,45 @@ with free tracks. r10 is release 1.2, which changes only the hand-off
 views. Its flow rebuilt the layout of r09 from commit ``740021f``, with
 the same final DEF, and it was signed off with the release bars. An
 earlier release run of commit ``1ab372e`` passed as well, before a review
-of the views called for the changes that its record lists.
+of the views called for the changes that its record lists. r11 is the
+layout of release 1.3 with its spare groups, and r12 the metal-only ECO
+of release 1.4 on it, whose row gives sign-off's figures of the ECO
+layout. Its record lists the four attempts of the ECO and the release
+run of both.
 
 2. CI Time
 ==========
 
-CI (``.ci/run``) was timed on commit ``cb6d446`` (release 1.2, the code of
-``740021f``) from a fresh clone, with an empty ``HOME`` and no other
-environment than the search path, at eight threads. An extraction
-comparison at four threads shared the machine for its first five
-minutes. All twelve steps passed in 1,093 s (18.2 minutes), within the
-aim of 30 minutes. The steps took the times below, beside those of
-commit ``8b2d42e`` (release 1.1, 1,092 s for eleven steps) and
-``8684064`` (release 1.0, 1,523 s for nine steps).
+CI (``.ci/run``) was timed on commit ``ffee33d`` (releases 1.3 and 1.4,
+the commit of their release run) from a fresh clone, with an empty
+``HOME`` and no other environment than the search path, at eight
+threads and the lowest scheduling priority, while the release run used
+the machine. All fourteen steps passed in 1,337 s (22.3 minutes), within
+the aim of 30 minutes, the ECO through its detailed route, equivalence
+and checks and sign-off's design and bench checks of the ECO
+configuration included. A first run of the same steps on ``22fb4ad``
+failed the abstract step, whose writer the spares' ``dont_touch`` flags
+stopped, which ``7afcea8`` mends. The steps took the times below, beside
+those of commit ``cb6d446`` (release 1.2, 1,093 s for twelve steps) and
+``8b2d42e`` (release 1.1, 1,092 s for eleven steps).
 
 ================  ==========================================================  ========  ========  ========
-Step              Command                                                     1.2 (s)   1.1 (s)   1.0 (s)
+Step              Command                                                     1.4 (s)   1.2 (s)   1.1 (s)
 ================  ==========================================================  ========  ========  ========
-model             ``make model-test``                                         1         0         1
-model-cases       ``make model-cases``                                        0         1         0
-function          sign-off of lock, design, bench, coverage and mutants       185       199       215
-unit-gates        ``make check-unit-gates check-unit-gates-case``             29        27        n/a
-flow              ``make final``, synthesis to GDS                            392       416       986
-lost-edges        ``make check-lost-edges check-lost-edges-case``             138       157       n/a
-early             ``make early``                                              145       159       187
-floorplan         ``make check-floorplan``                                    2         2         1
-route             ``make check-route``                                        10        12        13
-route-cases       ``make check-route-cases``                                  86        96        97
-abstract          the abstract at a top and against the layout, with cases    86        n/a       n/a
-equivalence       ``make equivalence``                                        19        23        23
+model             ``make model-test``                                         0         1         0
+model-cases       ``make model-cases``                                        1         0         1
+function          sign-off of lock, design, bench, coverage and mutants       173       185       199
+unit-gates        ``make check-unit-gates check-unit-gates-case``             21        29        27
+flow              ``make final``, synthesis to GDS                            391       392       416
+lost-edges        ``make check-lost-edges check-lost-edges-case``             131       138       157
+early             ``make early``                                              152       145       159
+floorplan         ``make check-floorplan check-floorplan-cases``              12        2         2
+route             ``make check-route``                                        11        10        12
+route-cases       ``make check-route-cases``                                  77        86        96
+abstract          the abstract at a top and against the layout, with cases    96        86        n/a
+equivalence       ``make equivalence``                                        17        19        23
+eco               ``make eco eco-check eco-check-case eco-base-case``         178       n/a       n/a
+eco-bench         sign-off of design and bench on the ECO configuration       77        n/a       n/a
 ================  ==========================================================  ========  ========  ========
 
 An earlier timing of commit ``1ab372e``, whose abstract step held only
