@@ -358,3 +358,15 @@ on M2 to M5 and V1 to V4 only, so a chip whose base layers hold release
 order, outline, supply grid and clock tree equal those of release 1.3,
 and its views are written by ``make eco-handoff`` with the rules of
 section 7 from the ECO's routed database into ``build/eco/handoff/``.
+
+In the release run of both releases (record r12) every view of each was
+written and read back: the abstract routed from a top to all 954 signal
+pins with none blocked, every model arc within 1 ps of flat timing (the
+worst optimistic arc -0.56 ps at SS), and the reset bound at 345.00 ps
+at the pin in both corners. The GDS, abstract, netlists and models
+of release 1.4 lie within 0.3% of release 1.3's in size. Its SPEF views
+hold six more nets and are 14% larger, since its database is read back
+from the spliced DEF and extracted from there, and its SDC views bind
+the port budgets to the register nearest the mean clock arrival of its
+own extraction, which is another register, so the two sets of
+constraints name different reference pins.
