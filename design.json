@@ -37,8 +37,9 @@
       "+test=repeat",
       "+test=reset",
       "+test=random",
-      "+test=random +seed=2",
-      "+test=cases"
+      "+test=cases",
+      "+test=masks",
+      "+test=masks_random"
     ]
   },
   "spec": "doc/specification.rst",

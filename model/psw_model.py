@@ -216,8 +216,11 @@ class Writer:
             self.configuration.load(data)
             return
 
-        if mask not in (0b0000, 0b0001, 0b0011, 0b0111, 0b1111):
-            raise ValueError("lane mask %s is not contiguous" % format(mask, "04b"))
+        # A mask is taken as its run of ones from lane 0
+        lanes = 0
+        while mask >> lanes & 1:
+            lanes += 1
+        mask = (1 << lanes) - 1
 
         if mask == 0 and not end_of_draw:
             return
@@ -494,6 +497,26 @@ def case_beats():
     draw = [random_vertex(pool) for _ in range(401)]
     sizes = [generator.choice((1, 2, 3, 4, 4, 4, 4)) for _ in range(len(draw))]
     beats.extend(draw_beats(draw, sizes=sizes))
+
+    # Every lane mask with and without end of draw, at a draw start and in
+    # mid-draw, with data in every lane
+    pool = [generator.getrandbits(32) for _ in range(12)]
+    for mask in range(16):
+        for end_of_draw in (0, 1):
+            for opener in ([], [random_vertex(pool)]):
+                if opener:
+                    beats.append(vertex_beat(opener))
+                _, data = vertex_beat([random_vertex(pool) for _ in range(LANES)])
+                beats.append((mask | end_of_draw << 5 | junk(10) << 6, data))
+                beats.append((1 << 5, 0))
+
+    # Configuration beats with every mask, ending a draw and between draws
+    for mask in range(16):
+        beats.append(vertex_beat([random_vertex(pool) for _ in range(3)]))
+        for side in (mask | (mask & 1) << 5, (15 - mask) | (~mask & 1) << 5):
+            beats.append(configuration_beat([coordinate() for _ in range(3)], [-2, -3, -4], junk(64), junk(16),
+                                            side_extra=side, filler=junk(512)))
+    beats.append((1 << 5, 0))
 
     return beats
 

@@ -120,6 +120,16 @@ class Streams(unittest.TestCase):
         self.assertEqual(index_beats, [0xFFFF_FFFF_FFFF_FFFF_FFFF_FFFF_FFFF_4000, (1 << 128) - 1])
         self.assertEqual(packed_words, [(1, 7 << 64), (0, 0), (1, 20 << 64)])
 
+    def test_mask_taken_from_lane_0(self):
+        vertices = [(lane + 3, float_bits(lane + 1.0), 0, 0) for lane in range(4)]
+        side, data = psw_model.vertex_beat(vertices)
+        for mask in range(16):
+            taken = next(value for value in (0b1111, 0b0111, 0b0011, 0b0001, 0) if mask & value == value)
+            for end_of_draw in (0, 1 << 5):
+                given = psw_model.run([(mask | end_of_draw, data), (1 << 5, 0)])
+                expected = psw_model.run([(taken | end_of_draw, data), (1 << 5, 0)])
+                self.assertEqual(given, expected, format(mask, "04b"))
+
     def test_draw_number_wraps(self):
         zero = float_bits(0.0)
         beats = [psw_model.configuration_beat([zero] * 3, [0, 0, 0], 0, 0xFFFF), (1 << 5, 0), (1 << 5, 0)]

@@ -135,7 +135,17 @@ module psw_tb;
     int          style_gap     = 0;
     int          style_gap_max = 1;
     bit          style_noise   = 1'b0;
+    int          style_mask    = 0;
+    bit          style_drop    = 1'b0;
     int unsigned indices[$];
+
+    // Accepted beats, one bit for each {configuration, end of draw, open draw, mask}
+    bit [127:0] mask_seen      = '0;
+    int masked_beats           = 0;
+    int masked_first_beats     = 0;
+    bit first_since_reset      = 1'b0;
+
+    string case_folder = "tests/cases/model";
 
     // ========================================================================
     // Reporting
@@ -257,6 +267,19 @@ module psw_tb;
         end
     end
 
+    function automatic void note_mask(logic [15:0] side);
+        bit [3:0] mask;
+        mask = side[3:0];
+        mask_seen[{side[4], side[5], model.draw_open, mask}] = 1'b1;
+        if (mask != lane_mask(taken_lanes(mask))) begin
+            masked_beats++;
+            if (first_since_reset) begin
+                masked_first_beats++;
+            end
+        end
+        first_since_reset = 1'b0;
+    endfunction
+
     function automatic void edge_step();
         bit logic_reset_edge;
         bit logic_reset_seen;
@@ -310,12 +333,10 @@ module psw_tb;
             presenting    = 1'b0;
             last_progress = cycle;
             if (judging && !discard) begin
+                note_mask(snap_vertex_side);
                 model.accept(snap_vertex_data, snap_vertex_side);
                 beats_accepted++;
-                lanes = 0;
-                while (lanes < 4 && snap_vertex_side[lanes]) begin
-                    lanes++;
-                end
+                lanes = taken_lanes(snap_vertex_side[3:0]);
                 if (!snap_vertex_side[4] && lanes > 0) begin
                     if (vertices_accepted == 0) begin
                         first_vertex_cycle = cycle;
@@ -349,6 +370,7 @@ module psw_tb;
             end
             model.reset();
             logic_reset_edges++;
+            first_since_reset = 1'b1;
             index_since_reset  = 0;
             packed_since_reset = 0;
         end
@@ -487,7 +509,119 @@ module psw_tb;
         if (style_noise) begin
             beat.side[15:6] = 10'(random.next());
         end
+        if (style_mask > 0 && random.chance(style_mask)) begin
+            beat = masked(beat);
+        end
         return beat;
+    endfunction
+
+    // ========================================================================
+    // Lane masks not contiguous from lane 0
+    // ========================================================================
+    function automatic bit [3:0] scrambled_mask(int lanes);
+        bit [3:0] upper;
+        if (lanes >= 3) begin
+            return lane_mask(lanes);
+        end
+        upper = 4'(random.range(1, (1 << (3 - lanes)) - 1));
+        return lane_mask(lanes) | (upper << (lanes + 1));
+    endfunction
+
+    // A mask with ones above its lowest 0 bit, and random data in the lanes
+    // that the design must drop. The beat keeps its vertices, or with
+    // style_drop loses some, so that full beats can take every such mask.
+    function automatic beat_t masked(beat_t beat);
+        int lanes;
+        if (beat.side[4]) begin
+            beat.side[3:0] = 4'(random.next());
+            beat.side[5]   = random.coin();
+            return beat;
+        end
+        lanes = taken_lanes(beat.side[3:0]);
+        if (style_drop) begin
+            lanes = random.range(0, (lanes < 2) ? lanes : 2);
+        end
+        beat.side[3:0] = scrambled_mask(lanes);
+        for (int lane = lanes; lane < 4; lane++) begin
+            beat.data[128*lane +: 64]      = random.next();
+            beat.data[128*lane + 64 +: 64] = random.next();
+        end
+        return beat;
+    endfunction
+
+    // A vertex beat of exactly the given mask, whose taken lanes hold
+    // indices[first] on
+    function automatic beat_t mask_beat(int first, bit [3:0] mask, bit end_of_draw);
+        beat_t beat;
+        beat.gap  = 16'd0;
+        beat.data = random.wide();
+        beat.side = {10'd0, end_of_draw, 1'b0, mask};
+        for (int lane = 0; lane < taken_lanes(mask); lane++) begin
+            beat.data[128*lane +: 128] = mesh.lane(indices[first + lane]);
+        end
+        return beat;
+    endfunction
+
+    function automatic beat_t mask_config(bit [3:0] mask, bit end_of_draw);
+        beat_t     beat;
+        bit [63:0] stream_base;
+        bit [15:0] draw_number;
+        int        extra;
+        stream_base = random.next();
+        draw_number = 16'(random.next());
+        extra       = random.range(-1, 2);
+        beat        = mesh.fitted_config(stream_base, draw_number, extra);
+        beat.data[127:120] = 8'(random.next());
+        beat.data[511:208] = 304'(random.wide());
+        beat.side[3:0]     = mask;
+        beat.side[5]       = end_of_draw;
+        return beat;
+    endfunction
+
+    // A draw of mesh vertices with one beat of the given mask after the
+    // first vertices. The draw ends with that beat when it carries end of
+    // draw, else after the vertices that follow it.
+    function automatic void push_mask_draw(int leading, bit [3:0] mask, bit end_of_draw, int trailing);
+        int          lanes;
+        int          width;
+        bit          tiled;
+        int unsigned base;
+        int unsigned stream[$];
+        lanes = taken_lanes(mask);
+        if (end_of_draw) begin
+            trailing = 0;
+        end
+        width = random.range(9, 33);
+        tiled = random.coin();
+        base  = 32'(random.next());
+        mesh.build(leading + lanes + trailing, width, tiled, base);
+        stream = mesh.stream;
+        if (leading > 0) begin
+            indices = stream[0 : leading - 1];
+            push_indices(1'b0);
+        end
+        indices = stream;
+        push(mask_beat(leading, mask, end_of_draw));
+        if (!end_of_draw) begin
+            indices.delete();
+            if (trailing > 0) begin
+                indices = stream[leading + lanes : leading + lanes + trailing - 1];
+            end
+            push_indices(1'b1);
+        end
+    endfunction
+
+    function automatic int masks_missing(int configuration);
+        int missing;
+        missing = 0;
+        for (int end_of_draw = 0; end_of_draw < 2; end_of_draw++) begin
+            for (int open = 0; open < 2; open++) begin
+                for (int mask = 0; mask < 16; mask++) begin
+                    missing += int'(!mask_seen[{1'(configuration), 1'(end_of_draw), 1'(open), 4'(mask)}]);
+                end
+            end
+        end
+        return missing;
     endfunction
 
     function automatic beat_t vertex_beat(int first, int lanes, bit end_of_draw);
@@ -593,6 +727,8 @@ module psw_tb;
         style_gap     = 0;
         style_gap_max = 1;
         style_noise   = 1'b0;
+        style_mask    = 0;
+        style_drop    = 1'b0;
     endfunction
 
     function automatic void style_rough();
@@ -1175,7 +1311,7 @@ module psw_tb;
     endfunction
 
     // Everything mixed, with gaps and both outputs stalling
-    task automatic run_random();
+    task automatic run_random(int mask_percent = 0);
         int          choice;
         int          sent;
         int          count;
@@ -1183,6 +1319,7 @@ module psw_tb;
         int          gap;
         int unsigned first;
         style_rough();
+        style_mask = mask_percent;
         index_pattern.set(READY_MIXED, 50, 120);
         packed_pattern.set(READY_MIXED, 50, 120);
         sent = 0;
@@ -1220,6 +1357,130 @@ module psw_tb;
         drain();
     endtask
 
+    // Every lane mask, with and without end of draw, in every place
+    task automatic run_masks();
+        int unsigned stream[$];
+        int          resets_before;
+        int          wait_limit;
+        int          missing;
+        int          leading;
+        int          trailing;
+        style_clean();
+
+        // First beats after power-up
+        push(mask_beat(0, 4'b0110, 1'b0));
+        push_mask_draw(0, 4'b1101, 1'b1, 0);
+
+        // Vertex beats at a draw start and in mid-draw
+        for (int mask = 0; mask < 16; mask++) begin
+            for (int end_of_draw = 0; end_of_draw < 2; end_of_draw++) begin
+                leading  = random.range(1, 9);
+                trailing = random.range(0, 6);
+                push_mask_draw(0, 4'(mask), end_of_draw != 0, trailing + 1);
+                push_mask_draw(leading, 4'(mask), end_of_draw != 0, trailing);
+            end
+        end
+
+        // Configuration beats that end a draw, and between draws
+        for (int mask = 0; mask < 16; mask++) begin
+            for (int end_of_draw = 0; end_of_draw < 2; end_of_draw++) begin
+                push_count(random.range(1, 9), 1'b0);
+                push(mask_config(4'(mask), end_of_draw != 0));
+                push(mask_config(4'(15 - mask), end_of_draw == 0));
+                push_count(random.range(1, 9), 1'b1);
+            end
+        end
+        drain();
+
+        // Segment starts inside a masked beat, at the start of one and at a
+        // configuration beat, in one draw with masked partial beats
+        mesh.build(3 * SEGMENT_VERTICES, 65, 1'b0, 32'(random.next()));
+        stream = mesh.stream;
+        push_config();
+        style_partial = 40;
+        style_mask    = 50;
+        indices = stream[0 : SEGMENT_VERTICES - 2];
+        push_indices(1'b0);
+        indices = stream;
+        push(mask_beat(SEGMENT_VERTICES - 1, 4'b1011, 1'b0));
+        indices = stream[SEGMENT_VERTICES + 1 : 2 * SEGMENT_VERTICES - 1];
+        push_indices(1'b0);
+        push(mask_beat(0, 4'b0100, 1'b0));
+        indices = stream;
+        push(mask_beat(2 * SEGMENT_VERTICES, 4'b1101, 1'b0));
+        indices = stream[2 * SEGMENT_VERTICES + 1 : 3 * SEGMENT_VERTICES - 1];
+        push_indices(1'b0);
+        push(mask_config(4'b1010, 1'b1));
+        push_count(random.range(1, 9), 1'b1);
+        drain();
+
+        // Resets in mid-traffic, each followed by a masked beat
+        style_partial = 30;
+        style_mask    = 20;
+        index_pattern.set(READY_MIXED, 50, 40);
+        packed_pattern.set(READY_MIXED, 50, 40);
+        for (int round = 0; round < 4; round++) begin
+            push_random_mesh(1536, 4100, 9, 65);
+            wait_cycles(random.range(100, 600));
+            resets_before = logic_reset_edges;
+            pulse_reset((round == 3) ? 7 : 3);
+            while (logic_reset_edges == resets_before) begin
+                @(negedge clk);
+            end
+            flush_driver();
+            case (round)
+                0:       push(mask_beat(0, 4'b0110, 1'b0));
+                1:       push(mask_beat(0, 4'b1010, 1'b1));
+                2:       push_mask_draw(0, 4'b1011, 1'b0, random.range(1, 6));
+                default: push(mask_config(4'b1101, 1'b1));
+            endcase
+            push_count(random.range(1, 30), 1'b1);
+            wait_limit = 0;
+            while (index_since_reset == 0 || packed_since_reset < 2) begin
+                @(negedge clk);
+                wait_limit++;
+                if (wait_limit > 4000) begin
+                    fail($sformatf("the first draw after reset %0d gave no output", round + 1));
+                    break;
+                end
+            end
+        end
+        drain();
+
+        // The stimulus must have reached every case
+        $display("run masks: %0d beats with a mask not contiguous from lane 0, %0d of them first after a reset",
+                 masked_beats, masked_first_beats);
+        missing = masks_missing(0) + masks_missing(1);
+        if (missing > 0) begin
+            fail($sformatf("%0d of the 128 cases of configuration bit, end of draw, open draw and mask were not sent",
+                           missing));
+        end
+        if (masked_first_beats < 5) begin
+            fail($sformatf("%0d masked beats came first after a reset, 5 were sent", masked_first_beats));
+        end
+    endtask
+
+    // Random traffic in which every beat takes a mask not contiguous from
+    // lane 0 at a rate of 15%
+    task automatic run_masks_random();
+        int kinds;
+        style_drop = 1'b1;
+        run_random(15);
+        kinds = 0;
+        for (int mask = 0; mask < 16; mask++) begin
+            if (mask != lane_mask(taken_lanes(4'(mask)))
+                && (mask_seen[{3'b000, 4'(mask)}] || mask_seen[{3'b001, 4'(mask)}]
+                    || mask_seen[{3'b010, 4'(mask)}] || mask_seen[{3'b011, 4'(mask)}])) begin
+                kinds++;
+            end
+        end
+        $display("run masks_random: %0d beats with a mask not contiguous from lane 0, %0d of the 11 such masks",
+                 masked_beats, kinds);
+        if (kinds < 11 || masked_beats < 200) begin
+            fail($sformatf("only %0d masked beats and %0d of the 11 masks were sent", masked_beats, kinds));
+        end
+    endtask
+
     // Streams from the Python reference model
     logic [527:0] case_input[CASE_BEATS + 1];
     logic [127:0] case_index[CASE_OUTPUTS + 1];
@@ -1244,14 +1505,14 @@ module psw_tb;
         beat_t    beat;
         bit [256:0] expected;
 
-        if (!case_file_present("tests/cases/model/input.hex")
-            || !case_file_present("tests/cases/model/index.hex")
-            || !case_file_present("tests/cases/model/packed.hex")) begin
+        if (!case_file_present({case_folder, "/input.hex"})
+            || !case_file_present({case_folder, "/index.hex"})
+            || !case_file_present({case_folder, "/packed.hex"})) begin
             return;
         end
-        $readmemh("tests/cases/model/input.hex", case_input);
-        $readmemh("tests/cases/model/index.hex", case_index);
-        $readmemh("tests/cases/model/packed.hex", case_packed);
+        $readmemh({case_folder, "/input.hex"}, case_input);
+        $readmemh({case_folder, "/index.hex"}, case_index);
+        $readmemh({case_folder, "/packed.hex"}, case_packed);
         input_count  = int'(case_input[0]);
         index_count  = int'(case_index[0]);
         packed_count = int'(case_packed[0]);
@@ -1323,6 +1584,9 @@ module psw_tb;
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";
         end
+        if (!$value$plusargs("cases=%s", case_folder)) begin
+            case_folder = "tests/cases/model";
+        end
 
         // Streams and cycle timing draw from separate generators, so that a
         // seed gives the same streams whatever the timing of the design
@@ -1353,6 +1617,8 @@ module psw_tb;
             "reset":        run_reset();
             "random":       run_random();
             "cases":        run_cases();
+            "masks":        run_masks();
+            "masks_random": run_masks_random();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

@@ -40,6 +40,20 @@ package psw_tb_model;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Lane mask
+    // ------------------------------------------------------------------------
+    // From release 1.4 a mask is taken as its run of ones from lane 0, and the
+    // lane at its lowest 0 bit and every lane above it are dropped
+    function automatic int taken_lanes(bit [3:0] mask);
+        int lanes;
+        lanes = 0;
+        while (lanes < 4 && mask[lanes]) begin
+            lanes++;
+        end
+        return lanes;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Quantization
     // ------------------------------------------------------------------------
     function automatic int fixed_point(bit [31:0] value, bit signed [7:0] exponent);
@@ -206,10 +220,7 @@ package psw_tb_model;
                 configure(data);
                 return;
             end
-            lanes = 0;
-            while (lanes < 4 && side[lanes]) begin
-                lanes++;
-            end
+            lanes = taken_lanes(side[3:0]);
             for (int lane = 0; lane < lanes; lane++) begin
                 if (!draw_open) begin
                     start_draw();
