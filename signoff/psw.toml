@@ -20,7 +20,7 @@ gds   = "$build/orfs/results/asap7/psw/base/6_final.gds"
 # ============================================================================
 [[mode]]
 name = "func"
-sdc  = ["constraints/psw_func.sdc"]
+sdc  = ["constraints/psw_grade_1450.sdc", "constraints/psw_func.sdc"]
 
 [[mode]]
 name = "shift"
