@@ -272,9 +272,10 @@ module psw_stage_buffer (
     // Output register
     // ------------------------------------------------------------------------
     // packed_ready arrives late, so it drives only the valid flop and the
-    // enables of two clock gates. The output position and the header read
-    // pointer sit behind one of them, so that no increment is merged with
-    // the load term.
+    // load select at the register inputs. The two gates open whenever a
+    // word waits, because a gate is clocked well ahead of its flops and its
+    // enable closes before theirs (at 1.6 GHz packed_ready missed the enable
+    // of the data register's gate by 31 ps).
     logic       output_clock;
     logic       position_clock;
     logic [9:0] out_next;
@@ -295,7 +296,7 @@ module psw_stage_buffer (
 
     psw_clock_gate u_gate_position (
         .clk         (unit_clock),
-        .enable      (output_load | logic_reset),
+        .enable      (queue_nonempty | logic_reset),
         .test_enable (scan_en),
         .gated_clock (position_clock)
     );
@@ -305,7 +306,7 @@ module psw_stage_buffer (
             out_position  <= 10'd0;
             header_read   <= 5'd0;
             packed_header <= 1'b0;
-        end else begin
+        end else if (output_load) begin
             out_position  <= out_next;
             header_read   <= header_next;
             packed_header <= header_match;
@@ -314,13 +315,15 @@ module psw_stage_buffer (
 
     psw_clock_gate u_gate_output (
         .clk         (unit_clock),
-        .enable      (output_load),
+        .enable      (queue_nonempty),
         .test_enable (scan_en),
         .gated_clock (output_clock)
     );
 
     always_ff @(posedge output_clock) begin
-        packed_data <= queue_word[out_position[1:0]];
+        if (output_load) begin
+            packed_data <= queue_word[out_position[1:0]];
+        end
     end
 
     // ------------------------------------------------------------------------
