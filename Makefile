@@ -274,6 +274,7 @@ include model/model.mk
 include tools/equivalence.mk
 include signoff/checks.mk
 include flow/check_route.mk
+include flow/check_pins.mk
 include flow/handoff.mk
 include flow/check_abstract.mk
 include flow/extraction.mk

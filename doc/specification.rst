@@ -658,6 +658,16 @@ The outline is fixed with the RTL at a die of 237.60 x 198.72 um
 (47,215.9 um2), sized for 62% utilization of the frozen netlist as
 section 9 describes.
 
+The die and every pin of a final layout must equal those of release 1.3
+(run r11, commit ffee33d). The list ``flow/pins_release_1_3.txt`` holds
+that layout's die and the name, direction, layer, absolute rectangle and
+orientation of each of its 956 pins, which are the 954 signal pins and
+the ``VDD`` and ``VSS`` straps on M9. ``make check-pins`` writes the same
+list from the final layout and fails on a changed die and on any pin that
+is moved, resized, missing, extra, or on another layer, direction or
+orientation. The list is written by ``make pins-release``, which accepts
+only the final DEF whose checksum the ECO starts from (section 15.4).
+
 12. Margins and Extraction
 ==========================
 
