@@ -186,7 +186,11 @@ $(FINAL_GDS): $(FINAL_DEF)
 # Checks
 # ============================================================================
 early: $(PLACE_DEF)
-	signoff run signoff/psw.toml -D build=$(BUILD) --early $(PLACE_DEF)
+	@status=0; \
+	 for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run $$config -D build=$(BUILD) --early $(PLACE_DEF) || status=1; \
+	 done; \
+	 exit $$status
 
 FLOORPLAN_CHECK_DEF ?= $(PLACE_DEF)
 
@@ -232,21 +236,24 @@ spare-report:
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Every result from the RTL to the GDS, then the sign-off command, the
-# project's own checks and the hand-off views of the base layout, then the
-# same for its metal-only ECO (eco/eco.mk). A failure of any fails the
-# target, after all have run. SIGNOFF_ARGS=--record renews the figures in
-# runs/signoff.csv.
-SIGNOFF_ARGS ?=
+# Every result from the RTL to the GDS, then the sign-off command on both
+# speed grades, the bench runs, the project's own checks and the hand-off
+# views. A failure of any fails the target, after all have run.
+# SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
+SIGNOFF_ARGS    ?=
+SIGNOFF_CONFIGS := signoff/psw_1600.toml signoff/psw.toml
 
 .PHONY: signoff
 signoff: $(FINAL_GDS)
 	@status=0; \
-	 signoff run signoff/psw.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
+	 for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run $$config -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
+	 done; \
+	 $(MAKE) --no-print-directory bench || status=1; \
 	 $(MAKE) --no-print-directory checks || status=1; \
 	 $(MAKE) --no-print-directory check-floorplan-cases || status=1; \
+	 $(MAKE) --no-print-directory check-pins check-pins-case || status=1; \
 	 $(MAKE) --no-print-directory handoff || status=1; \
-	 $(MAKE) --no-print-directory eco-signoff || status=1; \
 	 exit $$status
 
 # ============================================================================

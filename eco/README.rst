@@ -2,33 +2,35 @@
 Hollandite-PSW Metal-Only ECO
 ==========================================================
 
-.. Patches, scripts and start checksum of the ECO of release 1.4
+.. Scripts and start checksum of the block's metal-only ECO
 
 1. Design
 =========
 
-Release 1.4 is built as a metal-only ECO of the routed layout of release
-1.3, by the procedure of the Hollandite-PSW Specification, section 15.4.
-The patches of this folder change a copy of the RTL, the testbench and
-the reference model, and ``make eco`` builds the change into the base
-layout with its spare cells. The committed ``rtl/``, ``tb/`` and
-``model/`` stay those of release 1.3.
+The scripts of this folder build a functional change into a routed base
+layout as a metal-only ECO, by the procedure of the Hollandite-PSW
+Specification, section 15.4. The change is a set of patches to the RTL,
+the testbench and the reference model, which ``make eco`` applies to a
+copy in the build folder, so the committed ``rtl/``, ``tb/`` and
+``model/`` stay those of the base release.
+
+Release 1.4 was built this way from the layout of release 1.3, with the
+lane-mask change of section 15.6. Release 2.0 holds that change in its
+RTL, so its patches have left this folder. Release 1.4 builds from its
+own commit, ``ffee33d`` (``make signoff``, which then runs the ECO and
+its sign-off configuration). An ECO of release 2.0 starts by writing the
+checksum of release 2.0's final DEF into ``base_release.sha256`` and its
+patches into this folder, and adds a sign-off configuration with a
+frozen table, as release 1.4 did. Without a patch, ``make eco`` stops.
 
 The files are listed below.
 
 =============================  ================================================
 File                           Content
 =============================  ================================================
-``01_lane_mask_rtl.patch``     the lane-mask rule in the pin registers of
-                               ``psw_input``
-``02_lane_mask_model.patch``   the rule in the reference model, with its test
-``03_lane_mask_bench.patch``   the rule in the bench's model, the runs
-                               ``masks`` and ``masks_random``, and the cases
-                               that the patched model writes
-``design.json``                the patched copy as sign-off reads it
-``base_release.sha256``        checksum of release 1.3's final DEF, which the
-                               ECO must start from
-``eco.mk``                     the stage, its checks and its sign-off
+``base_release.sha256``        checksum of the final DEF of the base release
+                               that the ECO must start from (release 1.3's)
+``eco.mk``                     the stage and its checks
 ``eco_function.py``            new next-state functions of the changed
                                registers
 ``eco_liberty.py``             cell functions and netlists, read from Liberty

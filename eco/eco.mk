@@ -12,6 +12,7 @@ eco-source: $(ECO_SRC)/.patched
 # The committed rtl/, tb/ and model/ stay those of the base release. The
 # patches apply in name order to a copy, which every ECO step reads.
 $(ECO_SRC)/.patched: $(ECO_PATCHES) $(ECO_SOURCES) eco/eco.mk
+	@test -n "$(ECO_PATCHES)" || { echo "ECO: no patch in eco/, so there is no change to build"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests/cases
 	cp -r rtl tb model $(ECO_SRC)/
@@ -336,11 +337,11 @@ eco-base-case:
 # ============================================================================
 # Sign-off of the ECO
 # ============================================================================
-# The ECO layout, its own checks and cases, sign-off on its configuration,
-# the project's own checks on the ECO layout with the patched RTL, and the
-# hand-off views written from the ECO database and read back. The own
-# checks run the base bench, whose runs hold for both releases. A failure
-# of any fails the target, after all have run.
+# The ECO layout, its own checks and cases, sign-off on the configuration
+# that an ECO adds (ECO_CONFIG, with its frozen table), the project's own
+# checks on the ECO layout with the patched RTL, and the hand-off views
+# written from the ECO database and read back. A failure of any fails the
+# target, after all have run.
 ECO_SPEF = $(ECO_DIR)/timing/eco-SS-func.spef
 
 ECO_CHECK_VARS = CHECK_DB=$(ECO_DB) CHECK_SPEF=$(ECO_SPEF) CHECKS_BUILD=$(ECO_DIR)/checks \
@@ -357,10 +358,13 @@ eco-checks: $(ECO_REPORT)
 eco-handoff: $(ECO_REPORT)
 	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
 
+ECO_CONFIG ?= signoff/psw_eco.toml
+
 eco-signoff:
+	@test -s $(ECO_CONFIG) || { echo "ECO: no sign-off configuration $(ECO_CONFIG)"; exit 1; }
 	@status=0; \
 	 $(MAKE) --no-print-directory eco eco-check eco-check-case eco-base-case eco-bench || status=1; \
-	 signoff run signoff/psw_eco.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
+	 signoff run $(ECO_CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	 $(MAKE) --no-print-directory eco-checks || status=1; \
 	 $(MAKE) --no-print-directory eco-handoff || status=1; \
 	 exit $$status

@@ -1,12 +1,12 @@
 # ============================================================================
-# model.mk  Reference model, throughput estimate and bench cases
+# model.mk  Reference model, bench cases and bench runs
 # ============================================================================
 
 PYTHON      ?= python3
 MODEL_BUILD := build/model
 MODEL_CASES := tests/cases/model
 
-.PHONY: model-test model-throughput model-cases
+.PHONY: model-test model-throughput model-cases bench
 
 model-test:
 	$(PYTHON) -B -m unittest discover -s model -p 'test_*.py'
@@ -23,3 +23,36 @@ model-cases: model-test
 	    echo "model-cases: $(MODEL_CASES) differs from the committed files"; \
 	    exit 1; \
 	fi
+
+# ============================================================================
+# Bench runs
+# ============================================================================
+# Every run of the testbench on the RTL, sign-off's twelve and the second
+# random seed, four at a time with one thread each. A run passes only on a
+# last BENCH line of PASS.
+BENCH_DIR   := $(BUILD_DIR)/bench
+BENCH_RUNS  := workload idle index_stall packed_stall config segment repeat reset random random_seed2 \
+               cases masks masks_random
+BENCH_JOBS  ?= 4
+BENCH_RUN    = $(SIM_CMD) $(SIM_TOP) psw_tb tb/psw_tb*.sv $(RTL) tb/macros/*.sv tb/cells/*.sv
+
+bench: private NUM_CORES = 1
+bench:
+	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
+	@for run in $(BENCH_RUNS); do \
+	    case $$run in \
+	       *_seed*) echo "$$run +test=$${run%_seed*} +seed=$${run##*_seed}";; \
+	       *)       echo "$$run +test=$$run";; \
+	    esac; \
+	 done | xargs -P $(BENCH_JOBS) -L 1 sh -c 'timeout 1800 $(BENCH_RUN) "$$@" > $(BENCH_DIR)/$$0.log 2>&1; true'
+	@failed=""; \
+	 for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_DIR)/$$run.log; \
+	    if [ "$$(grep "^BENCH " $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" $$log; then \
+	        echo "bench: $$run PASS"; \
+	    else \
+	        grep -m 3 "^BENCH FAIL" $$log; echo "bench: $$run FAIL"; failed="$$failed $$run"; \
+	    fi; \
+	 done; \
+	 if [ -n "$$failed" ]; then echo "bench: FAIL:$$failed"; exit 1; fi; \
+	 echo "bench: PASS $(words $(BENCH_RUNS)) runs"
