@@ -376,7 +376,8 @@ the vertex input.
 Every port is registered at the pin except the two output ready inputs.
 The budgets inside the block follow from the external delays of the
 requirement, the 20 ps setup uncertainty and about 25 ps of flop setup
-time, as below.
+time, as below for the 1.45 GHz grade. Section 16.2 gives the port paths
+of the 1.6 GHz grade.
 
 =========================  ========  ==============================================  ===========
 Path                       External  Inside the block                                Budget (ps)
@@ -984,3 +985,228 @@ The RTL takes the mask at the pin registers of ``psw_input``: each entry
 stores lane ``l``'s bit as the AND of the mask bits 0 to ``l``. The
 entries' mask bits 1 to 3 are the only registers whose next state
 changes, and every later use of the mask sees the taken mask.
+
+16. 1.6 GHz Speed Grade
+=======================
+
+Release 2.0 closes the layout of release 1.3 at 625 ps (1.6 GHz) in the
+same outline, with the same pins, macro field and spare groups, and must
+still pass sign-off of the 1.45 GHz grade. The stream ports keep their
+external delays in ps. Every path inside the block thus loses 65 ps, and
+the clock, reset and scan ports, budgeted at half the period, lose
+32.5 ps. Timing is at SS with 5% OCV and the 10% derate on the SRAMs'
+typical-only views, and a figure of a path that starts or ends at an SRAM
+is an estimate. The layout of release 1.3 (r11) was timed again on its
+routed database with sign-off's SS parasitics, which gives sign-off's
+slacks within 0.7 ps. Trial T1 is the unchanged flow at 625 ps on the RTL
+of release 2.0, and trial T2 adds the change of section 16.3. Trial slacks
+are read with the flow's extraction after the routed repair and before the
+threshold swap (section 16.4).
+
+16.1 Internal Paths
+-------------------
+
+A path of the same layout keeps its delay and clock arrivals, so its
+budget at 625 ps is its delay plus its slack at 690 ps, less 65 ps. The
+flow closes a class when its delay is at most the budget less the 38 ps
+that the routed repair keeps for extraction differences (section 12). The
+worst path of each class in r11 and the worst slack of each class in the
+trials are given below.
+
+====================  ==================================================================================================  =====  =====  ======  =====  =====  =================
+Class                 Worst path of r11                                                                                   Delay  Slack  Budget  T1     T2     Closed by
+                                                                                                                          690    690    625     slack  slack
+====================  ==================================================================================================  =====  =====  ======  =====  =====  =================
+1 hash read, compare  ``u_hash.g_bank[1].u_bank.u_table.u_macro`` to ``u_hash.g_bank[1].u_bank.hit``                      548.1  49.8   532.9   34.2   69.5   sizing, threshold
+1 stage buffer read   ``u_stage_buffer.g_memory[7].u_memory.u_macro`` to ``u_stage_buffer.g_queue[3].entry_word[197]``    243.8  348.5  527.3   289.9  291.9  as placed
+1 index buffer read   ``u_index_builder.g_memory[3].u_memory.u_macro`` to ``u_index_builder.g_queue[1].entry_beat[107]``  354.2  223.8  513.0   217.9  240.7  as placed
+2 crossbar request    ``u_hash.queue_bank[1][3]`` to ``u_hash.g_bank[10].u_bank.h2_set[3]``                               573.5  46.9   555.4   36.3   26.8   sizing, threshold
+2 crossbar return     ``u_hash.g_bank[15].u_bank.hit`` to ``u_hash.g_outcome[20].stored_slot[3]``                         579.5  42.8   557.3   17.6   26.9   sizing, threshold
+2 insert, SRAM        ``u_hash.h5_bank[2][2]`` to ``u_hash.g_bank[15].u_bank.u_table.u_macro``                            532.0  43.8   510.8   34.8   37.6   sizing, threshold
+2 insert, valid bits  ``u_hash.h5_bank[0][3]`` to ``u_hash.g_bank[10].u_bank.g_valid[3].group_bits[48]``                  582.8  45.0   562.8   68.6   45.9   sizing, threshold
+3 packer offset loop  ``u_packer.sum_total[1]`` to ``u_packer.offset[7]``                                                 578.5  47.6   561.1   74.2   76.1   sizing, threshold
+4 delta coder         ``u_emitter.emit_position[26]`` to ``u_delta.code_width[7]``                                        580.3  41.6   556.9   4.4    18.2   sizing, threshold
+4 quantizers          ``u_input.configuration_exponent[0]`` to ``g_lane[1].u_quantizer.stage1_fixed[12]``                 572.5  38.0   545.5   6.2    18.6   sizing, threshold
+5 emitter             ``u_hash.result_mask[1]`` to ``u_emitter.emit_position[133]``                                       542.0  34.1   511.1   62.7   62.5   sizing, threshold
+====================  ==================================================================================================  =====  =====  ======  =====  =====  =================
+
+The SRAM read of the hash compare takes 239.8 ps (218 ps and the derate),
+which leaves 293.1 ps for the valid bit multiplexer, the 20-bit compare
+and the hit register, and trial T2 takes 227.8 ps there. Every class but
+the two buffer reads exceeds its budget in r11, by 15.2 to 30.9 ps,
+because r11 was repaired only to 38 ps at 690 ps and then swapped down to
+that margin. With the flow's extraction, its classes read +39.6 ps (delta
+coder) to +132.6 ps (packer offset loop) before the swap, and the emitter
+went from +111.0 to +38.1 ps, where its path holds an RVT ``AO32x1`` of
+94.3 ps.
+
+Every class is positive in both trials, and none needs an RTL change.
+Several fall short of the 38 ps margin because the routed repair stopped
+early. In trial T1 its setup steps changed no cell while the port path of
+section 16.3 failed. In trial T2 it resized 347 cells and stopped at
++11.6 ps, where a further step cost more area than its default trade-off
+allows, with 11,855 um2 of the core still free. At this grade the routed
+repair is allowed more area for each ps, and SLVT up to the share of
+section 16.4, to bring the crossbar, the delta coder and the quantizers
+from +18.2 to +26.9 ps up to the margin.
+
+16.2 Port Paths
+---------------
+
+The external delays leave 625 - 280 - 20 = 325 ps from the mean clock
+arrival on the vertex interface, 295 ps on the index stream and
+625 - 380 - 20 = 225 ps on the packed stream, less the setup of the
+capturing cell and the time by which its clock precedes the mean. The scan
+ports have 625 - 312.5 - 20 = 292.5 ps, ``rst_n`` a maximum delay of
+312.5 ps into the synchronizer, and ``clk`` carries no data path. A ready
+input into a clock gate's enable has the least room, because the gate is
+clocked ahead of its flops by the depth of their tree (110 to 130 ps in
+trial T1) and an ``ICGx2`` needs 52 ps of setup. The vertex inputs and
+``index_ready`` keep their gate enables, which their larger budgets carry.
+The port paths are given below.
+
+=======================  =========================================================================  =====  =====  ======  =====  =========
+Path                     Worst path of r11                                                          Delay  Slack  Budget  T2     Closed by
+                                                                                                    690    690    625     slack
+=======================  =========================================================================  =====  =====  ======  =====  =========
+vertex inputs            ``vertex_valid`` to the enable of ``u_input.g_entry[0].u_gate_entry``      122.6  42.4   100.0   36.2   sizing
+``vertex_ready``         ``u_input.vertex_ready`` to the pin                                        247.7  132.9  315.6   98.2   as placed
+``index_ready``          ``index_ready`` to the enable of ``u_index_builder.u_gate_output``         149.5  44.6   129.1   37.4   sizing
+index outputs            ``u_index_builder.index_valid`` to the pin                                 243.9  82.4   261.3   71.3   as placed
+``packed_ready``, gate   ``packed_ready`` to the enable of ``u_stage_buffer.u_gate_output``         87.5   41.7   64.2    none   RTL, 16.3
+``packed_ready``, loads  the 272 load selects of trial T2                                                                 12.8   RTL, 16.3
+packed outputs           ``u_stage_buffer.packed_data[32]`` to the pin                              203.0  35.0   173.0   33.8   sizing
+scan inputs              ``scan_in[2]`` to ``g_lane[2].u_position_buffer.g_bank[0].hold_data[46]``  179.9  78.9   226.3   77.5   as placed
+``scan_out``             ``u_input.issue_position[107]`` to ``scan_out[2]``                         267.7  28.5   263.7   32.7   sizing
+``rst_n``                ``rst_n`` to ``u_sync.stage1``                                             31.1   277.4  276.0   257.9  as placed
+=======================  =========================================================================  =====  =====  ======  =====  =========
+
+16.3 RTL Change of the Stage Buffer
+-----------------------------------
+
+In trial T1 ``packed_ready`` reached the enable of
+``u_stage_buffer.u_gate_output``, whose clock pin is reached 182 ps after
+the edge while its 256 flops are clocked at about 300 ps. That left
+42.7 ps for the pin, the input buffer, an inverter, an ``AOI21x1`` and a
+buffer, which took 67.7 ps. The flow's routed report read -33.2 ps
+(-25.0 ps with the constraints read again on the routed tree). No sizing
+mends it, since the gate is early by the delay of the tree that it drives.
+
+Both gates of the output register therefore open whenever a word waits
+(``queue_nonempty``), and the load term, which holds ``packed_ready``,
+selects at the flops' inputs. ``u_gate_output`` clocks the 256 data flops
+and ``u_gate_position`` the output position, the header pointer and the
+header flag. The function is unchanged, because a load implies a waiting
+word. The hash unit and its five-cycle window are not touched, no cycle is
+added, and the change must pass the locked testbench. It costs a load
+multiplexer at each of the 256 + 16 flops (71,694 cells after synthesis in
+trial T2, against 70,827 in trial T1). These flops are also clocked in
+every cycle in which a word waits while the stream stalls, which neither
+the ``idle`` nor the ``workload`` run contains.
+
+In trial T2 the path from ``packed_ready`` to the 272 load selects is the
+worst of the layout: +11.6 ps at placement, +12.8 ps after the routed
+repair and -2.8 ps in the flow's final report (TNS -85.0 ps). Of its
+budget of 172.3 ps it takes 159.5 ps: 26.3 ps in the pin and input buffer,
+19.1 ps in the load term (``OAI21x1``), 82.7 ps in four stages of the
+select tree, which runs from the pin at the south end of the east edge
+along the 191 um of data pins, and 31.4 ps in the ``AO22x1`` multiplexer.
+It must lose 25.2 ps to meet the routed margin. The load term is therefore
+written with ``packed_ready`` as the last select, between the next word
+and a value that registers alone choose (the held word while
+``packed_valid`` is 1, else the next word). That takes the 19.1 ps stage
+off the port path, and the select tree is sized for the other 6.1 ps. The
+placed report of the next trial must show that synthesis kept this
+structure.
+
+16.4 Threshold Flavours
+-----------------------
+
+The SLVT share of the own check and the cell leakage at SS of the flow's
+report are given below, before and after the threshold swap.
+
+======  ===========  ==========  ==============  =============
+Layout  SLVT before  SLVT after  Leakage before  Leakage after
+======  ===========  ==========  ==============  =============
+r11     21.63%       9.09%       2.022 mW        0.890 mW
+T1      29.43%       17.02%      2.432 mW        1.340 mW
+T2      25.83%       14.72%      2.318 mW        1.257 mW
+======  ===========  ==========  ==============  =============
+
+The plan aims at no more than 30% SLVT before the swap, so that the limit
+of 35% holds even if the swap changes nothing, and about 15% after it.
+After the swap, trial T2 leaks 0.37 mW more than r11 at SS. The floor of
+the swap is the lesser of 38 ps and the worst slack it starts from. In
+trial T1, which started at -33.2 ps, it took TNS from -33.2 to
+-21,992.8 ps, and in trial T2 it left most internal classes at +11.2 to
++11.6 ps. The swap therefore stops on a layout whose routed slack is under
+the margin.
+
+16.5 Hold and Clock Tree
+------------------------
+
+Hold does not depend on the period. The routed repair mends hold in each
+round after the setup steps that add SLVT cells, and the swap only slows
+cells. Trial T2 reads +10.0 ps of hold after the routed repair, against
++9.6 ps at FF at sign-off of r11. Its hold cells take 3.67% of the cell
+area (2.04% at SRAM inputs, 0.08% on scan paths, 1.55% at other flops),
+against 2.54% in r11, which leaves 3.3 points to the limit of 7%.
+
+The tree, its gates and the builder's settings stay those of section 6.3.
+The own clock report and the largest slews at inputs on clock nets at SS,
+on the final layouts, are given below.
+
+=========================================  ===============  ===============
+Figure                                     r11              T2
+=========================================  ===============  ===============
+insertion and skew, SS                     319.7, 44.5 ps   325.2, 51.4 ps
+insertion and skew, FF                     193.7, 30.9 ps   194.3, 32.0 ps
+SRAM clock pins against the flop mean, SS  -17.0 to 9.0 ps  -18.8 to 5.1 ps
+slew at flop and SRAM clock pins           50.9, 31.1 ps    51.8, 31.4 ps
+slew at gate clock pins and buffer inputs  79.9, 82.2 ps    80.9, 83.9 ps
+=========================================  ===============  ===============
+
+Insertion keeps 54.8 ps to its limit of 380 ps and skew 8.6 ps to its
+limit of 60 ps. The constraints set no slew limit on clock paths, and the
+tree keeps its aim of about 50 ps at the register clock pins.
+
+16.6 Power and IR Drop
+----------------------
+
+The power at 1.6 GHz is estimated below from the own idle-power check and
+sign-off's IR analysis of r11. Switching and internal power are scaled by
+690 / 625, and cell leakage by the ratio of trial T2 to r11 after the swap
+(1.41). The SRAMs enter the IR analysis with 54.1 mW from their Liberty at
+TT, scaled in the same way, and with 2 mW each on top, which stay. The
+drops are scaled by the total power, and would be 1.62% and 1.23% if
+scaled by the whole 690 / 625. With the leakage of trial T2 before the
+swap the idle ratio at SS would be 10.18%.
+
+===============================  ===============  =================
+Figure                           r11, 1.45 GHz    Estimate, 1.6 GHz
+===============================  ===============  =================
+full-load cell power, TT and SS  36.15, 30.03 mW  39.95, 33.47 mW
+idle cell power, TT              1.11 mW, 3.06%   1.26 mW, 3.16%
+idle cell power, SS              1.81 mW, 6.02%   2.31 mW, 6.91%
+power in the IR analysis         161.8 mW         170.7 mW
+static drop, VSS and VDD         1.47%, 1.11%     1.55%, 1.17%
+===============================  ===============  =================
+
+Both ratios stay under the limit of 15%, and both rails under 3%.
+
+16.7 Floorplan
+--------------
+
+The outline, the pins and the spare plan of section 15 stay, and so does
+the macro placement. In trial T2 the paths out of the SRAMs keep +69.5 ps
+or more and the paths into them +23.6 ps or more (a position buffer
+address). The wires between cells take 12.1 to 51.3 ps of the crossbar and
+insert paths, and the only failing paths lie at the packed pins.
+
+16.8 Status
+-----------
+
+Trial T2 is not closed, since its load selects miss the routed margin and
+the swap then took the layout to -2.8 ps. Sign-off of either grade has not
+been run on a layout at 625 ps, nor the testbench on the RTL of trial T2,
+nor the own idle-power check at 1.6 GHz.
