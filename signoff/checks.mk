@@ -37,6 +37,7 @@ SLVT_SHARE_PCT        := 35
 HOLD_AREA_PCT         := 7
 INSERTION_PS          := 380
 SKEW_PS               := 60
+CLOCK_SLEW_PS         := 100
 IDLE_RATIO_PCT        := 15
 SRAM_CLOCK_PINS       := 36
 
@@ -158,18 +159,31 @@ check-scan-shift:
 # ============================================================================
 CLOCK_DIR    = $(CHECKS_BUILD)/clock_report
 CLOCK_TABLE  = $(CLOCK_DIR)/psw_clock.txt
+CLOCK_MODES := func shift
+CLOCK_SDC_func  = $(CHECK_SDC)
+CLOCK_SDC_shift = constraints/psw_shift.sdc
+
+# Insertion and skew are read once per corner in the functional mode, since
+# they do not depend on the period. The slew is read in both modes.
+clock_session = CORNER=$(1) STAGE_DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) SDC="$(2)" LIB_DIR=$(LIB_DIR) \
+                MACROS="$(MACROS)" PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_RUN) $(PNR_CMD)
 
 check-clock-report:
 	@$(call prepare,clock_report)
 	@for corner in SS FF TT; do \
-	    CORNER=$$corner STAGE_DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) SDC=$(CHECK_SDC) LIB_DIR=$(LIB_DIR) \
-	    MACROS="$(MACROS)" PLATFORM_DIR=$(PLATFORM_DIR) OUTPUT=$(CLOCK_DIR)/$$corner.tsv \
-	    $(CHECK_RUN) $(PNR_CMD) signoff/checks/clock_latency.tcl > $(CLOCK_DIR)/$$corner.log 2>&1 || true; \
+	    OUTPUT=$(CLOCK_DIR)/$$corner.tsv $(call clock_session,$$corner,$(CLOCK_SDC_func)) \
+	        signoff/checks/clock_latency.tcl > $(CLOCK_DIR)/$$corner.log 2>&1 || true; \
+	    $(foreach mode,$(CLOCK_MODES), \
+	    OUTPUT=$(CLOCK_DIR)/slew_$(mode)_$$corner.tsv $(call clock_session,$$corner,$(CLOCK_SDC_$(mode))) \
+	        signoff/checks/clock_slew.tcl > $(CLOCK_DIR)/slew_$(mode)_$$corner.log 2>&1 || true;) \
 	 done
 	@python3 signoff/checks/clock_report.py --stage $(CHECK_STAGE) --insertion-ps $(INSERTION_PS) \
-	    --skew-ps $(SKEW_PS) --srams $(SRAM_CLOCK_PINS) --table $(CLOCK_TABLE) --run "$(LAYOUT_RUN)" \
+	    --skew-ps $(SKEW_PS) --slew-ps $(CLOCK_SLEW_PS) --srams $(SRAM_CLOCK_PINS) --table $(CLOCK_TABLE) \
+	    --run "$(LAYOUT_RUN)" $(foreach mode,$(CLOCK_MODES),$(foreach corner,SS FF TT, \
+	    --slews $(mode)/$(corner)=$(CLOCK_DIR)/slew_$(mode)_$(corner).tsv)) \
 	    SS=$(CLOCK_DIR)/SS.tsv FF=$(CLOCK_DIR)/FF.tsv TT=$(CLOCK_DIR)/TT.tsv > $(CLOCK_DIR)/clock_report.log 2>&1 || true
-	$(call verdict,clock_report,$(INSERTION_PS)ps/$(SKEW_PS)ps)
+	@grep -h "^ITEM " $(CLOCK_DIR)/clock_report.log || true
+	$(call verdict,clock_report,$(INSERTION_PS)ps/$(SKEW_PS)ps/$(CLOCK_SLEW_PS)ps)
 
 # The hand-off copy of the table, committed with the run that made it
 LAYOUT_RUN   ?= commit $(shell git rev-parse --short HEAD 2>/dev/null)
@@ -329,6 +343,32 @@ check-unit-gates-one: $(UNIT_GATE_CASE_DIR).rtl
 $(CHECKS_BUILD)/cases/%.odb: tests/cases/checks/%.tcl FORCE
 	@mkdir -p $(@D)
 	STAGE_DB=$(CASE_DB) OUTPUT=$@ $(CHECK_RUN) $(PNR_CMD) $< > $(@:.odb=.log) 2>&1 || (tail -5 $(@:.odb=.log); exit 1)
+
+# Each clock case counts as caught only when its own item of the clock
+# report fails on the copy and passes on the layout.
+CLOCK_CASES    = clock_late_sram:insertion clock_weak_leaf:slew
+CLOCK_CASE_DIR = $(CHECKS_BUILD)/cases
+
+.PHONY: check-clock-cases
+check-clock-cases: $(foreach pair,$(CLOCK_CASES),$(CLOCK_CASE_DIR)/$(firstword $(subst :, ,$(pair))).odb)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-report \
+	    > $(CLOCK_CASE_DIR)/clock_layout.txt 2>&1 || true
+	@failed=0; \
+	 for pair in $(CLOCK_CASES); do \
+	    case=$${pair%%:*}; item=$${pair##*:}; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-report \
+	        CHECK_DB=$(CLOCK_CASE_DIR)/$$case.odb CHECKS_BUILD=$(CLOCK_CASE_DIR)/$$case.check \
+	        > $(CLOCK_CASE_DIR)/$$case.txt 2>&1; \
+	    line=$$(grep -h "^ITEM $$item FAIL " $(CLOCK_CASE_DIR)/$$case.check/clock_report/clock_report.log); \
+	    if [ -n "$$line" ] && grep -qs "^ITEM $$item PASS " $(CLOCK_DIR)/clock_report.log; then \
+	        echo "CASE $$case caught: $$line"; \
+	    else \
+	        grep -h "^ITEM $$item " $(CLOCK_DIR)/clock_report.log || tail -5 $(CLOCK_CASE_DIR)/clock_layout.txt; \
+	        echo "CASE $$case not caught: $${line:-$$(tail -1 $(CLOCK_CASE_DIR)/$$case.txt)}"; failed=1; \
+	    fi; \
+	 done; \
+	 if [ $$failed = 0 ]; then echo "CHECK clock_cases PASS $(words $(CLOCK_CASES)) cases"; \
+	 else echo "CHECK clock_cases FAIL"; exit 1; fi
 
 # The lost-edge case needs a netlist of its patched RTL, synthesized as the
 # flow does. It is caught only when the check fails with lost edges, so a
