@@ -228,8 +228,30 @@ IDLE_TEST     ?= idle
 WORKLOAD_TEST ?= workload
 SAIF_SCOPE    := psw_tb/dut
 
+# The same activity is priced at each speed grade, with the grade's own
+# constraints, and the check passes only when every grade does. The
+# simulation has no delays, so its period sets only the time scale of the
+# activity, which the power script moves to the grade's period.
+IDLE_GRADES         := 1600 1450
+IDLE_SDC_1600        = $(CHECK_SDC)
+IDLE_SDC_1450        = constraints/psw_grade_1450.sdc $(CHECK_SDC)
+IDLE_SIM_PERIOD_NS  := 0.69
+
 bench_run = $(CHECK_RUN) $(SIM_CMD) $(SIM_NETLIST) $(SIM_TOP) psw_tb $(BENCH_FILES) \
-            $(IDLE_DIR)/netlist.v $(IDLE_DIR)/cell_models.v $(MACRO_MODELS) +test=$(1)
+            $(IDLE_DIR)/netlist.v $(IDLE_DIR)/cell_models.v $(MACRO_MODELS) +test=$(1) +period_ns=$(IDLE_SIM_PERIOD_NS)
+
+idle_grade = mkdir -p $(IDLE_DIR)/$(1); \
+             STAGE_DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) SDC="$(IDLE_SDC_$(1))" LIB_DIR=$(LIB_DIR) MACROS="$(MACROS)" \
+             PLATFORM_DIR=$(PLATFORM_DIR) SAIF_SCOPE=$(SAIF_SCOPE) IDLE_SAIF=$(IDLE_DIR)/idle.saif \
+             WORKLOAD_SAIF=$(IDLE_DIR)/workload.saif SIM_PERIOD_NS=$(IDLE_SIM_PERIOD_NS) SAIF_DIR=$(IDLE_DIR)/$(1) \
+             IDLE_RATIO_PCT=$(IDLE_RATIO_PCT) $(CHECK_RUN) $(PNR_CMD) signoff/checks/idle_power.tcl
+
+# One line for all grades, with the largest ratio first
+idle_verdict = awk -v grades=$(words $(IDLE_GRADES)) -v limit=$(IDLE_RATIO_PCT) \
+    '$$1 == "GRADE" { found++; failed += $$3 != "PASS"; if ($$4 > worst) worst = $$4; \
+                      figures = figures ", grade " $$2 " " $$6 " " $$7 " " $$8 " " $$9 } \
+     END { if (found) printf "CHECK idle_power %s %.2f %s%s\n", \
+                             found == grades && !failed ? "PASS" : "FAIL", worst, limit, figures }'
 
 check-idle-power:
 	@$(call prepare,idle_power)
@@ -246,26 +268,25 @@ check-idle-power:
 	@for run in idle workload; do \
 	    grep -qs "^BENCH PASS" $(IDLE_DIR)/$${run}_bench.log || echo "the $$run run on the netlist did not pass"; \
 	 done > $(IDLE_DIR)/idle_power.log
-	@test -s $(IDLE_DIR)/idle_power.log || \
-	 STAGE_DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) SDC=$(CHECK_SDC) LIB_DIR=$(LIB_DIR) MACROS="$(MACROS)" \
-	    PLATFORM_DIR=$(PLATFORM_DIR) SAIF_SCOPE=$(SAIF_SCOPE) IDLE_SAIF=$(IDLE_DIR)/idle.saif \
-	    WORKLOAD_SAIF=$(IDLE_DIR)/workload.saif IDLE_RATIO_PCT=$(IDLE_RATIO_PCT) \
-	    $(CHECK_RUN) $(PNR_CMD) signoff/checks/idle_power.tcl >> $(IDLE_DIR)/idle_power.log 2>&1 || true
+	@test -s $(IDLE_DIR)/idle_power.log || { \
+	 $(foreach grade,$(IDLE_GRADES),$(call idle_grade,$(grade)) >> $(IDLE_DIR)/idle_power.log 2>&1;) } || true
+	@line=$$($(idle_verdict) $(IDLE_DIR)/idle_power.log); echo "$$line" >> $(IDLE_DIR)/idle_power.log
 	$(call verdict,idle_power,$(IDLE_RATIO_PCT))
 
 # Standard-cell power by group, on the activity that the idle-power check
-# recorded, so that check runs first
-POWER_DIR = $(CHECKS_BUILD)/power_groups
+# recorded for the default grade, so that check runs first
+POWER_DIR   = $(CHECKS_BUILD)/power_groups
+POWER_GRADE = $(firstword $(IDLE_GRADES))
 
 .PHONY: power-groups
 power-groups: private NUM_CORES = $(CHECK_THREADS)
 power-groups:
 	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
-	@test -s $(IDLE_DIR)/idle.saif && test -s $(IDLE_DIR)/workload.saif || \
-	    (echo "no activity in $(IDLE_DIR): run make check-idle-power first"; exit 1)
-	STAGE_DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) SDC=$(CHECK_SDC) LIB_DIR=$(LIB_DIR) MACROS="$(MACROS)" \
-	    PLATFORM_DIR=$(PLATFORM_DIR) SAIF_SCOPE=$(SAIF_SCOPE) IDLE_SAIF=$(IDLE_DIR)/idle.saif \
-	    WORKLOAD_SAIF=$(IDLE_DIR)/workload.saif \
+	@test -s $(IDLE_DIR)/$(POWER_GRADE)/idle.saif && test -s $(IDLE_DIR)/$(POWER_GRADE)/workload.saif || \
+	    (echo "no activity in $(IDLE_DIR)/$(POWER_GRADE): run make check-idle-power first"; exit 1)
+	STAGE_DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) SDC="$(IDLE_SDC_$(POWER_GRADE))" LIB_DIR=$(LIB_DIR) MACROS="$(MACROS)" \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SAIF_SCOPE=$(SAIF_SCOPE) IDLE_SAIF=$(IDLE_DIR)/$(POWER_GRADE)/idle.saif \
+	    WORKLOAD_SAIF=$(IDLE_DIR)/$(POWER_GRADE)/workload.saif \
 	    $(CHECK_RUN) $(PNR_CMD) signoff/checks/power_groups.tcl > $(POWER_DIR)/power_groups.log 2>&1 || \
 	    (tail -5 $(POWER_DIR)/power_groups.log; exit 1)
 	@sed -n '/ run, /,/^POWER GROUPS/p' $(POWER_DIR)/power_groups.log

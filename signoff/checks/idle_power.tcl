@@ -15,7 +15,14 @@ foreach corner $corners {
     }
 }
 read_db $::env(STAGE_DB)
-read_sdc $::env(SDC)
+foreach sdc $::env(SDC) {
+    read_sdc $sdc
+}
+if {![info exists psw_grade]} {
+    error "no speed grade in $::env(SDC)"
+}
+set period [get_property [get_clocks clk] period]
+puts "grade $psw_grade, clk period $period ps"
 
 # Extracted parasitics of the routed layout, else an estimate
 if {$::env(SPEF) ne ""} {
@@ -50,12 +57,23 @@ proc cell_power_mw {corner} {
          [expr {1000.0 * ($leakage(Total) - $leakage(Macro) - $leakage(Pad))}]
 }
 
+# The timer takes the clock pins' activity from the period of the
+# constraints and every other pin's from the activity file. Both runs were
+# simulated at SIM_PERIOD_NS, so their times are scaled to this grade's
+# period first.
+set simulated [expr {1000.0 * $::env(SIM_PERIOD_NS)}]
+foreach run {workload idle} {
+    set saif($run) $::env(SAIF_DIR)/$run.saif
+    puts [exec python3 [file join [file dirname [info script]] saif_period.py] --from-ps $simulated \
+              --to-ps $period $::env([string toupper $run]_SAIF) $saif($run)]
+}
+
 # Every pin must take its activity from the workload run. A pin left out
 # of the idle run would keep the workload's activity, so that run must
 # annotate exactly as many pins.
 set failures {}
 foreach run {workload idle} {
-    set message [captured "read_saif -scope $::env(SAIF_SCOPE) $::env([string toupper $run]_SAIF)"]
+    set message [captured "read_saif -scope $::env(SAIF_SCOPE) $saif($run)"]
     if {![regexp {Annotated ([0-9]+) pin} $message -> annotated($run)]} {
         set annotated($run) 0
     }
@@ -74,18 +92,20 @@ puts "$annotated(workload) pins annotated by each run"
 
 set limit $::env(IDLE_RATIO_PCT)
 set worst 0.0
-puts [format "%-8s %14s %12s %14s %10s" corner "workload mW" "idle mW" "idle leak mW" "ratio %"]
+set ratios {}
+puts [format "%-6s %-8s %14s %12s %14s %10s" grade corner "workload mW" "idle mW" "idle leak mW" "ratio %"]
 foreach corner $corners {
     lassign $power(workload,$corner) workload
     lassign $power(idle,$corner) idle idle_leakage
     set ratio [expr {100.0 * $idle / $workload}]
     set worst [expr {max($worst, $ratio)}]
-    puts [format "%-8s %14.3f %12.3f %14.3f %10.2f" $corner $workload $idle $idle_leakage $ratio]
+    lappend ratios $corner [format "%.2f" $ratio]
+    puts [format "%-6s %-8s %14.3f %12.3f %14.3f %10.2f" $psw_grade $corner $workload $idle $idle_leakage $ratio]
 }
 
 foreach failure $failures {
     puts $failure
 }
 set verdict [expr {$worst <= $limit && ![llength $failures] ? "PASS" : "FAIL"}]
-puts [format "CHECK idle_power %s %.2f %s" $verdict $worst $limit]
+puts [format "GRADE %s %s %.2f %s %s" $psw_grade $verdict $worst $limit $ratios]
 exit [expr {$verdict ne "PASS"}]

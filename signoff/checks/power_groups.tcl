@@ -14,7 +14,9 @@ foreach corner $corners {
     }
 }
 read_db $::env(STAGE_DB)
-read_sdc $::env(SDC)
+foreach sdc $::env(SDC) {
+    read_sdc $sdc
+}
 
 if {$::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
