@@ -20,8 +20,13 @@ HANDOFF_MODES     := func shift
 # their mode (psw_shift_SS.lib).
 MODEL_TAGS     = $(MODEL_CORNERS) $(MODEL_CORNERS:%=shift_%)
 
+# The functional constraints of the default 1.6 GHz grade keep their
+# release name, and those of the 1.45 GHz grade carry it.
+GRADE_1450_SDC = constraints/psw_grade_1450.sdc constraints/psw_func.sdc
+
 HANDOFF_VIEWS  = $(addprefix $(HANDOFF_DIR)/,psw.gds psw.lef psw.v psw_physical.v \
-                   $(MODEL_TAGS:%=psw_%.lib) $(SPEF_CORNERS:%=psw_%.spef) $(HANDOFF_MODES:%=psw_%.sdc))
+                   $(MODEL_TAGS:%=psw_%.lib) $(SPEF_CORNERS:%=psw_%.spef) $(HANDOFF_MODES:%=psw_%.sdc) \
+                   psw_func_1450.sdc)
 MODEL_REPORTS  = $(MODEL_TAGS:%=$(HANDOFF_DIR)/model_compare_%.txt)
 
 $(HANDOFF_DIR)/%: private NUM_CORES = $(HANDOFF_THREADS)
@@ -55,7 +60,7 @@ define view_run
 endef
 
 # Libraries of one corner, the extracted layout and one mode's constraints
-session = CORNER=$(1) SPEF=$(2) SDC=$(3) STAGE_DB=$(HANDOFF_DB) LIB_DIR=$(LIB_DIR) MACROS="$(MACROS)"
+session = CORNER=$(1) SPEF=$(2) SDC="$(3)" STAGE_DB=$(HANDOFF_DB) LIB_DIR=$(LIB_DIR) MACROS="$(MACROS)"
 
 # ============================================================================
 # Layout
@@ -93,6 +98,10 @@ $(HANDOFF_DIR)/psw_%.spef: $(HANDOFF_DB) flow/handoff_extract.tcl
 $(HANDOFF_DIR)/psw_%.sdc: constraints/psw_%.sdc $(HANDOFF_DIR)/psw_SS.spef $(HANDOFF_DB) \
                           flow/handoff_session.tcl flow/handoff_sdc.tcl
 	$(call view_run,$(call session,SS,$(HANDOFF_DIR)/psw_SS.spef,$<) OUTPUT_SDC=$@,flow/handoff_sdc.tcl)
+
+$(HANDOFF_DIR)/psw_func_1450.sdc: $(GRADE_1450_SDC) $(HANDOFF_DIR)/psw_SS.spef $(HANDOFF_DB) \
+                                  flow/handoff_session.tcl flow/handoff_sdc.tcl
+	$(call view_run,$(call session,SS,$(HANDOFF_DIR)/psw_SS.spef,$(GRADE_1450_SDC)) OUTPUT_SDC=$@,flow/handoff_sdc.tcl)
 
 # ============================================================================
 # Timing model
@@ -194,29 +203,36 @@ check-model-case: $(MODEL_REPORTS) $(MODEL_TAGS:%=$(HANDOFF_WORK)/psw_%_tool.lib
 # Reset constraint of the top
 # ============================================================================
 # A top holding the block's model takes the reset constraint of the
-# integration notes, and the bound must end at the block's pin. The case
-# leaves the model's setup arc on rst_n in place, which moves the bound.
-RESET_TOP_DIR = $(HANDOFF_DIR)/reset_top
-RESET_BOUND_PS = 345
+# integration notes at each grade, and the bound must end at the block's pin
+# at the bound of the grade's hand-off constraints. The models serve both
+# grades. The case leaves the model's setup arc on rst_n in place, which
+# moves the bound.
+RESET_TOP_DIR  = $(HANDOFF_DIR)/reset_top
+RESET_GRADES  := 1600 1450
+RESET_TOP_1600 = tests/cases/checks/reset_top.sdc
+RESET_TOP_1450 = tests/cases/checks/reset_top_1450.sdc
+RESET_SDC_1600 = $(HANDOFF_DIR)/psw_func.sdc
+RESET_SDC_1450 = $(HANDOFF_DIR)/psw_func_1450.sdc
 reset_check = MODEL_LIB=$(HANDOFF_DIR)/psw_$(1).lib TOP_NETLIST=tests/cases/checks/reset_top.v TOP_SDC=$(2) \
-              RESET_BOUND_PS=$(RESET_BOUND_PS) $(HANDOFF_RUN) $(PNR_CMD) flow/check_reset_constraint.tcl
+              BLOCK_SDC=$(3) $(HANDOFF_RUN) $(PNR_CMD) flow/check_reset_constraint.tcl
 
 .PHONY: check-reset-constraint check-reset-constraint-case
 
 check-reset-constraint: private NUM_CORES = 1
-check-reset-constraint: $(MODEL_CORNERS:%=$(HANDOFF_DIR)/psw_%.lib)
+check-reset-constraint: $(MODEL_CORNERS:%=$(HANDOFF_DIR)/psw_%.lib) $(foreach grade,$(RESET_GRADES),$(RESET_SDC_$(grade)))
 	@mkdir -p $(RESET_TOP_DIR)
 	@result=0; \
-	 $(foreach corner,$(MODEL_CORNERS), \
-	    $(call reset_check,$(corner),tests/cases/checks/reset_top.sdc) > $(RESET_TOP_DIR)/$(corner).log 2>&1 || result=1; \
-	    grep -h "^CHECK reset_constraint " $(RESET_TOP_DIR)/$(corner).log || { tail -5 $(RESET_TOP_DIR)/$(corner).log; result=1; };) \
+	 $(foreach grade,$(RESET_GRADES),$(foreach corner,$(MODEL_CORNERS), \
+	    log=$(RESET_TOP_DIR)/$(corner)_$(grade).log; \
+	    $(call reset_check,$(corner),$(RESET_TOP_$(grade)),$(RESET_SDC_$(grade))) > $$log 2>&1 || result=1; \
+	    grep -h "^CHECK reset_constraint " $$log || { tail -5 $$log; result=1; };)) \
 	 exit $$result
 
 check-reset-constraint-case: private NUM_CORES = 1
-check-reset-constraint-case: $(HANDOFF_DIR)/psw_SS.lib
+check-reset-constraint-case: $(HANDOFF_DIR)/psw_SS.lib $(RESET_SDC_1600)
 	@mkdir -p $(RESET_TOP_DIR)
-	@sed '/set_disable_timing/d' tests/cases/checks/reset_top.sdc > $(RESET_TOP_DIR)/arc_kept.sdc
-	@$(call reset_check,SS,$(RESET_TOP_DIR)/arc_kept.sdc) > $(RESET_TOP_DIR)/arc_kept.log 2>&1; \
+	@sed '/set_disable_timing/d' $(RESET_TOP_1600) > $(RESET_TOP_DIR)/arc_kept.sdc
+	@$(call reset_check,SS,$(RESET_TOP_DIR)/arc_kept.sdc,$(RESET_SDC_1600)) > $(RESET_TOP_DIR)/arc_kept.log 2>&1; \
 	 status=$$?; \
 	 line=$$(grep -h "^CHECK reset_constraint " $(RESET_TOP_DIR)/arc_kept.log); \
 	 case "$$status $$line" in \

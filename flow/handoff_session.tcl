@@ -15,5 +15,7 @@ read_spef $::env(SPEF)
 
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+foreach sdc $::env(SDC) {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]

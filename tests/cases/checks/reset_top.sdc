@@ -1,7 +1,7 @@
 # ============================================================================
-# reset_top.sdc  Reset constraint of the block instance, func mode, ps
+# reset_top.sdc  Reset constraint of the block, func mode, 1.6 GHz
 # ============================================================================
-create_clock -name clk -period 690 [get_ports clk]
+create_clock -name clk -period 625 [get_ports clk]
 set_propagated_clock [get_clocks clk]
 
 # ============================================================================
@@ -13,4 +13,4 @@ set_propagated_clock [get_clocks clk]
 # and the bound ends at the pin.
 set_false_path -hold -to [get_pins u_psw/rst_n]
 set_disable_timing -from clk -to rst_n [get_cells u_psw]
-set_max_delay 345 -ignore_clock_latency -to [get_pins u_psw/rst_n]
+set_max_delay 312.5 -ignore_clock_latency -to [get_pins u_psw/rst_n]
