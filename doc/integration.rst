@@ -9,7 +9,8 @@ Hollandite-PSW Integration Notes
 
 ``psw`` is one flat hard block with one clock, ``clk``, and one reset,
 ``rst_n``. It is delivered as GDS, a LEF abstract, Liberty timing views
-of both modes, a gate-level netlist, SPEF and the SDC of both modes. The port formats and
+of both modes, a gate-level netlist, SPEF and the SDC of both modes, the
+functional one at each speed grade. The port formats and
 the protocol are given in the Hollandite-PSW Interface document, and the
 targets and budgets in the Hollandite-PSW Specification.
 
@@ -167,7 +168,20 @@ File                       Corner     Mode         Made by                      
 ``psw_FF.spef``
 ``psw_func.sdc``,          SS         ``func``,    constraints of the mode, written     0.4 MB    nothing
 ``psw_shift.sdc``                     ``shift``    as read after the tree               each
+``psw_func_1450.sdc``      SS         ``func``     as ``psw_func.sdc``, at the          0.5 MB    nothing
+                                                   1.45 GHz grade
 =========================  =========  ===========  ===================================  ========  ===================================
+
+``psw_func.sdc`` holds the 1.6 GHz grade (625 ps) and
+``psw_func_1450.sdc`` the 1.45 GHz grade (690 ps). The two differ only
+in the clock period and in the budgets of the reset and scan ports, which
+are half the period. The Liberty models are written from the 1.6 GHz
+constraints and serve both grades, because none of their arcs depends on
+the period. On release 1.3's layout (r11) the SS model written from the
+1.45 GHz constraints differed from the 1.6 GHz one only in the name of
+the constraints file in its header comment, and ``psw_func_1450.sdc``
+equals the ``psw_func.sdc`` of release 1.3. The size given for
+``psw_func_1450.sdc`` is that of r11.
 
 7.1 LEF Abstract
 ----------------
@@ -296,19 +310,23 @@ The models time ``rst_n`` as a setup check against ``clk``, since a
 Liberty arc cannot hold the ``set_max_delay`` bound of the block's
 constraints, and that arc already subtracts the block's clock insertion.
 Inside the block the path from the pin to the synchronizer's first stage
-takes 67.5 ps of the 345 ps bound at SS (33.9 ps at FF). The top disables
-the model's arc and bounds its own wire to the pin with the port budget
-of the reset, 345 ps in the ``func`` mode and 2,000 ps in the ``shift``
-mode, from a driver at least as strong as ``BUFx4``::
+takes 67.5 ps at SS (33.9 ps at FF). The top disables the model's arc
+and bounds its own wire to the pin with the port budget of the reset,
+half the period in the ``func`` mode (312.5 ps at 1.6 GHz and 345 ps at
+1.45 GHz) and 2,000 ps in the ``shift`` mode, from a driver at least as
+strong as ``BUFx4``. The lines of the 1.6 GHz grade are::
 
    set_false_path -hold -to [get_pins u_psw/rst_n]
    set_disable_timing -from clk -to rst_n [get_cells u_psw]
-   set_max_delay 345 -ignore_clock_latency -to [get_pins u_psw/rst_n]
+   set_max_delay 312.5 -ignore_clock_latency -to [get_pins u_psw/rst_n]
 
 ``make check-reset-constraint`` builds a top that holds the block's
-model, applies these lines and reads the bound as 345.00 ps at the pin
-at SS and at FF. With the model's arc left in place the bound reads
-517.31 ps at SS, 172 ps looser than meant.
+model and applies these lines at each grade, with the top's clock at the
+grade's period. It passes when the bound at the pin equals the bound on
+``rst_n`` in that grade's hand-off constraints. On release 1.3's layout
+it read 312.50 ps at 1.6 GHz and 345.00 ps at 1.45 GHz, at SS and at FF.
+With the model's arc left in place the bound reads 475.18 ps at SS at
+1.6 GHz, 163 ps looser than meant.
 
 No port path starts or ends at an SRAM. The SRAM macros have a typical
 view only, so the clock figures of the models (insertion delay and

@@ -447,7 +447,35 @@ The insertion and skew of the release layout at SS are 322.4 ps and
 43.2 ps, and at FF 191.7 ps and 27.5 ps, over every flop and SRAM clock
 pin (r09). The aim of at most 340 ps of insertion and 45 ps of skew at SS
 is met. The insertion was split against the plan's budget only on the
-single-level tree of r04, where the mean flop took 275 ps.
+single-level tree of r04, where the mean flop took 275 ps. Insertion and
+skew do not depend on the clock period, so ``make check-clock-report``
+reads them once, in the ``func`` mode, for both speed grades.
+
+The slew at every pin of the tree must not exceed 100 ps at any corner
+or mode, and the tree is built to meet it at SS. The limit is twice the
+50 ps that the leaves aim at. The nets between trunk and branch buffers
+are longer than the leaf nets and give the largest slews, up to 82.2 ps
+at SS in release 1.3 (r11), so the limit leaves 18 ps above them. The
+check traces the tree from ``clk`` through every buffer and clock gate
+to each register and SRAM clock pin. At each input and output pin it
+reads the larger of the rising and falling late slews, with the
+extracted parasitics, at SS, FF and TT in the ``func`` and ``shift``
+modes, and it fails on any pin over the limit. The largest slews of r11
+in the ``func`` mode are listed below, in ps.
+
+==========================  =======  ======  ======  ======
+Pins                        Count    SS      FF      TT
+==========================  =======  ======  ======  ======
+clock port                  1        42.0    21.7    28.8
+buffer inputs and outputs   2,148    82.2    65.4    69.3
+clock gate CLK and GCLK     530      79.9    46.5    55.1
+flop clock pins             16,842   50.9    40.9    43.7
+SRAM clock pins             36       31.1    20.2    23.8
+==========================  =======  ======  ======  ======
+
+The ``shift`` mode gives the same figures except at the SRAM clock pins.
+Their gates are held off in shift, so those branches carry no clock and
+read 7.5 ps at every corner.
 
 The SRAM clock pins lie between 20 ps before and 10 ps after the flop
 mean at SS (r09). Every SRAM input has a 50 ps hold requirement (55 ps with the derate),
@@ -717,30 +745,43 @@ is recorded from the start of each run's measurement window, and the timer
 prices it with the routed layout's parasitics at TT and at SS, 100 C.
 Standard-cell power is the timer's total less its macro and pad groups, so
 the SRAMs' clock and access energy are left out. The check fails unless
-both runs annotate the same pins and none is left without activity. The
-figures of the layouts of release 1.3 (r11), release 1.1 (r09) and
-release 1.0 (r05) are below.
+both runs annotate the same pins and none is left without activity.
 
-=======  =========  ===============  ===============  ===============  ==========
-Layout   Corner     Full load (mW)   Idle (mW)        Leakage (mW)     Ratio
-=======  =========  ===============  ===============  ===============  ==========
-r11      TT         36.15            1.11             0.14             3.06%
-r11      SS         30.03            1.81             1.03             6.02%
-r09      TT         35.51            0.98             0.14             2.75%
-r09      SS         29.52            1.70             1.02             5.76%
-r05      TT         36.01            3.63             0.13             10.08%
-r05      SS         29.77            3.80             0.99             12.75%
-=======  =========  ===============  ===============  ===============  ==========
+The same two runs are priced at both speed grades, each with its own
+functional constraints, and the check passes only when both grades do.
+The timer takes the activity of the clock pins from the period of the
+constraints and that of every other pin from the recorded activity. The
+simulation has no delays, so its toggles per cycle hold at any period,
+and the recorded times are scaled from the simulated 690 ps to the
+grade's period before they are read. The figures of the layouts of
+release 1.3 (r11) at both grades, and of release 1.1 (r09) and release
+1.0 (r05) at 1.45 GHz, are below.
+
+=======  ========  =======  ===============  ===============  ===============  ==========
+Layout   Grade     Corner   Full load (mW)   Idle (mW)        Leakage (mW)     Ratio
+=======  ========  =======  ===============  ===============  ===============  ==========
+r11      1.6 GHz   TT       39.90            1.21             0.14             3.03%
+r11      1.6 GHz   SS       33.05            1.89             1.03             5.71%
+r11      1.45 GHz  TT       36.15            1.11             0.14             3.06%
+r11      1.45 GHz  SS       30.03            1.81             1.03             6.02%
+r09      1.45 GHz  TT       35.51            0.98             0.14             2.75%
+r09      1.45 GHz  SS       29.52            1.70             1.02             5.76%
+r05      1.45 GHz  TT       36.01            3.63             0.13             10.08%
+r05      1.45 GHz  SS       29.77            3.80             0.99             12.75%
+=======  ========  =======  ===============  ===============  ===============  ==========
+
+Leakage does not scale with the clock and is a larger share of the idle
+power than of the full load, so the ratio is lower at 1.6 GHz.
 
 At idle the unit gates of section 5.1 stop every unit's tree, so the idle
 power is the 49 buffers of the tree ahead of the gates (0.76 mW at TT),
 the 53 gates on it, the 15 flops of the free clock and leakage. Against
 release 1.0 the idle power fell by 73% at TT and 55% at SS. ``make
 power-groups`` splits the power of both runs by clock and logic group on
-the activity that the check recorded (records r06 and r09). The cell
-figures rest on the kit's Liberty and are measured. The SRAMs have a
-typical-only view, so any figure that adds their power is an estimate,
-and none is added here.
+the activity that the check recorded (records r06 and r09), at the
+1.6 GHz grade. The cell figures rest on the kit's Liberty and are
+measured. The SRAMs have a typical-only view, so any figure that adds
+their power is an estimate, and none is added here.
 
 14. Known Weaknesses
 ====================
