@@ -107,7 +107,8 @@ UNIT_GATE_DIR      = $(CHECKS_BUILD)/unit_gates
 UNIT_GATE_RTL_DIR ?= rtl
 UNIT_GATE_RTL      = $(sort $(wildcard $(UNIT_GATE_RTL_DIR)/*.sv) $(wildcard tb/cells/*.sv))
 UNIT_GATE_TB       = signoff/checks/unit_gate_trace.sv signoff/checks/unit_gate_probe.sv
-UNIT_GATE_RUNS    ?= workload idle index_stall packed_stall config segment repeat reset random random_seed2 cases
+UNIT_GATE_RUNS    ?= workload idle index_stall packed_stall config segment repeat reset random random_seed2 cases \
+                     masks masks_random
 UNIT_GATE_SHARE   ?= workload,idle
 UNIT_GATE_IDLE_PCT := 1
 UNIT_GATE_THREADS ?= 1
@@ -305,7 +306,7 @@ LOST_NETLIST  ?= $(SYNTH_NET)
 LOST_MONITOR  := signoff/checks/lost_edges.sv
 LOST_CASES_TB := signoff/checks/unit_gate_cases_tb.sv
 LOST_RUNS     := workload_1 idle_1 index_stall_1 packed_stall_1 config_1 segment_1 repeat_1 reset_1 \
-                 random_1 random_2 cases_1
+                 random_1 random_2 cases_1 masks_1 masks_random_1
 LOST_LOGS      = $(foreach view,rtl netlist,$(foreach run,$(LOST_RUNS) unit_gate_cases,$(LOST_DIR)/$(view)_$(run).log))
 
 lost_rtl     = $(CHECK_RUN) $(SIM_CMD) $(SIM_TOP) $(1) $(LOST_RTL) $(MACRO_MODELS) $(LOST_MONITOR)
