@@ -678,10 +678,11 @@ reason from a report, a review or a failing test. Release 1.1 changed
 the clocking for idle power (section 5.1), on the split of release 1.0's
 power by group (record r06) and after the review of findings 15 to 21 of
 the design review. Release 1.4 changes the lane-mask rule of the
-interface by a patch in ``eco/`` that a metal-only ECO builds into the
-layout of release 1.3 (section 15), and the committed RTL stays that of
-release 1.3. The outline stayed as it was, and the utilization at
-the floorplan is 62.03% (r09).
+interface by a patch that a metal-only ECO built into the layout of
+release 1.3 (section 15). Release 2.0 holds that change in its RTL, and
+changes the load select of the packed output register for the 1.6 GHz
+grade (section 16.3). The outline stayed as it was, and the utilization
+at the floorplan is 62.03% (r09).
 
 The outline is fixed with the RTL at a die of 237.60 x 198.72 um
 (47,215.9 um2), sized for 62% utilization of the frozen netlist as
@@ -835,10 +836,17 @@ test that measured it.
   below the ECO's figure (r09).
 - The cell count is 70,248 in synthesis's report and 70,212 in
   sign-off's, since only synthesis counts the 36 SRAM macros (r09).
-- The tree ahead of the unit gates of release 1.3 has 61 buffers against
-  49 in release 1.1, which raises the idle power at TT from 0.98 to 1.11
-  mW. The spare flops stand behind the gates, and the cause was not
-  traced (r11).
+- The tree ahead of the unit gates has the same 68 sinks from release
+  1.1 on, but 61 buffers in release 1.3 against 49 in release 1.1, which
+  raised the idle power at TT from 0.98 to 1.11 mW. The tree builder
+  moves each unit gate toward the flops behind it, spare flops included,
+  and balances the gated branches against the free tree, so the count
+  spreads from 39 to 67 buffers as spare flops are clocked or not on a
+  fixed placement (r13). It is not a fault, and no setting held it
+  steady without costing skew or buffers elsewhere.
+- Twenty of the 80 spare flops stand 30 to 170 um from any other sink of
+  their unit clock, which costs 33 clock buffers and about 2,100 um of
+  clock wire that run at full load (r13).
 - Beside the macros a spare of each type lies up to 27.9 um from a row
   position, against 20.2 um in open rows (r11).
 - The ECO of release 1.4 meets its targets of spares and rerouted nets
@@ -849,13 +857,14 @@ test that measured it.
   not from timing, and it makes no second round of repair. Its losses
   off the changed paths are read with the flow's extraction, not with
   sign-off's (r12).
-- Sign-off's mutant run on the patched RTL drew no mutant in the new
-  mask logic. Seventeen faults planted by hand in that logic, in a copy,
-  each failed the new bench runs, and are not part of a make target.
-- The sign-off configuration of release 1.4 runs ten of the eleven
-  bench runs of release 1.3 and the two new ones, since sign-off takes at
-  most twelve: ``+test=random +seed=2`` is left out there, and ``make
-  eco-bench`` runs it.
+- Sign-off's mutant run on the patched RTL of release 1.4 drew no mutant
+  in the new mask logic. Seventeen faults planted by hand in that logic,
+  in a copy, each failed the new bench runs, and are not part of a make
+  target.
+- Sign-off runs twelve bench runs at most. From release 1.4 on it runs
+  ten of the eleven runs of release 1.3 and the two mask runs, and
+  ``+test=random +seed=2`` is left to ``make bench``, which runs all
+  thirteen.
 
 15. Spare Cells and ECOs
 ========================
@@ -864,6 +873,9 @@ From release 1.3 the base layers carry spare cells, so that a late
 functional change can be made in metal alone. Release 1.4 makes one such
 change, the lane-mask rule of section 15.6, as a metal-only ECO on the
 routed database of release 1.3. This section is the plan of both.
+Release 1.4 builds from its own commit (``ffee33d``). Release 2.0 holds
+the change in its RTL and keeps the spare plan, and the ECO stage stays
+as the procedure for a later metal fix of release 2.0.
 
 15.1 Spare group
 ----------------
