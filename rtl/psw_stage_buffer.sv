@@ -59,7 +59,7 @@ module psw_stage_buffer (
     logic       read_wanted;
     logic       read_issue;
     logic       read_pair;
-    logic       output_load;
+    logic       output_taken;
     logic       queue_nonempty;
 
     assign take = word_valid & word_ready;
@@ -275,14 +275,15 @@ module psw_stage_buffer (
     // load select at the register inputs. The two gates open whenever a
     // word waits, because a gate is clocked well ahead of its flops and its
     // enable closes before theirs (at 1.6 GHz packed_ready missed the enable
-    // of the data register's gate by 31 ps).
+    // of the data register's gate by 31 ps). Behind these gates a word
+    // waits at every edge, so the select is output_taken alone.
     logic       output_clock;
     logic       position_clock;
     logic [9:0] out_next;
     logic [4:0] header_next;
 
     assign queue_nonempty = land_position != out_position;
-    assign output_load    = queue_nonempty & (~packed_valid | packed_ready);
+    assign output_taken   = ~packed_valid | packed_ready;
     assign out_next       = out_position + 10'd1;
     assign header_next    = header_match ? header_read + 5'd1 : header_read;
 
@@ -306,7 +307,7 @@ module psw_stage_buffer (
             out_position  <= 10'd0;
             header_read   <= 5'd0;
             packed_header <= 1'b0;
-        end else if (output_load) begin
+        end else if (output_taken) begin
             out_position  <= out_next;
             header_read   <= header_next;
             packed_header <= header_match;
@@ -321,7 +322,7 @@ module psw_stage_buffer (
     );
 
     always_ff @(posedge output_clock) begin
-        if (output_load) begin
+        if (output_taken) begin
             packed_data <= queue_word[out_position[1:0]];
         end
     end
