@@ -21,7 +21,8 @@ export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Margins of every timing repair, in ps, and the delay cells of hold repair
-export SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 30
+export PLACE_SETUP_MARGIN_PS = 30
 export HOLD_SLACK_MARGIN  = 5
 export HOLD_CELLS         = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
