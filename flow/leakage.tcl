@@ -51,6 +51,20 @@ set start_electrical [electrical_violations]
 set start_leakage    [leakage_mw]
 set setup_floor      [expr {min($start_setup, $setup_margin)}]
 set hold_floor       [expr {min($start_hold, $::env(ROUTED_HOLD_MARGIN_PS))}]
+
+# Setup ends under the margin at the start, by endpoint pin. A swap may
+# take no other end under the margin and none of these further down, so
+# that a layout that starts under the margin is not swapped down to its
+# worst slack everywhere.
+proc short_setup_ends {} {
+    find_timing_paths -path_delay max -slack_max $::setup_margin -group_path_count 1000000 -endpoint_path_count 1
+}
+
+set start_short [dict create]
+foreach path_end [short_setup_ends] {
+    dict set start_short [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+}
+set slack_tolerance 0.5
 puts [format "leakage recovery start: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations, leakage %.3f mW" \
           $start_setup $start_hold $start_electrical $start_leakage]
 
@@ -168,12 +182,24 @@ proc candidates {threshold} {
 # ============================================================================
 # Swaps
 # ============================================================================
-# A batch is kept when setup and hold stay above their margins, or above
-# their start where that was lower, and no slew or capacitance limit is
-# newly broken.
+# A batch is kept when no setup end falls under the margin, or further
+# under it than at the start, hold stays above its margin or its start
+# where that was lower, and no slew or capacitance limit is newly broken.
+proc setup_failures {} {
+    set failures {}
+    foreach path_end [short_setup_ends] {
+        set end [get_full_name [get_property $path_end endpoint]]
+        if {![dict exists $::start_short $end]
+                || [get_property $path_end slack] < [dict get $::start_short $end] - $::slack_tolerance} {
+            lappend failures $path_end
+        }
+    }
+    return $failures
+}
+
 proc acceptable {} {
     expr {[worst_setup_ps] >= $::setup_floor && [worst_hold_ps] >= $::hold_floor
-          && [electrical_violations] <= $::start_electrical}
+          && ![llength [setup_failures]] && [electrical_violations] <= $::start_electrical}
 }
 
 proc swap_slower {entries} {
@@ -214,9 +240,11 @@ proc batch_cells {swapped rank pins} {
 
 proc culprits {swapped rank} {
     set found [dict create]
-    foreach {delay floor} [list max $::setup_floor min $::hold_floor] {
-        foreach path_end [find_timing_paths -path_delay $delay -slack_max $floor \
-                              -group_path_count 100000 -endpoint_path_count 1] {
+    set setup_ends [setup_failures]
+    set hold_ends  [find_timing_paths -path_delay min -slack_max $::hold_floor \
+                        -group_path_count 100000 -endpoint_path_count 1]
+    foreach path_ends [list $setup_ends $hold_ends] {
+        foreach path_end $path_ends {
             set pins    [lmap point [get_property $path_end points] {get_property $point pin}]
             set on_path [batch_cells $swapped $rank $pins]
             if {![dict size $on_path]} {
