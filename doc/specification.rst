@@ -1108,10 +1108,14 @@ Several fall short of the 38 ps margin because the routed repair stopped
 early. In trial T1 its setup steps changed no cell while the port path of
 section 16.3 failed. In trial T2 it resized 347 cells and stopped at
 +11.6 ps, where a further step cost more area than its default trade-off
-allows, with 11,855 um2 of the core still free. At this grade the routed
-repair is allowed more area for each ps, and SLVT up to the share of
-section 16.4, to bring the crossbar, the delta coder and the quantizers
-from +18.2 to +26.9 ps up to the margin.
+allows, with 11,855 um2 of the core still free. A higher price of period
+in area for every repair step (trial T4, ten times the default) filled
+the core at placement and read -18.5 ps there, against +13.6 ps without
+it (trial T4b), so the price stays at its default. The repairs at
+placement, after the tree and after global route aim at 30 ps instead of
+10 ps, so that the routed repair starts nearer its margin of 38 ps: with
+them the routed repair ended at +4.6 ps on the port path of section 16.3
+(trial T4b), and without them at +1.4 ps (trial T5).
 
 16.2 Port Paths
 ---------------
@@ -1174,13 +1178,15 @@ budget of 172.3 ps it takes 159.5 ps: 26.3 ps in the pin and input buffer,
 19.1 ps in the load term (``OAI21x1``), 82.7 ps in four stages of the
 select tree, which runs from the pin at the south end of the east edge
 along the 191 um of data pins, and 31.4 ps in the ``AO22x1`` multiplexer.
-It must lose 25.2 ps to meet the routed margin. The load term is therefore
-written with ``packed_ready`` as the last select, between the next word
-and a value that registers alone choose (the held word while
-``packed_valid`` is 1, else the next word). That takes the 19.1 ps stage
-off the port path, and the select tree is sized for the other 6.1 ps. The
-placed report of the next trial must show that synthesis kept this
-structure.
+It must lose 25.2 ps to meet the routed margin. Behind the two gates a
+word waits at every clock edge, so the load select is
+``~packed_valid | packed_ready`` alone, and ``queue_nonempty`` leaves
+the port path. The load term becomes a two-input gate (an ``OR2x6`` in
+trial T4b) in place of the ``OAI21x1``. Taking ``packed_ready`` as the
+last select of a second multiplexer would remove that gate as well, at
+the cost of 272 more multiplexers, and was not done. In trial T4b
+sign-off reads +4.2 ps on this path at 1.6 GHz, where the capturing flops
+are clocked 30 ps ahead of the reference register of the port delays.
 
 16.4 Threshold Flavours
 -----------------------
@@ -1199,11 +1205,14 @@ T2      25.83%       14.72%      2.318 mW        1.257 mW
 The plan aims at no more than 30% SLVT before the swap, so that the limit
 of 35% holds even if the swap changes nothing, and about 15% after it.
 After the swap, trial T2 leaks 0.37 mW more than r11 at SS. The floor of
-the swap is the lesser of 38 ps and the worst slack it starts from. In
+the swap was the lesser of 38 ps and the worst slack it starts from. In
 trial T1, which started at -33.2 ps, it took TNS from -33.2 to
 -21,992.8 ps, and in trial T2 it left most internal classes at +11.2 to
-+11.6 ps. The swap therefore stops on a layout whose routed slack is under
-the margin.
++11.6 ps. The swap therefore keeps each setup end where it starts: an end
+at 38 ps or more stays there, and an end under the margin loses at most
+0.5 ps. A batch that breaks either rule is undone on the failing paths.
+In trial T4b the swap started at +4.6 ps and ended at +4.6 ps, with 1.33
+mW of leakage at SS against 2.15 mW before it.
 
 16.5 Hold and Clock Tree
 ------------------------
