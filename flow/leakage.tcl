@@ -49,7 +49,6 @@ set start_setup      [worst_setup_ps]
 set start_hold       [worst_hold_ps]
 set start_electrical [electrical_violations]
 set start_leakage    [leakage_mw]
-set setup_floor      [expr {min($start_setup, $setup_margin)}]
 set hold_floor       [expr {min($start_hold, $::env(ROUTED_HOLD_MARGIN_PS))}]
 
 # Setup ends under the margin at the start, by endpoint pin. A swap may
@@ -198,8 +197,8 @@ proc setup_failures {} {
 }
 
 proc acceptable {} {
-    expr {[worst_setup_ps] >= $::setup_floor && [worst_hold_ps] >= $::hold_floor
-          && ![llength [setup_failures]] && [electrical_violations] <= $::start_electrical}
+    expr {[worst_hold_ps] >= $::hold_floor && ![llength [setup_failures]]
+          && [electrical_violations] <= $::start_electrical}
 }
 
 proc swap_slower {entries} {
