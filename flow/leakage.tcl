@@ -49,12 +49,12 @@ set start_setup      [worst_setup_ps]
 set start_hold       [worst_hold_ps]
 set start_electrical [electrical_violations]
 set start_leakage    [leakage_mw]
-set hold_floor       [expr {min($start_hold, $::env(ROUTED_HOLD_MARGIN_PS))}]
 
 # Setup ends under the margin at the start, by endpoint pin. A swap may
 # take no other end under the margin and none of these further down, so
 # that a layout that starts under the margin is not swapped down to its
-# worst slack everywhere.
+# worst slack everywhere. Hold keeps its margin, or loses at most the
+# same 0.5 ps from a lower start.
 proc short_setup_ends {} {
     find_timing_paths -path_delay max -slack_max $::setup_margin -group_path_count 1000000 -endpoint_path_count 1
 }
@@ -64,6 +64,7 @@ foreach path_end [short_setup_ends] {
     dict set start_short [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
 }
 set slack_tolerance 0.5
+set hold_floor      [expr {min($start_hold - $slack_tolerance, $::env(ROUTED_HOLD_MARGIN_PS))}]
 puts [format "leakage recovery start: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations, leakage %.3f mW" \
           $start_setup $start_hold $start_electrical $start_leakage]
 
