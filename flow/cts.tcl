@@ -23,6 +23,18 @@ source $::env(DESIGN_SDC)
 source $::env(SCAN_TIMING_TCL)
 
 # ============================================================================
+# Output register clock
+# ============================================================================
+# packed_ready selects the load of the packed output register 380 ps after
+# the mean clock arrival, and the register's outputs to the east pins keep
+# slack to spare. The two gates of the register drive nothing else, so a
+# buffer at each gate's clock pin moves the register's capture later.
+foreach gate {u_stage_buffer.u_gate_output.u_cell u_stage_buffer.u_gate_position.u_cell} {
+    insert_buffer -load_pins [get_pins $gate/CLK] -buffer_cell BUFx4f_ASAP7_75t_L \
+        -buffer_name skew_output -net_name skew_output
+}
+
+# ============================================================================
 # Repair
 # ============================================================================
 estimate_parasitics -placement
