@@ -53,8 +53,10 @@ set start_leakage    [leakage_mw]
 # Setup ends under the margin at the start, by endpoint pin. A swap may
 # take no other end under the margin and none of these further down, so
 # that a layout that starts under the margin is not swapped down to its
-# worst slack everywhere. Hold keeps its margin, or loses at most the
-# same 0.5 ps from a lower start.
+# worst slack everywhere. Each end, hold too, may lose up to 2 ps from the
+# margin or from a lower start. The swapped cells' pins load the clock and
+# data nets around the paths, and ends with no swapped cell on their
+# paths, nets or clock nets lost up to 1.6 ps in a pass (trial T6).
 proc short_setup_ends {} {
     find_timing_paths -path_delay max -slack_max $::setup_margin -group_path_count 1000000 -endpoint_path_count 1
 }
@@ -63,8 +65,8 @@ set start_short [dict create]
 foreach path_end [short_setup_ends] {
     dict set start_short [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
 }
-set slack_tolerance 0.5
-set hold_floor      [expr {min($start_hold - $slack_tolerance, $::env(ROUTED_HOLD_MARGIN_PS))}]
+set slack_tolerance 2.0
+set hold_floor      [expr {min($start_hold, $::env(ROUTED_HOLD_MARGIN_PS)) - $slack_tolerance}]
 puts [format "leakage recovery start: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations, leakage %.3f mW" \
           $start_setup $start_hold $start_electrical $start_leakage]
 
@@ -182,15 +184,15 @@ proc candidates {threshold} {
 # ============================================================================
 # Swaps
 # ============================================================================
-# A batch is kept when no setup end falls under the margin, or further
-# under it than at the start, hold stays above its margin or its start
-# where that was lower, and no slew or capacitance limit is newly broken.
+# A batch is kept when no setup end falls more than the tolerance under
+# the margin, or under its start where that was lower, hold does the same,
+# and no slew or capacitance limit is newly broken.
 proc setup_failures {} {
     set failures {}
     foreach path_end [short_setup_ends] {
-        set end [get_full_name [get_property $path_end endpoint]]
-        if {![dict exists $::start_short $end]
-                || [get_property $path_end slack] < [dict get $::start_short $end] - $::slack_tolerance} {
+        set end   [get_full_name [get_property $path_end endpoint]]
+        set start [expr {[dict exists $::start_short $end] ? [dict get $::start_short $end] : $::setup_margin}]
+        if {[get_property $path_end slack] < $start - $::slack_tolerance} {
             lappend failures $path_end
         }
     }
@@ -325,6 +327,11 @@ foreach threshold [list [expr {$setup_margin + 70}] [expr {$setup_margin + 30}] 
             if {![llength $undo]} {
                 puts [format "  no path names the failure (setup %.2f ps, hold %.2f ps), bisection of %d cells" \
                           [worst_setup_ps] [worst_hold_ps] [dict size $swapped]]
+                foreach path_end [lrange [setup_failures] 0 2] {
+                    set end [get_full_name [get_property $path_end endpoint]]
+                    puts [format "    setup end %s at %.2f ps, %s at the start" $end [get_property $path_end slack] \
+                              [expr {[dict exists $::start_short $end] ? [dict get $::start_short $end] : "over the margin"}]]
+                }
                 restore $swapped [dict keys $swapped]
                 set remaining [lmap entry $batch {expr {[dict exists $swapped [lindex $entry 1]] ? $entry : [continue]}}]
                 set swapped [dict create]
