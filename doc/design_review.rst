@@ -13,7 +13,9 @@ the clocking architecture and was reviewed in a third round, before its
 RTL (findings 15 to 21). The plan of spare cells and metal-only ECOs
 (Hollandite-PSW Specification, section 15) was reviewed in a fourth
 round, before its scripts, against the released layout of release 1.2
-(findings 22 to 32). Each finding below was worked through a concrete case.
+(findings 22 to 32). The closure plan of the 1.6 GHz grade (section 16)
+was reviewed in a fifth round, against release 1.3's layout and the
+trials of record r14 (findings 33 to 37). Each finding below was worked through a concrete case.
 The severity is the reviewers'. Every fix is part of the specification,
 and each finding names the testbench run or flow stage that covers it.
 
@@ -295,3 +297,56 @@ The findings of both rounds are listed in the table below.
      - A changed path is one whose data or clock cone holds a net whose pins or
        wires changed (section 15.5).
      - ECO record (endpoint comparison against release 1.3)
+   * - 33
+     - The enable of the input entry gate ``u_input.g_entry[1].u_gate_entry``
+       is reached from ``vertex_valid`` and is clocked 162.1 ps ahead of the
+       reference register. Release 1.3's path misses 625 ps by 22.6 ps, and
+       sign-off of trial T4b reads +12.4 ps, every cell on it already SLVT.
+       The plan called it closed by sizing.
+     - medium
+     - Kept, and listed with its sign-off figure (section 16.8). A delay of
+       the gate's clock is ruled out, since the flops behind it hold the
+       layout's worst hold end (``vertex_data[451]``, +9.5 ps at FF). Taking
+       ``vertex_valid`` out of the enable would open the gate in every idle
+       cycle, and was not done.
+     - sign-off at 1.6 GHz (slack)
+   * - 34
+     - No step of the plan brings the ``packed_ready`` loads to the routed
+       margin of 38 ps: trial T4b reads +4.2 ps at ``packed_header``, and a
+       clock delay of the data register cannot give 38 ps to both its input
+       and its output side, whose worst slacks add to 57.6 ps.
+     - medium
+     - The loads are closed against sign-off's reading, not the flow's
+       margin. A buffer ahead of each of the register's two gates balances
+       the input and output sides (trial T6: +15.3 ps setup, +7.2 ps hold at
+       sign-off). A registered ``packed_ready`` with a skid entry of 256
+       flops was not done.
+     - sign-off at 1.6 GHz (slack), record r14
+   * - 35
+     - The class table leaves out path groups that release 1.3 already
+       fails at 625 ps: the draw header into the packer (+35.0 ps at 690 ps),
+       the configuration base (+37.4), the input credits (+40.9), the repeat
+       filter (+42.4, the worst internal end of trial T4b at +13.1 ps) and the
+       wake flags (+42.9). 5,741 ends of r11 lie under 65 ps, in 172 groups.
+     - medium
+     - The five groups are added to the table of section 16.1 with their
+       figures. None needs an RTL change at sign-off.
+     - sign-off at 1.6 GHz (slack)
+   * - 36
+     - On the layout at 625 ps sign-off reads up to 17.8 ps less setup than
+       the flow at single ends (``u_input.g_header[*].header_word[182]``),
+       more than the 10.9 ps of section 12, and eight ends exceed 10.9 ps.
+     - low
+     - Listed in section 14. The 38 ps margin covers it, the swap's rule for
+       ends under the margin does not, and the sign-off of the release
+       layout is the judge.
+     - sign-off at 1.6 GHz (slack)
+   * - 37
+     - The threshold swap sent 75 of 98 batches of trial T4b to bisection,
+       because ends lost more than the 0.05 ps tolerance through pin loads
+       of swapped cells off their paths.
+     - low
+     - The tolerance is 2 ps (section 16.4), which halved the bisections
+       from 35 at 1 ps (trials T6, T7). The cause of the off-path loss was
+       not traced.
+     - flow log of the threshold swap

@@ -1103,15 +1103,38 @@ coder) to +132.6 ps (packer offset loop) before the swap, and the emitter
 went from +111.0 to +38.1 ps, where its path holds an RVT ``AO32x1`` of
 94.3 ps.
 
-Every class is positive in both trials, and none needs an RTL change.
+The table above does not hold every group of paths. Release 1.3 has
+5,741 setup ends under 65 ps at 690 ps, in 172 groups by start and end
+register, each of which misses 625 ps if its path stays as it is. The
+groups outside the table with the least slack are given below, with
+sign-off of trial T4b at 625 ps.
+
+=====================================================================  ======  ========  =========
+Group, start to end register                                           r11     r11 at    T4b at
+                                                                       690 ps  625 ps    625 ps
+=====================================================================  ======  ========  =========
+``u_input.header_count`` to ``u_packer.word_data`` (draw header)       +35.0   -30.0     +40.5
+``u_input.read_slot_data`` to ``u_input.configuration_base``           +37.4   -27.6     +37.5
+``u_index_builder.pending_flush`` to ``u_input.credits``               +40.9   -24.1     +27.0
+``u_stage_buffer.fetch_position`` to the staging SRAM address          +41.5   -23.5     not read
+``u_hash.in_bank``, ``in_set`` to ``u_hash.queue_leader`` (repeat      +42.4   -22.6     +13.1
+filter)
+``u_hash.read_h3`` to ``hash_awake`` and ``emitter_awake`` (wake       +42.9   -22.1     +35.0
+flags)
+=====================================================================  ======  ========  =========
+
+The repeat filter, part of the hash window advance, is the worst
+internal group of trial T4b, 24.9 ps under the routed margin. Every
+class and group is positive at sign-off of the trials, and none needs an
+RTL change.
 Several fall short of the 38 ps margin because the routed repair stopped
 early. In trial T1 its setup steps changed no cell while the port path of
 section 16.3 failed. In trial T2 it resized 347 cells and stopped at
 +11.6 ps, where a further step cost more area than its default trade-off
 allows, with 11,855 um2 of the core still free. A higher price of period
-in area for every repair step (trial T4, ten times the default) filled
-the core at placement and read -18.5 ps there, against +13.6 ps without
-it (trial T4b), so the price stays at its default. The repairs at
+in area for every repair step (trial T4, ten times the default) read
+-18.5 ps at placement, against +13.6 ps without it (trial T4b), so the
+price stays at its default. The repairs at
 placement, after the tree and after global route aim at 30 ps instead of
 10 ps, so that the routed repair starts nearer its margin of 38 ps: with
 them the routed repair ended at +4.6 ps on the port path of section 16.3
@@ -1187,6 +1210,16 @@ last select of a second multiplexer would remove that gate as well, at
 the cost of 272 more multiplexers, and was not done. In trial T4b
 sign-off reads +4.2 ps on this path at 1.6 GHz, where the capturing flops
 are clocked 30 ps ahead of the reference register of the port delays.
+
+The register's outputs reach the east pins with slack to spare, and its
+two gates drive nothing else. After the tree, a ``BUFx4f`` at the clock
+pin of each gate therefore moves the register's capture later. With it,
+sign-off at 1.6 GHz reads +15.3 ps of setup and +7.2 ps of hold on the
+layout (trial T6), against +4.2 ps and +9.5 ps without it (trial T4b).
+Hold on these ends is the smaller side, because ``packed_ready`` has no
+minimum input delay and the routed repair left them at +4.1 ps with the
+flow's extraction. The buffers add about 6 ps to the skew of the tree
+(section 16.5).
 
 16.4 Threshold Flavours
 -----------------------
