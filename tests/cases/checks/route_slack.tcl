@@ -5,12 +5,18 @@ set file [open $::env(FUNC_SDC)]
 set constraints [read $file]
 close $file
 
-# Only the first period is cut, which is that of clk
-if {![regexp {create_clock[^\n]*-period\s+([0-9.]+)} $constraints -> period]} {
-    error "no clock period in $::env(FUNC_SDC)"
+# The period of every speed grade is cut, and the check reads the 1.6 GHz
+# grade's
+if {![regexp {set psw_periods \{([^\}]*)\}} $constraints -> periods] || ![dict exists $periods 1600]} {
+    error "no period of the 1.6 GHz grade in $::env(FUNC_SDC)"
 }
-set faster [format %.0f [expr {0.85 * $period}]]
-regsub {(create_clock[^\n]*-period\s+)[0-9.]+} $constraints "\\1$faster" constraints
+set period [dict get $periods 1600]
+set faster_periods {}
+dict for {grade value} $periods {
+    lappend faster_periods $grade [format %.0f [expr {0.85 * $value}]]
+}
+set faster [dict get $faster_periods 1600]
+regsub {set psw_periods \{[^\}]*\}} $constraints "set psw_periods {$faster_periods}" constraints
 set file [open [file join $::env(OUTPUT) psw_func.sdc] w]
 puts -nonewline $file $constraints
 close $file
