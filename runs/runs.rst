@@ -38,6 +38,9 @@ r09  de4f1fe    sign-off    +38.1      0.0        +9.4       20        0      13
 r10  740021f    sign-off    +38.1      0.0        +9.4       20        0      13,343     ``r10_release.rst``
 r11  8b348a4    sign-off    +34.2      0.0        +9.6       10        0      13,422     ``r11_release.rst``
 r12  22fb4ad    ECO         +34.2      0.0        +9.4       n/a       0      13,422     ``r12_eco_release.rst``
+r13  ffee33d    clock tree  n/a        n/a        n/a        n/a       n/a    n/a        ``r13_free_tree.rst``
+r14  n/a        sign-off    +15.3      0.0        +7.2       5         0      13,747     ``r14_1600_trials.rst``
+r15  9a4631f    sign-off    +16.0      0.0        +7.6       5         0      13,747     ``r15_release.rst``
 ===  =========  ==========  =========  =========  =========  ========  =====  =========  ==========================
 
 The r04 row is the tree of the slow corner with a routed setup margin of
@@ -62,7 +65,11 @@ of the views called for the changes that its record lists. r11 is the
 layout of release 1.3 with its spare groups, and r12 the metal-only ECO
 of release 1.4 on it, whose row gives sign-off's figures of the ECO
 layout. Its record lists the four attempts of the ECO and the release
-run of both.
+run of both. r13 traces the tree ahead of the unit gates of release 1.3
+on fixed placements. From r14 on, WNS is setup at the 1.6 GHz grade
+(625 ps). r14 is the best trial at 625 ps (trial T6, sign-off's slack
+check alone), and r15 the release 2.0 layout, signed off at both grades
+(+63.3 ps of setup at 690 ps).
 
 2. CI Time
 ==========
