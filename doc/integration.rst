@@ -52,19 +52,24 @@ south    35      M5
 inside it, and the Liberty views give the insertion delay of each
 registered port, so the top's tree should balance to the block's clock
 pin with that latency. There is no asynchronous clock. The insertion
-delays of the released layout (r09, released again unchanged as 1.2 in
-r10) are listed below. The chip-level tree should treat the ``clk`` pin
-as a sink with the mean flop insertion as its latency, so that the
-block's registers meet the top's at the same time.
+delays of release 2.0 (r15) are listed below. The chip-level tree should
+treat the ``clk`` pin as a sink with the mean flop insertion as its
+latency, so that the block's registers meet the top's at the same time.
+The tree does not depend on the speed grade.
 
-==========================  ==========  ==========
-Insertion from ``clk``      SS (ps)     FF (ps)
-==========================  ==========  ==========
-flops, least                279.2       164.2
-flops, mean                 303.0       179.7
-flops, most                 322.4       191.7
-skew with the SRAM pins     43.2        27.5
-==========================  ==========  ==========
+==========================  ==========  ==========  ================
+Insertion from ``clk``      SS (ps)     FF (ps)     SS, release 1.3
+==========================  ==========  ==========  ================
+flops, least                282.7       171.6       275.3
+flops, mean                 317.5       190.2       300.5
+flops, most                 339.8       203.1       319.7
+skew with the SRAM pins     57.1        33.1        44.5
+==========================  ==========  ==========  ================
+
+Against release 1.3 the mean latency that the top gives the block's
+clock pin grows by 17.0 ps at SS. The latest flops are those of the
+packed output register, which is clocked about 20 ps behind the mean on
+purpose (Hollandite-PSW Specification, section 16.3).
 
 ``rst_n`` is asynchronous at the pin and is synchronized inside. It must
 be held low for at least three cycles of ``clk``. The port handshakes go
@@ -78,22 +83,27 @@ discarded.
 Every port is registered at the pin except ``index_ready`` and
 ``packed_ready``, which drive the load of the output registers directly.
 The external delays that the block is built for are listed below, in the
-``func`` mode at 690 ps.
+``func`` mode. The stream ports keep their delays in ps at both speed
+grades, and the clock, reset and scan ports take half the period.
 
-==================================  ====================  ========================
-Ports                               External delay (ps)   Driver and load
-==================================  ====================  ========================
-``vertex_*``                        280                   BUFx4, 4 fF
-``index_*``                         310                   BUFx4, 6 fF
-``packed_*``                        380                   BUFx4, 8 fF
-clock, reset and scan               345                   BUFx4, 4 fF
-==================================  ====================  ========================
+==================================  ==============  ==============  ========================
+Ports                               1.6 GHz (ps)    1.45 GHz (ps)   Driver and load
+==================================  ==============  ==============  ========================
+``vertex_*``                        280             280             BUFx4, 4 fF
+``index_*``                         310             310             BUFx4, 6 fF
+``packed_*``                        380             380             BUFx4, 8 fF
+clock, reset and scan               312.5           345             BUFx4, 4 fF
+==================================  ==============  ==============  ========================
 
 In the ``shift`` mode the clock runs at 10 ns with 2 ns of external delay
 on every port, and ``rst_n`` is bounded by a 2,000 ps path delay in place
-of the 345 ps of the ``func`` mode. Inside the block the port budgets are
-those of the Hollandite-PSW Specification, section 6.1, and count from the
-mean flop insertion of the table in section 3.
+of half the period of the ``func`` mode. Inside the block the port
+budgets are those of the Hollandite-PSW Specification, sections 6.1 and
+16.2, and count from the mean flop insertion of the table in section 3.
+At 1.6 GHz the tightest port paths are ``packed_ready`` into the load
+select of the packed output register and ``vertex_valid`` into the
+enable of the input entry gates, which leave the neighbours no time
+beyond the external delays above.
 
 5. Scan
 =======
@@ -113,9 +123,13 @@ inverted or not according to the number of flops on it.
 The block has one supply, ``VDD``, and one ground, ``VSS``. Its grid has
 M1 and M2 rails, straps on the middle layers and a mesh on M8 and M9, on
 which the top connects. For IR analysis each SRAM counts as 2 mW on top
-of its own Liberty power, as an estimate. The static drop inside the
-block was 1.21% (8.4 mV) on the worst rail in r09 and r10, of the 3%
-limit, so the top keeps the rest of the limit for its own grid.
+of its own Liberty power, as an estimate. At 1.6 GHz sign-off reads
+171.6 mW for the whole block on the ``workload`` run at TT, SRAMs
+included, and a static drop of 1.23% (8.6 mV) on the worst rail, of the
+3% limit (r15), so the top keeps the rest of the limit for its own grid.
+The standard cells take 41.0 mW at full load and 1.03 mW at idle at TT,
+against 37.2 mW and 0.95 mW at 1.45 GHz (Hollandite-PSW Specification,
+section 13).
 
 Signals are routed on M1 to M7 and the supply mesh fills M8 and M9, so
 the top routes nothing over the block. The core lies 2.16 um inside the
@@ -144,12 +158,12 @@ into ``build/handoff/``, and ``make signoff`` builds them after the GDS.
 Each timing view is written in a session of its own, which loads the
 LVT, SLVT and RVT libraries of one corner, the SRAM macros' Liberty and
 the constraints of one mode. The views are listed below, with their
-sizes in the release run (r10).
+sizes in release 2.0 (r15).
 
 =========================  =========  ===========  ===================================  ========  ===================================
 File                       Corner     Mode         Made by                              Size      Leaves out
 =========================  =========  ===========  ===================================  ========  ===================================
-``psw.gds``                all        all          copy of the flow's merged GDS        127.8 MB  nothing
+``psw.gds``                all        all          copy of the flow's merged GDS        131.3 MB  nothing
 ``psw.lef``                all        all          abstract of the routed database,     191 kB    every shape inside the block
                                                    with an obstruction cut back
                                                    around each pin
@@ -160,13 +174,13 @@ File                       Corner     Mode         Made by                      
 ``psw_shift_SS.lib``       SS         ``shift``    as ``psw_SS.lib``, with ``scan_en``  2.6 MB    as ``psw_SS.lib``
                                                    free
 ``psw_shift_FF.lib``       FF         ``shift``    as ``psw_shift_SS.lib``              2.6 MB    as ``psw_SS.lib``
-``psw.v``                  all        all          netlist of the routed database       11.4 MB   taps, fill, decap and supplies
-``psw_physical.v``         all        all          netlist with every cell and the      21.4 MB   nothing
+``psw.v``                  all        all          netlist of the routed database       11.7 MB   taps, fill, decap and supplies
+``psw_physical.v``         all        all          netlist with every cell and the      21.8 MB   nothing
                                                    supply connections
-``psw_SS.spef``,           SS, TT,    all          extraction of the routed layout      125.8 MB  nothing
+``psw_SS.spef``,           SS, TT,    all          extraction of the routed layout      128.6 MB  nothing
 ``psw_TT.spef``,           FF                                                           each
 ``psw_FF.spef``
-``psw_func.sdc``,          SS         ``func``,    constraints of the mode, written     0.4 MB    nothing
+``psw_func.sdc``,          SS         ``func``,    constraints of the mode, written     0.5 MB    nothing
 ``psw_shift.sdc``                     ``shift``    as read after the tree               each
 ``psw_func_1450.sdc``      SS         ``func``     as ``psw_func.sdc``, at the          0.5 MB    nothing
                                                    1.45 GHz grade
@@ -180,8 +194,7 @@ constraints and serve both grades, because none of their arcs depends on
 the period. On release 1.3's layout (r11) the SS model written from the
 1.45 GHz constraints differed from the 1.6 GHz one only in the name of
 the constraints file in its header comment, and ``psw_func_1450.sdc``
-equals the ``psw_func.sdc`` of release 1.3. The size given for
-``psw_func_1450.sdc`` is that of r11.
+equals the ``psw_func.sdc`` of release 1.3.
 
 7.1 LEF Abstract
 ----------------
@@ -374,8 +387,8 @@ their vias, with release 1.3. Its masks differ from those of release 1.3
 on M2 to M5 and V1 to V4 only, so a chip whose base layers hold release
 1.3 can take release 1.4 with those eight masks. Its pins, ports, pin
 order, outline, supply grid and clock tree equal those of release 1.3,
-and its views are written by ``make eco-handoff`` with the rules of
-section 7 from the ECO's routed database into ``build/eco/handoff/``.
+and its views were written with the rules of section 7 from the ECO's
+routed database. Release 1.4 builds from commit ``ffee33d``.
 
 In the release run of both releases (record r12) every view of each was
 written and read back: the abstract routed from a top to all 954 signal
@@ -388,3 +401,27 @@ from the spliced DEF and extracted from there, and its SDC views bind
 the port budgets to the register nearest the mean clock arrival of its
 own extraction, which is another register, so the two sets of
 constraints name different reference pins.
+
+9. Changes in Release 2.0
+=========================
+
+Release 2.0 keeps the outline, every pin and the supply straps of
+release 1.3, so it drops into the same place of the chip floorplan. For
+the chip top it changes the items below.
+
+==========================  =============================================================
+Item                        Change
+==========================  =============================================================
+speed grades                1.6 GHz (625 ps) and 1.45 GHz (690 ps) on one layout;
+                            ``psw_func.sdc`` is the 1.6 GHz grade and
+                            ``psw_func_1450.sdc`` the 1.45 GHz one
+clock latency               mean flop insertion 317.5 ps at SS and 190.2 ps at FF, 17.0
+                            and 11.6 ps later than release 1.3 (section 3)
+port timing                 stream ports unchanged in ps; clock, reset and scan ports
+                            at half the period, 312.5 ps at 1.6 GHz (section 4)
+reset bound                 312.5 ps at 1.6 GHz, 345 ps at 1.45 GHz (section 7.2)
+power                       full-load cell power 41.0 mW at TT at 1.6 GHz (section 6)
+timing models               one set of Liberty models serves both grades
+function                    release 1.4's lane-mask rule is in the RTL (Hollandite-PSW
+                            Interface, section 3.1)
+==========================  =============================================================

@@ -765,13 +765,17 @@ The timer takes the activity of the clock pins from the period of the
 constraints and that of every other pin from the recorded activity. The
 simulation has no delays, so its toggles per cycle hold at any period,
 and the recorded times are scaled from the simulated 690 ps to the
-grade's period before they are read. The figures of the layouts of
-release 1.3 (r11) at both grades, and of release 1.1 (r09) and release
-1.0 (r05) at 1.45 GHz, are below.
+grade's period before they are read. The figures of release 2.0 (r15)
+and release 1.3 (r11) at both grades, and of release 1.1 (r09) and
+release 1.0 (r05) at 1.45 GHz, are below.
 
 =======  ========  =======  ===============  ===============  ===============  ==========
 Layout   Grade     Corner   Full load (mW)   Idle (mW)        Leakage (mW)     Ratio
 =======  ========  =======  ===============  ===============  ===============  ==========
+r15      1.6 GHz   TT       40.99            1.03             0.21             2.51%
+r15      1.6 GHz   SS       34.62            2.17             1.52             6.28%
+r15      1.45 GHz  TT       37.15            0.95             0.21             2.56%
+r15      1.45 GHz  SS       31.49            2.11             1.52             6.71%
 r11      1.6 GHz   TT       39.90            1.21             0.14             3.03%
 r11      1.6 GHz   SS       33.05            1.89             1.03             5.71%
 r11      1.45 GHz  TT       36.15            1.11             0.14             3.06%
@@ -783,7 +787,12 @@ r05      1.45 GHz  SS       29.77            3.80             0.99             1
 =======  ========  =======  ===============  ===============  ===============  ==========
 
 Leakage does not scale with the clock and is a larger share of the idle
-power than of the full load, so the ratio is lower at 1.6 GHz.
+power than of the full load, so the ratio is lower at 1.6 GHz. Release
+2.0 leaks half as much again as release 1.3 at idle, since its swap
+leaves 15.05% SLVT cells against 9.09%. Its idle power at TT is still
+lower, which fits the spread of the tree ahead of the gates (record
+r13), though the buffers of that tree in the release layout were not
+counted.
 
 At idle the unit gates of section 5.1 stop every unit's tree, so the idle
 power is the 49 buffers of the tree ahead of the gates (0.76 mW at TT),
@@ -865,6 +874,26 @@ test that measured it.
   ten of the eleven runs of release 1.3 and the two mask runs, and
   ``+test=random +seed=2`` is left to ``make bench``, which runs all
   thirteen.
+
+- At 1.6 GHz ``packed_ready`` into the packed output register's load
+  select and ``vertex_valid`` into the enables of the input entry gates
+  are closed against sign-off only, not against the routed margin of
+  38 ps (section 16, findings 33 and 34).
+- The skew of release 2.0 is 57.1 ps of the 60 ps allowed at SS, because
+  the packed output register is clocked about 20 ps late on purpose
+  (r15).
+- At 625 ps sign-off reads up to 17.8 ps less setup than the flow at
+  single ends (trial T4b, finding 36), more than the 10.9 ps of
+  section 12.
+- The threshold swap sends some batches to bisection, since ends with no
+  swapped cell on their paths, nets or clock nets lose up to 1.6 ps in a
+  pass. The cause was not traced (r14, r15).
+- Mutant 15 of sign-off's draw on release 2.0's RTL
+  (``u_index_builder.port_reset`` stuck at 1) survives its one run,
+  ``masks``. The same fault planted by hand in a copy of the RTL fails
+  the ``masks`` and ``workload`` runs, so the mutant as sign-off applies
+  it differs from that fault. The difference was not traced, and the
+  locked testbench takes no new run.
 
 15. Spare Cells and ECOs
 ========================
@@ -1311,7 +1340,16 @@ insert paths, and the only failing paths lie at the packed pins.
 16.8 Status
 -----------
 
-Trial T2 is not closed, since its load selects miss the routed margin and
-the swap then took the layout to -2.8 ps. Sign-off of either grade has not
-been run on a layout at 625 ps, nor the testbench on the RTL of trial T2,
-nor the own idle-power check at 1.6 GHz.
+The release layout of release 2.0 (r15) is the flow of trial T6 with the
+swap's tolerance at 2 ps. It gives SIGNOFF PASS at 1.6 GHz with +16.0 ps
+of setup and +7.6 ps of hold, and at 1.45 GHz with +63.3 ps and
++7.6 ps. Its own checks at the two grades are given in the README and
+in record r15. The items below stay open at 1.6 GHz.
+
+- The ``packed_ready`` loads and the ``vertex_valid`` gate enables are
+  closed against sign-off, not against the routed margin of 38 ps
+  (findings 33 and 34).
+- The skew is 57.1 ps of the 60 ps allowed at SS, since the packed
+  output register is clocked about 20 ps behind the flop mean.
+- The routed repair ends short of its margin at several path groups, so
+  the swap keeps those ends where they start (section 16.4).
