@@ -74,36 +74,38 @@ check alone), and r15 the release 2.0 layout, signed off at both grades
 2. CI Time
 ==========
 
-CI (``.ci/run``) was timed on commit ``ffee33d`` (releases 1.3 and 1.4,
-the commit of their release run) from a fresh clone, with an empty
-``HOME`` and no other environment than the search path, at eight
-threads and the lowest scheduling priority, while the release run used
-the machine. All fourteen steps passed in 1,337 s (22.3 minutes), within
-the aim of 30 minutes, the ECO through its detailed route, equivalence
-and checks and sign-off's design and bench checks of the ECO
-configuration included. A first run of the same steps on ``22fb4ad``
-failed the abstract step, whose writer the spares' ``dont_touch`` flags
-stopped, which ``7afcea8`` mends. The steps took the times below, beside
-those of commit ``cb6d446`` (release 1.2, 1,093 s for twelve steps) and
-``8b2d42e`` (release 1.1, 1,092 s for eleven steps).
+CI (``.ci/run``) was timed on commit ``b234ab4`` (release 2.0, the
+commit of its release run) from a fresh clone, with an empty ``HOME``
+and no other environment than the search path, at eight threads and the
+lowest scheduling priority, while the release run used the machine. All
+fourteen steps passed in 1,170 s (19.5 minutes), within the aim of 30
+minutes, with the flow at 625 ps and the early sign-off of both speed
+grades. A first run of the same steps on ``c4b23b2`` failed the
+floorplan check (64.1% placed against 62% +-2) and the routed-slack
+case, which no longer found the period on ``create_clock``; ``0e95536``
+and ``ab1b123`` mend them. The steps took the times below, beside those
+of commit ``ffee33d`` (releases 1.3 and 1.4, 1,337 s) and ``cb6d446``
+(release 1.2, 1,093 s for twelve steps).
 
 ================  ==========================================================  ========  ========  ========
-Step              Command                                                     1.4 (s)   1.2 (s)   1.1 (s)
+Step              Command                                                     2.0 (s)   1.4 (s)   1.2 (s)
 ================  ==========================================================  ========  ========  ========
-model             ``make model-test``                                         0         1         0
-model-cases       ``make model-cases``                                        1         0         1
-function          sign-off of lock, design, bench, coverage and mutants       173       185       199
-unit-gates        ``make check-unit-gates check-unit-gates-case``             21        29        27
-flow              ``make final``, synthesis to GDS                            391       392       416
-lost-edges        ``make check-lost-edges check-lost-edges-case``             131       138       157
-early             ``make early``                                              152       145       159
-floorplan         ``make check-floorplan check-floorplan-cases``              12        2         2
-route             ``make check-route``                                        11        10        12
-route-cases       ``make check-route-cases``                                  77        86        96
-abstract          the abstract at a top and against the layout, with cases    96        86        n/a
-equivalence       ``make equivalence``                                        17        19        23
-eco               ``make eco eco-check eco-check-case eco-base-case``         178       n/a       n/a
-eco-bench         sign-off of design and bench on the ECO configuration       77        n/a       n/a
+model             ``make model-test``                                         0         0         1
+model-cases       ``make model-cases``                                        1         1         0
+function          sign-off of lock, design, bench, coverage and mutants       200       173       185
+bench             ``make bench``, all thirteen bench runs                     1         n/a       n/a
+unit-gates        ``make check-unit-gates check-unit-gates-case``             22        21        29
+flow              ``make final``, synthesis to GDS                            350       391       392
+lost-edges        ``make check-lost-edges check-lost-edges-case``             137       131       138
+early             ``make early``, both grades from release 2.0                251       152       145
+floorplan         ``make check-floorplan check-floorplan-cases``              10        12        2
+route             ``make check-route``                                        10        11        10
+route-cases       ``make check-route-cases``                                  79        77        86
+abstract          the abstract at a top and against the layout, with cases    87        96        86
+equivalence       ``make equivalence``                                        18        17        19
+pins              ``make check-pins check-pins-case``                         4         n/a       n/a
+eco               ``make eco eco-check eco-check-case eco-base-case``         n/a       178       n/a
+eco-bench         sign-off of design and bench on the ECO configuration       n/a       77        n/a
 ================  ==========================================================  ========  ========  ========
 
 An earlier timing of commit ``1ab372e``, whose abstract step held only

@@ -192,7 +192,7 @@ tools named in `tools/README.rst`.
 | `make check-reset-constraint`, `make check-reset-constraint-case` | the reset constraint of the integration notes at a top that holds the model, and its bad input |
 | `make equivalence` | equivalence of the routed netlist with the RTL |
 | `make model-test`, `make model-throughput` | reference model tests, throughput table |
-| `bash .ci/run` | the CI steps in order (22.3 minutes from a fresh clone, `runs/runs.rst`) |
+| `bash .ci/run` | the CI steps in order (19.5 minutes from a fresh clone, `runs/runs.rst`) |
 
 A stage is redone only when the content of its inputs changes. `build/`
 may be a link to a folder elsewhere.
