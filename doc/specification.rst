@@ -889,11 +889,13 @@ test that measured it.
   swapped cell on their paths, nets or clock nets lose up to 1.6 ps in a
   pass. The cause was not traced (r14, r15).
 - Mutant 15 of sign-off's draw on release 2.0's RTL
-  (``u_index_builder.port_reset`` stuck at 1) survives its one run,
-  ``masks``. The same fault planted by hand in a copy of the RTL fails
-  the ``masks`` and ``workload`` runs, so the mutant as sign-off applies
-  it differs from that fault. The difference was not traced, and the
-  locked testbench takes no new run.
+  (``u_index_builder.port_reset`` stuck at 1) survives. Synthesis merges
+  the reset nets, and the fault lands on the branch into the wake terms
+  (``in_reset`` of ``psw``), so every unit gate stays awake and no output
+  changes, as with mutant 15 of release 1.1. The same fault planted by
+  hand in a copy of the RTL passed the ``masks`` and ``workload`` runs,
+  and ``make check-unit-gates`` catches a gate held awake (case
+  ``unit_gates_always_awake``).
 
 15. Spare Cells and ECOs
 ========================

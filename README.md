@@ -127,9 +127,8 @@ ECO are listed in `runs/r12_eco_release.rst`.
 | The clock skew is close to its limit, because the packed output register is clocked late on purpose. | 57.1 of 60 ps at SS | own check, r15 |
 | At 625 ps sign-off reads up to 17.8 ps less setup than the flow at single ends, more than the 10.9 ps of release 1.3's layouts. | 17.8 ps at `u_input.g_header[*].header_word[182]` | review of trial T4b, r14 |
 | The threshold swap still sends some batches to bisection: ends with no swapped cell on their paths, nets or clock nets lose up to 1.6 ps in a pass, and the cause was not traced. | 19 bisections | flow log, r15 |
-| Mutant 15 of sign-off's draw on release 2.0's RTL (`u_index_builder.port_reset` stuck at 1) survives with its one run, `masks`. The same fault planted by hand in a copy of the RTL fails `masks` and `workload` (163 and 1,752 index beats never arrived), so the mutant as sign-off applies it differs from that fault; the difference was not traced, and the locked testbench takes no new run. | survivor 15 | sign-off, r15 |
+| Mutant 15 of sign-off's draw on release 2.0's RTL (`u_index_builder.port_reset` stuck at 1) survives. The fault lands on the branch of the reset into the wake terms (`in_reset`), so every unit gate stays awake and no output changes; the same fault planted by hand in a copy of the RTL passes the `masks` and `workload` runs. `make check-unit-gates` catches a gate held awake (case `unit_gates_always_awake`). | survivor 15 | sign-off, r15 |
 | Mutant 16 (address bit 4 of a position buffer macro stuck at 1) survives sign-off's mutant run. No input can fill a macro past 9 unread entries (specification, sections 4 and 7). | survivor 16 | sign-off, r15 |
-| Every unit gate held open changes no output, so the testbench cannot catch it. `make check-unit-gates` catches it. | | `make check-unit-gates-case` |
 | The wake terms of the unit gates rest on simulation with lost-edge monitors, not on a proof (specification, section 14). | 0 lost edges | `make check-lost-edges`, r15 |
 | The position buffers hold at most 17 of their 256 rows, because the hash unit's 16-beat queue stops the input first. | 17 rows (`repeat`) | bench fill monitor, commit `6ad357e` |
 | The clock network at full load misses release 1.1's aim of 15% less power than release 1.0. | 9.57 mW against 10.45 (-8.5%) | r08, r09 |
