@@ -16,6 +16,17 @@ both runs are in ``runs/signoff.csv``. The own checks, the pin check, the
 clock cases and the hand-off views with their read-back passed on the
 same build.
 
+The release run was one ``make signoff SIGNOFF_ARGS="-j 8 --release"``
+from a fresh clone of commit ``b234ab4`` beside the locked limits, with
+an empty ``build/`` and an empty ``HOME``. It ended with exit status 0
+after 4,016 s, and rebuilt the same final DEF (SHA-256 ``2040dfb0...``).
+Both configurations gave SIGNOFF PASS with the release bars, 29 checks
+each with the lock and the record, and all thirteen bench runs, the own
+checks at both grades, the pin check, the clock, floorplan, abstract,
+model and reset cases (19 caught) and the view checks passed. Its lines
+are in ``runs/excerpts/r15_release.txt``. CI on the same commit passed
+its fourteen steps in 1,170 s (``runs/runs.rst``).
+
 2. Figures
 ==========
 

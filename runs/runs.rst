@@ -40,7 +40,7 @@ r11  8b348a4    sign-off    +34.2      0.0        +9.6       10        0      13
 r12  22fb4ad    ECO         +34.2      0.0        +9.4       n/a       0      13,422     ``r12_eco_release.rst``
 r13  ffee33d    clock tree  n/a        n/a        n/a        n/a       n/a    n/a        ``r13_free_tree.rst``
 r14  n/a        sign-off    +15.3      0.0        +7.2       5         0      13,747     ``r14_1600_trials.rst``
-r15  9a4631f    sign-off    +16.0      0.0        +7.6       5         0      13,747     ``r15_release.rst``
+r15  b234ab4    sign-off    +16.0      0.0        +7.6       5         0      13,747     ``r15_release.rst``
 ===  =========  ==========  =========  =========  =========  ========  =====  =========  ==========================
 
 The r04 row is the tree of the slow corner with a routed setup margin of

@@ -20,7 +20,7 @@ for idle power, after a split of release 1.0's power by group (record
 r06) and a design review of the change (Hollandite-PSW Design Review,
 findings 15 to 21).
 
-**Release 2.0** (layout r15, `runs/r15_release.rst`)
+**Release 2.0** (layout r15, commit `b234ab4`, `runs/r15_release.rst`)
 closes the layout for a 1.6 GHz grade in the outline of release 1.3,
 with every pin where release 1.3 has it, and keeps the 1.45 GHz grade.
 Its RTL holds release 1.4's lane-mask rule, and the packed output
@@ -29,7 +29,12 @@ at a clock gate's enable (Hollandite-PSW Specification, section 16). The
 period of each grade is chosen in `constraints/psw_func.sdc`, and
 `signoff/psw_1600.toml` and `signoff/psw.toml` sign off the same layout
 at 625 ps and 690 ps. The trials that closed it are in
-`runs/r14_1600_trials.rst`.
+`runs/r14_1600_trials.rst`. One `make signoff` with the release bars,
+from a fresh clone of commit `b234ab4` beside the project's locked
+limits, with an empty `build/` and an empty `HOME`, built the layout
+and gave SIGNOFF PASS on `signoff/psw_1600.toml` and on
+`signoff/psw.toml`, and every bench run, own check, case and view check
+passed (4,016 s, `runs/excerpts/r15_release.txt`).
 
 **Releases 1.3 and 1.4.** Release 1.3 adds 80 groups of 16 spare
 cells (1,280 cells, 1.49% of the standard cells) to the base layers, on a
