@@ -30,6 +30,8 @@ def main():
     parser.add_argument("--label", required=True)
     parser.add_argument("flow", help="endpoint report with the flow's parasitics")
     parser.add_argument("signoff", help="endpoint report with sign-off's parasitics")
+    parser.add_argument("--margin", type=float, help="routed margin of the check in ps")
+    parser.add_argument("--near", type=float, help="sign-off slack in ps within which the margin applies")
     args = parser.parse_args()
     try:
         flow = read_slacks(args.flow)
@@ -47,10 +49,26 @@ def main():
     count = len(values)
     per_mille = values[count // 1000]
     worst, worst_end = differences[0]
+    most, most_end = differences[-1]
     print(f"COMPARE {args.label} endpoints {count} mean {statistics.fmean(values):+.1f} ps "
           f"1/1000 {per_mille:+.1f} ps least {worst:+.1f} ps at {worst_end} "
-          f"most {values[-1]:+.1f} ps worst slack flow {min(flow.values()):+.1f} signoff {min(signoff.values()):+.1f} ps")
+          f"most {most:+.1f} ps at {most_end} "
+          f"worst slack flow {min(flow.values()):+.1f} signoff {min(signoff.values()):+.1f} ps")
 
+    # Ends where the flow's reading could hide a miss or eat the margin
+    if args.margin is None:
+        return
+    near = args.margin if args.near is None else args.near
+    for difference, end in differences:
+        slack = signoff[end]
+        reasons = []
+        if abs(difference) > slack:
+            reasons.append("difference over sign-off slack")
+        if slack < near and abs(difference) > args.margin:
+            reasons.append(f"difference over the {args.margin:g} ps margin within {near:g} ps of zero")
+        if reasons:
+            print(f"END {args.label} {end} difference {difference:+.1f} ps signoff {slack:+.1f} ps "
+                  f"flow {flow[end]:+.1f} ps: {', '.join(reasons)}")
 
 if __name__ == "__main__":
     main()

@@ -13,7 +13,9 @@ read_db $::env(STAGE_DB)
 
 # Port budgets count from the routed tree, as sign-off reads them
 set ::clock_tree_built 1
-source $::env(SDC)
+foreach sdc $::env(SDC) {
+    source $sdc
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
