@@ -13,71 +13,12 @@ release 2.0 one layout serves two speed grades, 1.6 GHz (625 ps) and
 
 ![Routed layout](runs/psw_routed.png)
 
-The outline is frozen at RTL freeze: a die of 237.60 x 198.72 um
-(47,215.9 um2), sized for 62% utilization of the frozen netlist
-(Hollandite-PSW Specification, section 11). Release 1.1 changed the RTL
-for idle power, after a split of release 1.0's power by group (record
-r06) and a design review of the change (Hollandite-PSW Design Review,
-findings 15 to 21).
-
-**Release 2.0** (layout r15, commit `b234ab4`, `runs/r15_release.rst`)
-closes the layout for a 1.6 GHz grade in the outline of release 1.3,
-with every pin where release 1.3 has it, and keeps the 1.45 GHz grade.
-Its RTL holds release 1.4's lane-mask rule, and the packed output
-register selects its load from `packed_ready` at the flops' inputs, not
-at a clock gate's enable (Hollandite-PSW Specification, section 16). The
-period of each grade is chosen in `constraints/psw_func.sdc`, and
-`signoff/psw_1600.toml` and `signoff/psw.toml` sign off the same layout
-at 625 ps and 690 ps. The trials that closed it are in
-`runs/r14_1600_trials.rst`. One `make signoff` with the release bars,
-from a fresh clone of commit `b234ab4` beside the project's locked
-limits, with an empty `build/` and an empty `HOME`, built the layout
-and gave SIGNOFF PASS on `signoff/psw_1600.toml` and on
-`signoff/psw.toml`, and every bench run, own check, case and view check
-passed (4,016 s, `runs/excerpts/r15_release.txt`).
-
-**Releases 1.3 and 1.4.** Release 1.3 adds 80 groups of 16 spare
-cells (1,280 cells, 1.49% of the standard cells) to the base layers, on a
-grid of 10 x 8 over the core, with their inputs tied, their outputs open
-and their flops on the unit clocks (Hollandite-PSW Specification, section
-15). Its layout is closed again at the same limits (`runs/r11_release.rst`).
-Release 1.4 takes a lane mask that is not contiguous from lane 0 as its
-run of ones (Hollandite-PSW Interface, section 3.1). It was built as a
-set of patches, which `make eco` applied to a copy and built into
-release 1.3's routed layout with 8 spares and metal alone: no cell is
-added, removed or moved, and the masks differ on M2 to M5 and V1 to V4
-only (`runs/r12_eco_release.rst`). One `make signoff` with the release
-bars, from a fresh clone of commit `ffee33d` beside the project's locked
-limits, with an empty `build/` and an empty `HOME`, built both layouts
-and gave SIGNOFF PASS on release 1.3's configuration and on the ECO's,
-whose frozen table starts from release 1.3's layout, and every own check
-and view check of both passed (4,388 s, `runs/r12_eco_release.rst`).
-Releases 1.3 and 1.4 build from that commit.
-
-**Release 1.2** (layout r09, commit `740021f`, `runs/r10_release.rst`).
-The routed layout r09 of release 1.1 was signed off again, unchanged, with hand-off views that a chip top can read. The LEF
-abstract leaves each pin open on its own layer, the Liberty models carry
-the OCV derates and cover the `shift` mode as well, and `make handoff`
-reads every view back: a top routed to every signal pin from the abstract
-alone, and every model arc against flat timing. Figures that involve the
-SRAMs rest on their typical-only timing views and on 2 mW of power for
-each macro, and are estimates.
-
-**Release 1.1** (layout r09, commit `de4f1fe`, `runs/r09_release.rst`)
-added a second clock gating level that stops each unit's tree at idle
-(specification section 5.1), a clock tree sized by level, scan chains
-stitched again after the tree by clock gate, and a batched threshold
-swap. **Release 1.0** (layout r05, commit `4838e06`,
-`runs/r05_release.rst`). Releases 1.0 to 1.4 stay buildable from their
-commits.
-
 ## Targets
 
-The targets of the specification are compared with the measured figures
-of release 2.0 (r15) below, with a column for each speed grade. A figure
-that does not depend on the period stands in both columns. The release
-run gave every figure again. The figures of release 1.3 (r11) are in
-`runs/r15_release.rst`, beside those of release 2.0.
+The targets of the specification are compared below with the figures of
+release 2.0, layout r15 from commit `b234ab4`, which its release run gave
+again. A figure that does not depend on the period stands in both grades'
+columns. Record r15 gives those of release 1.3 (r11) beside them.
 
 | Target | Limit | 1.6 GHz (625 ps) | 1.45 GHz (690 ps) | Run |
 |---|---|---|---|---|
@@ -96,38 +37,35 @@ run gave every figure again. The figures of release 1.3 (r11) are in
 | IR drop | at most 3% per rail | 1.23% (8.63 mV, VDD; VSS 1.16%), static | 1.12% (7.87 mV, VDD; VSS 1.09%) | sign-off, r15 |
 | Scan | 16 chains | 16 chains, shift passes | same layout | own check, r15 |
 
-## Hand-off
+## Releases
 
-`make handoff` writes every view from the final routed database into
-`build/handoff/`: the GDS, a LEF abstract, Liberty timing models of both
-modes at SS and FF, the netlist with and without physical cells, SPEF for
-SS, TT and FF, and the SDC of both modes as read after the tree, the
-`func` mode at both speed grades (`psw_func.sdc` at 1.6 GHz,
-`psw_func_1450.sdc` at 1.45 GHz). The Liberty models serve both grades,
-since none of their arcs depends on the period. It then
-reads the views back. It checks the pin order of the LEF against the
-floorplan, routes a top to every signal pin from the technology LEF and
-the abstract alone (`make check-abstract`), holds the abstract against
-every shape of the routed block (`make check-abstract-layout`), compares
-every arc of the models with flat timing, failing on one that is
-optimistic by more than 1 ps, and reads the reset constraint of the
-integration notes at a top that holds the model
-(`make check-reset-constraint`) at each grade. Each of these checks runs with its bad
-inputs, among them the abstract and the models of release 1.1. The Hollandite-PSW Integration
-Notes list the views, the pins, the port budgets, the clock latency to
-give the chip-level tree, reset, scan and supplies. The clock report of
-the release, with every SRAM clock pin at SS, FF and TT and the largest
-clock-path slews, is `runs/psw_clock_report.txt` (made by
-`make clock-report`).
+Each release below was signed off by one `make signoff` from a fresh
+clone of its commit, and releases 1.0 to 1.4 stay buildable from theirs.
+The Hollandite-PSW Release Notes give the change, reason, release run and
+open items of each.
+
+| Release | Commit | Layout run | Sign-off configurations | Change |
+|---|---|---|---|---|
+| 1.0 | `4838e06` | r05 | `psw` | first signed-off layout, clock tree built in the slow corner |
+| 1.1 | `de4f1fe` | r09 | `psw` | second clock gating level for idle power, clock tree sized by level |
+| 1.2 | `740021f` | r09 (release run r10) | `psw` | hand-off views that a chip top can read, read back by `make handoff` |
+| 1.3 | `ffee33d` | r11 | `psw` | 1,280 spare cells in the base layers |
+| 1.4 | `ffee33d` | r12, an ECO on r11 | `psw_eco` | lane masks that are not contiguous, by a metal-only ECO on release 1.3 |
+| 2.0 | `b234ab4` | r15 | `psw_1600` (625 ps), `psw` (690 ps) | 1.6 GHz grade in the outline and pins of release 1.3, beside 1.45 GHz |
+
+`make handoff` writes the views of the release and reads them back
+(Hollandite-PSW Integration Notes, section 7). `make clock-report` writes
+the clock report, with every SRAM clock pin at SS, FF and TT and the
+largest clock-path slews.
 
 ## Open items
 
-The items below are known and not closed. The open items of release 1.4's
-ECO are listed in `runs/r12_eco_release.rst`.
+The items below are known and not closed. Those of release 1.4's ECO
+are listed in the Hollandite-PSW Release Notes, section 6.
 
 | Item | Figure | Run |
 |---|---|---|
-| `packed_ready` into the load select of the packed output register is closed against sign-off, not against the flow's routed margin of 38 ps. Its capture is moved about 20 ps later by a buffer ahead of each of the register's two gates, and hold on the same ends is the smaller side, since `packed_ready` has no minimum input delay. | setup and hold at sign-off of the release layout in `runs/r15_release.rst` | sign-off, r15 |
+| `packed_ready` into the load select of the packed output register is closed against sign-off, not against the flow's routed margin of 38 ps. Its capture is moved about 20 ps later by a buffer ahead of each of the register's two gates, and hold on the same ends is the smaller side, since `packed_ready` has no minimum input delay. | setup and hold at sign-off of the release layout in record r15 | sign-off, r15 |
 | `vertex_valid` into the enable of the input entry gates is closed against sign-off only. The gate is clocked 162 ps ahead of the reference register, and the flops behind it hold the layout's tightest hold ends, so its clock cannot be delayed. | +12.4 ps at sign-off of trial T4b | sign-off, r14 |
 | The clock skew is close to its limit, because the packed output register is clocked late on purpose. | 57.1 of 60 ps at SS | own check, r15 |
 | At 625 ps sign-off reads up to 17.8 ps less setup than the flow at single ends, more than the 10.9 ps of release 1.3's layouts. | 17.8 ps at `u_input.g_header[*].header_word[182]` | review of trial T4b, r14 |
@@ -155,7 +93,7 @@ ECO are listed in `runs/r12_eco_release.rst`.
 | `flow/` | flow settings, floorplan, pins, power grid, scan and stage scripts |
 | `tools/` | tool commands, synthesis script and tool notes (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations of both speed grades, the specification's limits and own checks |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, integration notes, release notes and design review |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `tests/cases/` | test inputs written by the project |
 
@@ -168,15 +106,13 @@ tools named in `tools/README.rst`.
 
 | Command | Result |
 |---|---|
-| `make synth` | synthesized netlist in `build/synth/` |
-| `make place` | floorplan and placement in `build/orfs/` |
-| `make final` | clock tree, routing, timing ECO, threshold swap, extraction and GDS |
+| `make synth`, `make place`, `make final` | synthesized netlist in `build/synth/`, floorplan and placement in `build/orfs/`, then clock tree, routing, timing ECO, threshold swap, extraction and GDS |
 | `make signoff` | every result to the GDS, then the sign-off command on both speed grades, every bench run, the own checks with their cases, the pin check and the hand-off views |
+| `make early` | early sign-off of the placed DEF on both speed grades |
 | `make bench` | all thirteen bench runs on the RTL, sign-off's twelve and the second random seed |
-| `make check-pins`, `make check-pins-case` | the die and every pin of the final layout against release 1.3's list, and its bad input |
-| `make check-clock-cases` | the clock report's bad inputs (a late SRAM clock, a weak leaf buffer) |
-| `make eco` | a metal-only ECO on the final layout from patches in `eco/`: patched copy, its synthesis, changed registers, spare mapping, routing of the changed nets, GDS, layer comparison, timing and equivalence, with its report; it stops without a patch |
-| `make eco-check`, `make eco-check-case`, `make eco-base-case` | the ECO's targets, and its bad inputs (a cell moved, a changed start layout) |
+| `make check-floorplan`, `make check-route` | floorplan, outline, scan and spare targets of the placed design, and the routed-layout gate |
+| `make check-pins` | the die and every pin of the final layout against release 1.3's list |
+| `make eco`, `make eco-check` | a metal-only ECO on the final layout from patches in `eco/` (Hollandite-PSW Specification, section 15.4), with its report and targets, stopping without a patch |
 | `make spare-report` | spares by type, share and reach on the final layout |
 | `make checks` | the own checks on the final layout |
 | `make handoff` | the hand-off views in `build/handoff/`, read back by the pin-order, abstract, model and reset checks with their bad inputs |
@@ -185,17 +121,12 @@ tools named in `tools/README.rst`.
 | `make check-unit-gates` | the bench runs with the unit clock gates as designed and forced open, compared at the ports, and the gates' open share at idle |
 | `make check-lost-edges` | lost-edge monitors on every clock gate and on the flops behind the unit gates, over the bench runs and the unit gate cases, on RTL and netlist |
 | `make power-groups` | standard-cell power by clock and logic group, on the idle-power check's activity |
-| `make check-pin-order-case`, `make compare-extraction-case`, `make check-unit-gates-case`, `make check-lost-edges-case` | bad inputs of those checks |
-| `make routed-picture` | the layout picture `runs/psw_routed.png` |
-| `make early` | early sign-off of the placed DEF on both speed grades |
-| `make check-floorplan`, `make check-floorplan-cases` | floorplan, outline, scan and spare targets of the placed design, and the spare cases |
-| `make check-route`, `make check-route-cases` | routed-layout gate and its bad inputs |
-| `make check-abstract`, `make check-abstract-case` | a top routed to every signal pin of the LEF abstract, from the abstract alone, and its bad inputs |
-| `make check-abstract-layout`, `make check-abstract-layout-case` | the LEF abstract against every shape of the routed block, and its bad input |
-| `make check-model-case` | the model comparison on each model as the writer leaves it, without the OCV derates, and on a model and flat timing that both lack one port |
-| `make check-reset-constraint`, `make check-reset-constraint-case` | the reset constraint of the integration notes at a top that holds the model, and its bad input |
+| `make check-abstract`, `make check-abstract-layout` | a top routed to every signal pin of the LEF abstract, from the abstract alone, and the abstract against every shape of the routed block |
+| `make check-reset-constraint` | the reset constraint of the integration notes at a top that holds the model |
 | `make equivalence` | equivalence of the routed netlist with the RTL |
 | `make model-test`, `make model-throughput` | reference model tests, throughput table |
+| `make routed-picture` | the layout picture `runs/psw_routed.png` |
+| `make check-floorplan-cases`, `make check-route-cases`, `make check-pins-case`, `make check-clock-cases`, `make check-unit-gates-case`, `make check-lost-edges-case`, `make compare-extraction-case`, `make check-pin-order-case`, `make check-abstract-case`, `make check-abstract-layout-case`, `make check-model-case`, `make check-reset-constraint-case`, `make eco-check-case`, `make eco-base-case` | the bad inputs of the checks, which the Hollandite-PSW Check Cases list |
 | `bash .ci/run` | the CI steps in order (19.5 minutes from a fresh clone, `runs/runs.rst`) |
 
 A stage is redone only when the content of its inputs changes. `build/`
