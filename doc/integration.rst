@@ -352,22 +352,26 @@ estimates. No top has been timed with the models beyond the reset path.
 The kit's extraction rules hold a single process corner, so the three SPEF
 files carry the same parasitics under the name of each corner. Sign-off
 extracts the layout again with its own rules. ``make compare-extraction``
-times every endpoint with each SPEF in the same session, and the figures
-of the release layout are below, as sign-off's slack less the SPEF
-view's.
+times every endpoint with each SPEF in the same session, at both grades,
+and the figures of the release 2.0 layout (r15, compared in record r16)
+are below, as sign-off's slack less the SPEF view's. The differences do
+not depend on the grade.
 
-==================  ==========  ===========  ===========  ====================================
+==================  ==========  ===========  ===========  ==============================================
 Check               Endpoints   Mean (ps)    Least (ps)   Endpoint of the least
-==================  ==========  ===========  ===========  ====================================
-setup, SS, func     36,137      +4.1         -10.8        ``u_input.g_entry[0].entry[158]``
-setup, SS, shift    32,805      +4.1         -10.9        ``u_input.g_entry[0].entry[158]``
-hold, FF, func      36,136      -1.0         -10.9        ``u_emitter.emit_position[159]``
-hold, FF, shift     32,804      -1.0         -10.9        ``u_emitter.emit_position[159]``
-==================  ==========  ===========  ===========  ====================================
+==================  ==========  ===========  ===========  ==============================================
+setup, SS, func     36,137      +3.7         -14.8        ``u_input.g_header[2].header_word[193]``
+setup, SS, shift    32,805      +3.7         -14.8        ``u_input.g_header[2].header_word[193]``
+hold, FF, func      36,136      -1.1         -11.8        ``u_input.g_header[0].header_word[191]``
+hold, FF, shift     32,804      -1.0         -11.8        ``u_input.g_header[0].header_word[191]``
+==================  ==========  ===========  ===========  ==============================================
 
-Both endpoints of the least difference keep over 100 ps of slack. The
-worst setup slack reads +29.8 ps with the SPEF view and +33.3 ps with
-sign-off's extraction, and the worst hold slack +10.1 ps and +9.8 ps.
+Both endpoints of the least difference keep over 85 ps of slack. Within
+38 ps of zero no endpoint differs by more than 9.8 ps of setup or 8.6 ps
+of hold. The worst setup slack at 625 ps reads +11.9 ps with the SPEF
+view and +11.8 ps with sign-off's extraction, and the worst hold slack
++4.3 ps and +5.3 ps. These sessions time the layout with the flow's
+timer, so their worst slacks differ from sign-off's own report.
 
 8. Spare Cells and the Release 1.4 ECO
 ======================================

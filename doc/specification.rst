@@ -703,7 +703,7 @@ only the final DEF whose checksum the ECO starts from (section 15.4).
 
 The flow extracts the routed layout with the platform's rules, and
 sign-off extracts it again with its own. The flow's repair margins cover
-the difference, which was measured endpoint by endpoint on three layouts
+the difference, which was measured endpoint by endpoint on four layouts
 (``make compare-extraction``). Each endpoint is timed twice in the same
 session, once with each SPEF, and the table gives sign-off's slack less
 the flow's. A negative value means that sign-off reads less slack.
@@ -722,6 +722,10 @@ r10     setup, SS, func     36,137      +4.1         -5.2         -10.8
 r10     setup, SS, shift    32,805      +4.1         -3.6         -10.9
 r10     hold, FF, func      36,136      -1.0         -6.6         -10.9
 r10     hold, FF, shift     32,804      -1.0         -5.8         -10.9
+r15     setup, SS, func     36,137      +3.7         -5.2         -14.8
+r15     setup, SS, shift    32,805      +3.7         -5.5         -14.8
+r15     hold, FF, func      36,136      -1.1         -7.4         -11.8
+r15     hold, FF, shift     32,804      -1.0         -7.5         -11.8
 ======  ==================  ==========  ===========  ===========  ===========
 
 The largest setup differences lie on long nets of high fanout, such as
@@ -742,6 +746,16 @@ release layout (r10, the layout of r09) the largest hold difference,
 10.9 ps, lies at ``u_emitter.emit_position[159]``, which keeps over 100 ps
 of slack, and the worst hold slack reads +10.1 ps with the flow's SPEF and
 +9.8 ps with sign-off's.
+
+On the layout of release 2.0 (r15, compared in record r16 at both
+grades, with the same differences at each) the largest setup difference,
+14.8 ps, lies at ``u_input.g_header[2].header_word[193]`` with +87.8 ps
+of slack at 625 ps, and the largest hold difference, 11.8 ps, at
+``u_input.g_header[0].header_word[191]`` with +134.9 ps. Within 38 ps of
+zero no endpoint differs by more than 9.8 ps of setup
+(``u_hash.g_bank[7].u_bank.g_valid[1].group_bits[52]``, scan input, at
++26.7 ps) or 8.6 ps of hold (an SRAM data input of lane 3 at +32.9 ps),
+and no endpoint differs by more than its sign-off slack.
 
 13. Idle Power
 ==============
@@ -830,11 +844,11 @@ test that measured it.
   which is known from the third edge.
 - The position buffers use at most 17 of their 256 rows (section 4,
   testbench fill monitor at commit ``6ad357e``).
-- The flow's extraction differs from sign-off's by up to 10.9 ps of setup
-  and 10.9 ps of hold at single endpoints (section 12), more than the
-  10 ps hold margin, though at endpoints with over 100 ps of slack. The
-  routed margins (38 ps setup, 10 ps hold) rest on the comparison of
-  three layouts and on the trials of r09.
+- The flow's extraction differed from sign-off's by up to 10.9 ps of
+  setup and 10.9 ps of hold at single endpoints of release 1.x's layouts
+  (section 12), more than the 10 ps hold margin, though at endpoints with
+  over 100 ps of slack. The routed margins (38 ps setup, 10 ps hold) rest
+  on the comparison of four layouts and on the trials of r09.
 - The clock network at full load takes 8.5% less power than in release
   1.0, short of the aim of 15% (record r08).
 - The batched threshold swap leaves 1.5% more leakage at SS than the
@@ -882,9 +896,12 @@ test that measured it.
 - The skew of release 2.0 is 57.1 ps of the 60 ps allowed at SS, because
   the packed output register is clocked about 20 ps late on purpose
   (r15).
-- At 625 ps sign-off reads up to 17.8 ps less setup than the flow at
-  single ends (trial T4b, finding 36), more than the 10.9 ps of
-  section 12.
+- At 625 ps sign-off read up to 17.8 ps less setup than the flow at
+  single ends of trial T4b (finding 36), and 14.8 ps on the release
+  layout, more than the 10.9 ps of release 1.3's layouts, and 11.8 ps
+  less hold, more than the 10 ps hold margin allows for. Both ends keep
+  over 85 ps of slack, and within 38 ps of zero the differences stay
+  under the routed margins at both grades (section 12, record r16).
 - The threshold swap sends some batches to bisection, since ends with no
   swapped cell on their paths, nets or clock nets lose up to 1.6 ps in a
   pass. The cause was not traced (r14, r15).

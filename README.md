@@ -68,7 +68,7 @@ are listed in the Hollandite-PSW Release Notes, section 6.
 | `packed_ready` into the load select of the packed output register is closed against sign-off, not against the flow's routed margin of 38 ps. Its capture is moved about 20 ps later by a buffer ahead of each of the register's two gates, and hold on the same ends is the smaller side, since `packed_ready` has no minimum input delay. | setup and hold at sign-off of the release layout in record r15 | sign-off, r15 |
 | `vertex_valid` into the enable of the input entry gates is closed against sign-off only. The gate is clocked 162 ps ahead of the reference register, and the flops behind it hold the layout's tightest hold ends, so its clock cannot be delayed. | +12.4 ps at sign-off of trial T4b | sign-off, r14 |
 | The clock skew is close to its limit, because the packed output register is clocked late on purpose. | 57.1 of 60 ps at SS | own check, r15 |
-| At 625 ps sign-off reads up to 17.8 ps less setup than the flow at single ends, more than the 10.9 ps of release 1.3's layouts. | 17.8 ps at `u_input.g_header[*].header_word[182]` | review of trial T4b, r14 |
+| Sign-off's extraction reads up to 14.8 ps less setup than the flow's at `u_input.g_header[2].header_word[193]` (+87.8 ps at 625 ps) and 11.8 ps less hold at `u_input.g_header[0].header_word[191]` (+134.9 ps), more than the 10.9 ps of release 1.3's layouts and than the 10 ps hold margin. Within 38 ps of zero no end differs by more than 9.8 ps of setup or 8.6 ps of hold, and none by more than its sign-off slack, at either grade. Trial T4b read 17.8 ps of setup. | 14.8 ps setup, 11.8 ps hold | `make compare-extraction`, r16 |
 | The threshold swap still sends some batches to bisection: ends with no swapped cell on their paths, nets or clock nets lose up to 1.6 ps in a pass, and the cause was not traced. | 19 bisections | flow log, r15 |
 | Mutant 15 of sign-off's draw on release 2.0's RTL (`u_index_builder.port_reset` stuck at 1) survives. The fault lands on the branch of the reset into the wake terms (`in_reset`), so every unit gate stays awake and no output changes; the same fault planted by hand in a copy of the RTL passes the `masks` and `workload` runs. `make check-unit-gates` catches a gate held awake (case `unit_gates_always_awake`). | survivor 15 | sign-off, r15 |
 | Mutant 16 (address bit 4 of a position buffer macro stuck at 1) survives sign-off's mutant run. No input can fill a macro past 9 unread entries (specification, sections 4 and 7). | survivor 16 | sign-off, r15 |
