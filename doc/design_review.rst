@@ -339,7 +339,9 @@ The findings of both rounds are listed in the table below.
      - low
      - Listed in section 14. The 38 ps margin covers it, the swap's rule for
        ends under the margin does not, and the sign-off of the release
-       layout is the judge.
+       layout is the judge. On the release layout the comparison at both
+       grades reads 14.8 ps at most, and no end within 38 ps of zero
+       differs by more than 9.8 ps (record r16).
      - sign-off at 1.6 GHz (slack)
    * - 37
      - The threshold swap sent 75 of 98 batches of trial T4b to bisection,
