@@ -60,26 +60,23 @@ largest clock-path slews.
 
 ## Open items
 
-The items below are known and not closed. Those of release 1.4's ECO
-are listed in the Hollandite-PSW Release Notes, section 6.
+The items below are known and not closed. The Hollandite-PSW Release
+Notes and Specification (section 14) give each in full, and the Release
+Notes give release 1.4's in section 6.
 
 | Item | Figure | Run |
 |---|---|---|
-| `packed_ready` into the load select of the packed output register is closed against sign-off, not against the flow's routed margin of 38 ps. Its capture is moved about 20 ps later by a buffer ahead of each of the register's two gates, and hold on the same ends is the smaller side, since `packed_ready` has no minimum input delay. | setup and hold at sign-off of the release layout in record r15 | sign-off, r15 |
-| `vertex_valid` into the enable of the input entry gates is closed against sign-off only. The gate is clocked 162 ps ahead of the reference register, and the flops behind it hold the layout's tightest hold ends, so its clock cannot be delayed. | +12.4 ps at sign-off of trial T4b | sign-off, r14 |
-| The clock skew is close to its limit, because the packed output register is clocked late on purpose. | 57.1 of 60 ps at SS | own check, r15 |
-| Sign-off's extraction reads up to 14.8 ps less setup than the flow's at `u_input.g_header[2].header_word[193]` (+87.8 ps at 625 ps) and 11.8 ps less hold at `u_input.g_header[0].header_word[191]` (+134.9 ps), more than the 10.9 ps of release 1.3's layouts and than the 10 ps hold margin. Within 38 ps of zero no end differs by more than 9.8 ps of setup or 8.6 ps of hold, and none by more than its sign-off slack, at either grade. Trial T4b read 17.8 ps of setup. | 14.8 ps setup, 11.8 ps hold | `make compare-extraction`, r16 |
-| The threshold swap still sends some batches to bisection: ends with no swapped cell on their paths, nets or clock nets lose up to 1.6 ps in a pass, and the cause was not traced. | 19 bisections | flow log, r15 |
-| Mutant 15 of sign-off's draw on release 2.0's RTL (`u_index_builder.port_reset` stuck at 1) survives. The fault lands on the branch of the reset into the wake terms (`in_reset`), so every unit gate stays awake and no output changes; the same fault planted by hand in a copy of the RTL passes the `masks` and `workload` runs. `make check-unit-gates` catches a gate held awake (case `unit_gates_always_awake`). | survivor 15 | sign-off, r15 |
-| Mutant 16 (address bit 4 of a position buffer macro stuck at 1) survives sign-off's mutant run. No input can fill a macro past 9 unread entries (specification, sections 4 and 7). | survivor 16 | sign-off, r15 |
-| The wake terms of the unit gates rest on simulation with lost-edge monitors, not on a proof (specification, section 14). | 0 lost edges | `make check-lost-edges`, r15 |
-| The position buffers hold at most 17 of their 256 rows, because the hash unit's 16-beat queue stops the input first. | 17 rows (`repeat`) | bench fill monitor, commit `6ad357e` |
-| The clock network at full load misses release 1.1's aim of 15% less power than release 1.0. | 9.57 mW against 10.45 (-8.5%) | r08, r09 |
-| No chip top has been timed with the Liberty models beyond the reset path (`make check-reset-constraint`). They equal derated flat timing within 1 ps. They time `rst_n` as a setup arc, which the top disables (integration notes, section 7.2). | | `make handoff`, r15 |
-| The LEF abstract was read by a top that routes one straight wire to each signal pin. No chip top has routed to it. The three SPEF views hold the same parasitics, since the kit's extraction rules have one process corner. | 954 of 954 pins routed | `make check-abstract`, r15 |
+| `packed_ready` into the packed output register's load select and `vertex_valid` into the input entry gates' enables are closed against sign-off, not the flow's 38 ps routed margin (specification, section 16.8). | +16.0 ps setup at 625 ps; +12.4 ps in trial T4b | sign-off, r15, r14 |
+| The skew is close to its limit, since the packed output register is clocked about 20 ps late on purpose. | 57.1 of 60 ps at SS | own check, r15 |
+| Sign-off's extraction reads less slack than the flow's at single ends, more than on release 1.3's layouts (10.9 ps) and than the 10 ps hold margin, at ends with over 85 ps of slack. Within 38 ps of zero no end differs by more than 9.8 ps of setup or 8.6 ps of hold, or by more than its slack, at either grade. | 14.8 ps setup at `u_input.g_header[2].header_word[193]`, 11.8 ps hold at `u_input.g_header[0].header_word[191]` | `make compare-extraction`, r16 |
+| The threshold swap still bisects some batches, since ends off the swapped cells' paths lose up to 1.6 ps; the cause was not traced. | 19 bisections | flow log, r15 |
+| Mutant 15 (`u_index_builder.port_reset` stuck at 1) survives sign-off's mutant run, since it only holds every unit gate awake; `make check-unit-gates` catches it. Mutant 16 (an address bit of a position buffer macro) survives, since no input fills a macro past 9 entries (specification, section 14). | survivors 15 and 16 | sign-off, r15 |
+| The unit gates' wake terms rest on simulation with lost-edge monitors, not on a proof. | 0 lost edges | `make check-lost-edges`, r15 |
+| The position buffers hold at most 17 of their 256 rows, because the hash unit's queue stops the input first. | 17 rows (`repeat`) | bench, commit `6ad357e` |
+| The clock network at full load misses release 1.1's aim of 15% less power than release 1.0. | -8.5% | r08, r09 |
+| No chip top has timed the Liberty models beyond the reset path, or routed to the LEF abstract beyond one wire a pin. The three SPEF views hold the same parasitics (integration notes, section 7). | models within 1 ps of flat timing | `make handoff`, r15 |
 | SRAM timing and power rest on typical-only views, so every figure that involves them is an estimate. | | |
-| Twenty of the 80 spare flops stand 30 to 170 um from any other sink of their unit clock, which costs clock buffers and wire at full load. | 33 buffers in release 1.3 | r13 |
-| Beside the macros a spare of each type lies up to 27.9 um from a row position. | 20.2 um in open rows | `make spare-report`, r11 |
+| Twenty of the 80 spare flops stand 30 to 170 um from any other sink of their unit clock. Beside the macros a spare lies up to 27.9 um from a row position. | 33 clock buffers | r13, `make spare-report` |
 
 ## Contents
 
