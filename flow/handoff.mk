@@ -24,14 +24,14 @@ MODEL_TAGS     = $(MODEL_CORNERS) $(MODEL_CORNERS:%=shift_%)
 # release name, and those of the 1.45 GHz grade carry it.
 GRADE_1450_SDC = constraints/psw_grade_1450.sdc constraints/psw_func.sdc
 
-HANDOFF_VIEWS  = $(addprefix $(HANDOFF_DIR)/,psw.gds psw.lef psw.v psw_physical.v \
+HANDOFF_VIEWS  = $(addprefix $(HANDOFF_DIR)/,psw.gds psw.lef psw.v psw_physical.v psw_scan_chains.txt \
                    $(MODEL_TAGS:%=psw_%.lib) $(SPEF_CORNERS:%=psw_%.spef) $(HANDOFF_MODES:%=psw_%.sdc) \
                    psw_func_1450.sdc)
 MODEL_REPORTS  = $(MODEL_TAGS:%=$(HANDOFF_DIR)/model_compare_%.txt)
 
 $(HANDOFF_DIR)/%: private NUM_CORES = $(HANDOFF_THREADS)
 
-.PHONY: handoff check-pin-order check-pin-order-case
+.PHONY: handoff scan-chains check-pin-order check-pin-order-case
 
 # The views, then their read-back: the pin order, the abstract routed at a
 # top and held against the block's metal, the models against flat timing
@@ -83,6 +83,20 @@ $(HANDOFF_DIR)/psw.v: $(HANDOFF_DB) signoff/checks/write_netlist.tcl
 
 $(HANDOFF_DIR)/psw_physical.v: $(HANDOFF_DB) flow/handoff_netlist.tcl
 	$(call view_run,STAGE_DB=$(HANDOFF_DB) NETLIST=$@,flow/handoff_netlist.tcl)
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+# The order and polarity of every chain, traced in the hand-off netlist. The
+# script removes the old file first and writes the new one whole, so a
+# failed run leaves none.
+$(HANDOFF_DIR)/psw_scan_chains.txt: $(HANDOFF_DIR)/psw.v flow/scan_chains.py
+	@mkdir -p $(HANDOFF_WORK)
+	@$(PYTHON) flow/scan_chains.py --chains $(SCAN_CHAINS) $< $@ > $(HANDOFF_WORK)/$(notdir $@).log 2>&1 || \
+	 { tail -8 $(HANDOFF_WORK)/$(notdir $@).log; echo "$(notdir $@) failed"; exit 1; }
+	@tail -1 $(HANDOFF_WORK)/$(notdir $@).log
+
+scan-chains: $(HANDOFF_DIR)/psw_scan_chains.txt
 
 # ============================================================================
 # Parasitics
