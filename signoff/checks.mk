@@ -140,19 +140,30 @@ check-unit-gates:
 # ============================================================================
 # Scan shift
 # ============================================================================
-SCAN_DIR    = $(CHECKS_BUILD)/scan_shift
-
-# Twice the longest chain, so every chain shows its whole pattern once
-SCAN_CYCLES = $$(awk '/^Scan: chain/ && $$5 > longest { longest = $$5 } END { print 2 * longest + 32 }' $(STITCH_LOG))
+# The check reads the chain file of the hand-off on the final layout, and
+# on any other stage writes one from its own netlist. The testbench reads
+# every listed flop through a probe module written from that file, and the
+# chain lengths are held to the stitch report, whose lengths the stitch
+# after the tree keeps.
+SCAN_DIR         = $(CHECKS_BUILD)/scan_shift
+SCAN_HANDOFF     = $(HANDOFF_DIR)/psw_scan_chains.txt
+SCAN_CHAIN_FILE ?= $(if $(filter 6_final,$(CHECK_STAGE)),$(SCAN_HANDOFF),$(SCAN_DIR)/psw_scan_chains.txt)
 
 check-scan-shift:
 	@$(call prepare,scan_shift)
 	@$(call models,$(SCAN_DIR)) || true
 	@$(call netlist,$(SCAN_DIR)) || true
-	@$(CHECK_RUN) $(SIM_CMD) $(SIM_NETLIST) $(SIM_TOP) scan_shift_tb signoff/checks/scan_shift_tb.sv \
-	    $(SCAN_DIR)/netlist.v $(SCAN_DIR)/cell_models.v $(MACRO_MODELS) +cycles=$(SCAN_CYCLES) \
+	@case "$(SCAN_CHAIN_FILE)" in \
+	    $(SCAN_HANDOFF)) $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-chains;; \
+	    $(SCAN_DIR)/*)   python3 flow/scan_chains.py --chains $(SCAN_CHAINS) $(SCAN_DIR)/netlist.v $(SCAN_CHAIN_FILE);; \
+	 esac > $(SCAN_DIR)/chains.log 2>&1 || true
+	@python3 signoff/checks/scan_probe.py $(SCAN_CHAIN_FILE) $(SCAN_DIR)/scan_shift_probe.sv > $(SCAN_DIR)/probe.log 2>&1 || true
+	@$(CHECK_RUN) $(SIM_CMD) $(SIM_NETLIST) $(SIM_TOP) scan_shift_tb $(SCAN_DIR)/scan_shift_probe.sv \
+	    signoff/checks/scan_shift_tb.sv $(SCAN_DIR)/netlist.v $(SCAN_DIR)/cell_models.v $(MACRO_MODELS) \
 	    > $(SCAN_DIR)/shift.log 2>&1 || true
-	@python3 signoff/checks/scan_shift.py $(STITCH_LOG) $(SCAN_DIR)/shift.log > $(SCAN_DIR)/scan_shift.log 2>&1 || true
+	@{ grep -hs "^scan_chains: \|^scan_probe: \|failed$$" $(SCAN_DIR)/chains.log $(SCAN_DIR)/probe.log; \
+	   python3 signoff/checks/scan_shift.py --chains $(SCAN_CHAIN_FILE) --stitch-log $(STITCH_LOG) \
+	       --netlist $(SCAN_DIR)/netlist.v $(SCAN_DIR)/shift.log; } > $(SCAN_DIR)/scan_shift.log 2>&1 || true
 	$(call verdict,scan_shift,0)
 
 # ============================================================================
