@@ -403,6 +403,36 @@ check-clock-cases: $(foreach pair,$(CLOCK_CASES),$(CLOCK_CASE_DIR)/$(firstword $
 	 if [ $$failed = 0 ]; then echo "CHECK clock_cases PASS $(words $(CLOCK_CASES)) cases"; \
 	 else echo "CHECK clock_cases FAIL"; exit 1; fi
 
+# Each bad copy of the chain file runs the whole scan shift check, probes,
+# simulation and comparison, in a folder of its own. A case is caught only
+# when the check passes on the file itself and fails on the copy with
+# faults of the case's own kind alone.
+SCAN_CASE_DIR   = $(CHECKS_BUILD)/cases/scan_chains
+SCAN_CASES      = scan_chain_swap scan_chain_polarity
+SCAN_CASE_scan_chain_swap     = 0 length, 0 scan_out, 2 order, 0 polarity, 0 value
+SCAN_CASE_scan_chain_polarity = 0 length, 0 scan_out, 0 order, 1 polarity, 0 value
+
+scan_case = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-shift \
+                CHECKS_BUILD=$(SCAN_CASE_DIR)/$(1).check SCAN_CHAIN_FILE=$(SCAN_CASE_DIR)/$(1).txt \
+                > $(SCAN_CASE_DIR)/$(1).log 2>&1; \
+            status=$$?; \
+            line=$$(grep -hs "^CHECK scan_shift " $(SCAN_CASE_DIR)/$(1).check/scan_shift/scan_shift.log | tail -1); \
+            case "$$status $$line" in \
+               "2 CHECK scan_shift FAIL "*"; $(SCAN_CASE_$(1))") echo "CASE $(1) caught: $$line";; \
+               *) tail -5 $(SCAN_CASE_DIR)/$(1).log; echo "CASE $(1) not caught: $${line:-no line}"; failed=1;; \
+            esac
+
+.PHONY: check-scan-shift-case
+check-scan-shift-case: private NUM_CORES = $(CHECK_THREADS)
+check-scan-shift-case:
+	@rm -rf $(SCAN_CASE_DIR) && mkdir -p $(SCAN_CASE_DIR)
+	@failed=0; \
+	 $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-shift > $(SCAN_CASE_DIR)/layout.log 2>&1 || \
+	    { tail -5 $(SCAN_CASE_DIR)/layout.log; failed=1; }; \
+	 python3 tests/cases/checks/scan_chain_faults.py $(SCAN_CHAIN_FILE) $(SCAN_CASE_DIR) || failed=1; \
+	 $(foreach case,$(SCAN_CASES),$(call scan_case,$(case));) \
+	 exit $$failed
+
 # The lost-edge case needs a netlist of its patched RTL, synthesized as the
 # flow does. It is caught only when the check fails with lost edges, so a
 # crash or a missing unit gate does not count.

@@ -4,14 +4,20 @@
 read_db $::env(STAGE_DB)
 set block [ord::get_db_block]
 
-# Port buffers and repair buffers may stand between the links
+# Port buffers, hold buffers and inverter pairs may stand between the links,
+# beside functional inverters on QN, which lead to no scan input
 proc next_flop {net} {
     foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
         if {[[$iterm getMTerm] getName] eq "SI"} {
             return [$iterm getInst]
-        } elseif {[string match BUF* [$master getName]] && [$iterm isInputSignal]} {
-            return [next_flop [[[$iterm getInst] findITerm Y] getNet]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        set output [[$iterm getInst] findITerm Y]
+        if {[regexp {^(BUF|HB|INV)} [$master getName]] && [$iterm isInputSignal] && [$output getNet] ne "NULL"
+                && ![catch {next_flop [$output getNet]} flop]} {
+            return $flop
         }
     }
     error "no scan flop follows [$net getName]"
