@@ -9,10 +9,11 @@ Hollandite-PSW Integration Notes
 
 ``psw`` is one flat hard block with one clock, ``clk``, and one reset,
 ``rst_n``. It is delivered as GDS, a LEF abstract, Liberty timing views
-of both modes, a gate-level netlist, SPEF and the SDC of both modes, the
-functional one at each speed grade. The port formats and
-the protocol are given in the Hollandite-PSW Interface document, and the
-targets and budgets in the Hollandite-PSW Specification.
+of both modes, a gate-level netlist, SPEF, the SDC of both modes, the
+functional one at each speed grade, and the order of its scan chains.
+The port formats and the protocol are given in the Hollandite-PSW
+Interface document, and the targets and budgets in the Hollandite-PSW
+Specification.
 
 2. Pins
 =======
@@ -108,14 +109,99 @@ beyond the external delays above.
 5. Scan
 =======
 
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,047 flops
-each, and shift on the rising edge of ``clk`` while ``scan_en`` is 1, at
-the ``shift`` mode's 10 ns period. Every register clock gate, the unit
-gates included, is open during shift and every SRAM is held off. The
-chains are stitched by clock gate, leaf cell and location after the clock
-tree, so their order changes with each layout. The scan flops
-(``SDFHx*``) have an inverting output, so a chain passes its pattern
-inverted or not according to the number of flops on it.
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and shift on the
+rising edge of ``clk`` while ``scan_en`` is 1, at the ``shift`` mode's
+10 ns period. Every register clock gate, the unit gates included, is open
+during shift and every SRAM is held off. The chains are stitched by clock
+gate, leaf cell and location after the clock tree, so their order changes
+with each layout and is handed off with it in ``psw_scan_chains.txt``.
+
+The scan flops (``SDFHx*``) have only an inverting output, ``QN``.
+Buffers, hold buffers and pairs of inverters stand on some links, and in
+release 2.0 every link holds an even number of inverters, so a chain of
+odd length inverts. The chains of release 2.0 (r15) are listed below.
+
+==================================  ======  ======================
+Chains                              Flops   Polarity at scan_out
+==================================  ======  ======================
+0, 2, 5, 8, 10, 13                  1,047   inverted
+1, 3, 4, 6, 7, 9, 11, 12, 14, 15    1,048   true
+==================================  ======  ======================
+
+5.1 Chain File
+--------------
+
+``psw_scan_chains.txt`` gives the order of every chain, from ``scan_in``
+to ``scan_out``, with the polarity of each flop and of each chain at
+``scan_out``. The value that a flop holds is the complement of its
+``QN``. Its polarity is ``true`` when that value equals the bit that
+entered at the chain's ``scan_in``, and ``inverted`` when it is the
+complement. The chain's polarity compares the bit at ``scan_out`` with
+the bit that entered. Position 1 lies next to ``scan_in``. A bit at
+``scan_in`` at rising edge k is held by the flop at position p after
+edge k + p - 1, and it is at ``scan_out`` after edge k + L - 1 of a
+chain of L flops, until the next edge.
+
+A header of comment lines (``#``) names the script that wrote the file,
+the netlist that it read and that netlist's SHA-256. Each chain then has
+one ``chain`` line, followed by one ``flop`` line for each of its flops
+in order, with the fields listed below, separated by spaces. Instance
+names are those of ``psw.v``, without the backslash of an escaped
+identifier.
+
+=========  ==============================================  =====================================================
+Line       Fields                                          Example
+=========  ==============================================  =====================================================
+``chain``  index, scan input, scan output, flops,          ``chain 0 scan_in[0] scan_out[0] 1047 inverted``
+           polarity at ``scan_out``
+``flop``   position, polarity, instance                    ``flop 1 true u_input.g_entry[1].entry[109]$_DFF_P_``
+=========  ==============================================  =====================================================
+
+``make scan-chains`` writes the file from ``psw.v`` with
+``flow/scan_chains.py``, and ``make handoff`` writes it among the other
+views. The script follows each chain from its ``scan_in`` port through
+buffers and inverters to the next scan input, counting the inversions,
+and on to its ``scan_out`` port, and it ignores the functional loads of
+each ``QN``. It writes no file when a ``QN`` reaches two scan inputs,
+when a chain does not reach its own ``scan_out``, when a scan flop is on
+no chain or on two, when it meets a cell type or a one-input cell that it
+does not know or a netlist statement that it cannot read, and when the
+block does not have 16 chains. On release 2.0 it read 16,762 flops and
+2,399 buffers and inverters on the chains in 4.7 s, and wrote 16,800
+lines (1.2 MB).
+
+5.2 Shift Check
+---------------
+
+``make check-scan-shift`` simulates the netlist of the routed database
+with zero-delay cell models from Liberty, and reads the hand-off chain
+file back. On an earlier stage (``CHECK_STAGE``) the check writes its own
+chain file from that stage's netlist. A probe module, written from the
+chain file, reads the ``QN`` of every listed flop by its hierarchical
+name.
+
+The testbench first fills every chain with zeros and takes a snapshot in
+which each flop shows its polarity alone. It then shifts in the
+maximal-length sequence of x^15 + x^14 + 1, each chain from its own start
+2,048 bits apart, and takes 15 snapshots on consecutive cycles once the
+chains are full. Over these 15 snapshots every flop holds a word that no
+other flop holds, since 15 bits are the fewest that tell 16,762 flops
+apart. Two flops exchanged in the file therefore differ in at least one
+of the 16 snapshots, and a flop of the wrong polarity differs in all of
+them. The check fails if two listed flops would hold the same bits, so a
+change of pattern cannot weaken it unseen.
+
+The check compares each flop at its position and polarity, the pattern
+at every ``scan_out`` with its chain's length and polarity, and each
+chain's length with the stitch report of placement, whose lengths the
+stitch after the tree keeps. A line that it cannot read, a missing file,
+a simulation that does not finish or a flop missing from the simulation
+fails it. On release 2.0 the check passed with no fault, and its
+simulation of 3,176 cycles took 1.5 s on 4 threads. ``make
+check-scan-shift-case`` runs the whole check on a copy of the file with
+two flops of one chain exchanged and on a copy with one flop's polarity
+flipped, and the check failed on each with 2 order faults and 1 polarity
+fault.
 
 6. Power
 ========
@@ -177,6 +263,8 @@ File                       Corner     Mode         Made by                      
 ``psw.v``                  all        all          netlist of the routed database       11.7 MB   taps, fill, decap and supplies
 ``psw_physical.v``         all        all          netlist with every cell and the      21.8 MB   nothing
                                                    supply connections
+``psw_scan_chains.txt``    all        ``shift``    order and polarity of every scan     1.2 MB    the buffers and inverters on the
+                                                   chain, traced in ``psw.v``                     links
 ``psw_SS.spef``,           SS, TT,    all          extraction of the routed layout      128.6 MB  nothing
 ``psw_TT.spef``,           FF                                                           each
 ``psw_FF.spef``

@@ -180,6 +180,7 @@ tools named in `tools/README.rst`.
 | `make spare-report` | spares by type, share and reach on the final layout |
 | `make checks` | the own checks on the final layout |
 | `make handoff` | the hand-off views in `build/handoff/`, read back by the pin-order, abstract, model and reset checks with their bad inputs |
+| `make scan-chains`, `make check-scan-shift-case` | the order and polarity of every scan chain, `build/handoff/psw_scan_chains.txt`, from the hand-off netlist, and the scan shift check on two bad copies of it |
 | `make clock-report` | the clock report, copied to `runs/psw_clock_report.txt` |
 | `make compare-extraction` | every endpoint timed with the flow's and sign-off's parasitics |
 | `make check-unit-gates` | the bench runs with the unit clock gates as designed and forced open, compared at the ports, and the gates' open share at idle |
