@@ -140,19 +140,30 @@ check-unit-gates:
 # ============================================================================
 # Scan shift
 # ============================================================================
-SCAN_DIR    = $(CHECKS_BUILD)/scan_shift
-
-# Twice the longest chain, so every chain shows its whole pattern once
-SCAN_CYCLES = $$(awk '/^Scan: chain/ && $$5 > longest { longest = $$5 } END { print 2 * longest + 32 }' $(STITCH_LOG))
+# The check reads the chain file of the hand-off on the final layout, and
+# on any other stage writes one from its own netlist. The testbench reads
+# every listed flop through a probe module written from that file, and the
+# chain lengths are held to the stitch report, whose lengths the stitch
+# after the tree keeps.
+SCAN_DIR         = $(CHECKS_BUILD)/scan_shift
+SCAN_HANDOFF     = $(HANDOFF_DIR)/psw_scan_chains.txt
+SCAN_CHAIN_FILE ?= $(if $(filter 6_final,$(CHECK_STAGE)),$(SCAN_HANDOFF),$(SCAN_DIR)/psw_scan_chains.txt)
 
 check-scan-shift:
 	@$(call prepare,scan_shift)
 	@$(call models,$(SCAN_DIR)) || true
 	@$(call netlist,$(SCAN_DIR)) || true
-	@$(CHECK_RUN) $(SIM_CMD) $(SIM_NETLIST) $(SIM_TOP) scan_shift_tb signoff/checks/scan_shift_tb.sv \
-	    $(SCAN_DIR)/netlist.v $(SCAN_DIR)/cell_models.v $(MACRO_MODELS) +cycles=$(SCAN_CYCLES) \
+	@case "$(SCAN_CHAIN_FILE)" in \
+	    $(SCAN_HANDOFF)) $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-chains;; \
+	    $(SCAN_DIR)/*)   python3 flow/scan_chains.py --chains $(SCAN_CHAINS) $(SCAN_DIR)/netlist.v $(SCAN_CHAIN_FILE);; \
+	 esac > $(SCAN_DIR)/chains.log 2>&1 || true
+	@python3 signoff/checks/scan_probe.py $(SCAN_CHAIN_FILE) $(SCAN_DIR)/scan_shift_probe.sv > $(SCAN_DIR)/probe.log 2>&1 || true
+	@$(CHECK_RUN) $(SIM_CMD) $(SIM_NETLIST) $(SIM_TOP) scan_shift_tb $(SCAN_DIR)/scan_shift_probe.sv \
+	    signoff/checks/scan_shift_tb.sv $(SCAN_DIR)/netlist.v $(SCAN_DIR)/cell_models.v $(MACRO_MODELS) \
 	    > $(SCAN_DIR)/shift.log 2>&1 || true
-	@python3 signoff/checks/scan_shift.py $(STITCH_LOG) $(SCAN_DIR)/shift.log > $(SCAN_DIR)/scan_shift.log 2>&1 || true
+	@{ grep -hs "^scan_chains: \|^scan_probe: \|failed$$" $(SCAN_DIR)/chains.log $(SCAN_DIR)/probe.log; \
+	   python3 signoff/checks/scan_shift.py --chains $(SCAN_CHAIN_FILE) --stitch-log $(STITCH_LOG) \
+	       --netlist $(SCAN_DIR)/netlist.v $(SCAN_DIR)/shift.log; } > $(SCAN_DIR)/scan_shift.log 2>&1 || true
 	$(call verdict,scan_shift,0)
 
 # ============================================================================
@@ -391,6 +402,36 @@ check-clock-cases: $(foreach pair,$(CLOCK_CASES),$(CLOCK_CASE_DIR)/$(firstword $
 	 done; \
 	 if [ $$failed = 0 ]; then echo "CHECK clock_cases PASS $(words $(CLOCK_CASES)) cases"; \
 	 else echo "CHECK clock_cases FAIL"; exit 1; fi
+
+# Each bad copy of the chain file runs the whole scan shift check, probes,
+# simulation and comparison, in a folder of its own. A case is caught only
+# when the check passes on the file itself and fails on the copy with
+# faults of the case's own kind alone.
+SCAN_CASE_DIR   = $(CHECKS_BUILD)/cases/scan_chains
+SCAN_CASES      = scan_chain_swap scan_chain_polarity
+SCAN_CASE_scan_chain_swap     = 0 length, 0 scan_out, 2 order, 0 polarity, 0 value
+SCAN_CASE_scan_chain_polarity = 0 length, 0 scan_out, 0 order, 1 polarity, 0 value
+
+scan_case = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-shift \
+                CHECKS_BUILD=$(SCAN_CASE_DIR)/$(1).check SCAN_CHAIN_FILE=$(SCAN_CASE_DIR)/$(1).txt \
+                > $(SCAN_CASE_DIR)/$(1).log 2>&1; \
+            status=$$?; \
+            line=$$(grep -hs "^CHECK scan_shift " $(SCAN_CASE_DIR)/$(1).check/scan_shift/scan_shift.log | tail -1); \
+            case "$$status $$line" in \
+               "2 CHECK scan_shift FAIL "*"; $(SCAN_CASE_$(1))") echo "CASE $(1) caught: $$line";; \
+               *) tail -5 $(SCAN_CASE_DIR)/$(1).log; echo "CASE $(1) not caught: $${line:-no line}"; failed=1;; \
+            esac
+
+.PHONY: check-scan-shift-case
+check-scan-shift-case: private NUM_CORES = $(CHECK_THREADS)
+check-scan-shift-case:
+	@rm -rf $(SCAN_CASE_DIR) && mkdir -p $(SCAN_CASE_DIR)
+	@failed=0; \
+	 $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-shift > $(SCAN_CASE_DIR)/layout.log 2>&1 || \
+	    { tail -5 $(SCAN_CASE_DIR)/layout.log; failed=1; }; \
+	 python3 tests/cases/checks/scan_chain_faults.py $(SCAN_CHAIN_FILE) $(SCAN_CASE_DIR) || failed=1; \
+	 $(foreach case,$(SCAN_CASES),$(call scan_case,$(case));) \
+	 exit $$failed
 
 # The lost-edge case needs a netlist of its patched RTL, synthesized as the
 # flow does. It is caught only when the check fails with lost edges, so a
