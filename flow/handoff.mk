@@ -96,11 +96,11 @@ $(HANDOFF_DIR)/psw_%.spef: $(HANDOFF_DB) flow/handoff_extract.tcl
 # Each mode as the timer reads it after the tree, at SS, with the port
 # budgets bound to the register nearest the mean clock arrival.
 $(HANDOFF_DIR)/psw_%.sdc: constraints/psw_%.sdc $(HANDOFF_DIR)/psw_SS.spef $(HANDOFF_DB) \
-                          flow/handoff_session.tcl flow/handoff_sdc.tcl
+                          flow/handoff_session.tcl signoff/checks/timing_inputs.tcl flow/handoff_sdc.tcl
 	$(call view_run,$(call session,SS,$(HANDOFF_DIR)/psw_SS.spef,$<) OUTPUT_SDC=$@,flow/handoff_sdc.tcl)
 
 $(HANDOFF_DIR)/psw_func_1450.sdc: $(GRADE_1450_SDC) $(HANDOFF_DIR)/psw_SS.spef $(HANDOFF_DB) \
-                                  flow/handoff_session.tcl flow/handoff_sdc.tcl
+                                  flow/handoff_session.tcl signoff/checks/timing_inputs.tcl flow/handoff_sdc.tcl
 	$(call view_run,$(call session,SS,$(HANDOFF_DIR)/psw_SS.spef,$(GRADE_1450_SDC)) OUTPUT_SDC=$@,flow/handoff_sdc.tcl)
 
 # ============================================================================
@@ -134,7 +134,7 @@ model_corner = $(lastword $(subst _, ,$(1)))
 # is handed off.
 define model_rules
 $(HANDOFF_WORK)/psw_$(1)_tool.lib: $(HANDOFF_DIR)/psw_$(3).spef $(HANDOFF_WORK)/psw_$(2)_model.sdc $(HANDOFF_DB) \
-                                   flow/handoff_session.tcl flow/handoff_model.tcl
+                                   flow/handoff_session.tcl signoff/checks/timing_inputs.tcl flow/handoff_model.tcl
 	$$(call view_run,$$(call session,$(3),$$<,$(HANDOFF_WORK)/psw_$(2)_model.sdc) LIBRARY=psw_$(1) LIBERTY=$$@,flow/handoff_model.tcl)
 
 $(HANDOFF_DIR)/psw_$(1).lib: $(HANDOFF_WORK)/psw_$(1)_tool.lib $(HANDOFF_WORK)/psw_$(2)_model.sdc flow/model_derate.py
@@ -145,7 +145,7 @@ $(HANDOFF_DIR)/psw_$(1).lib: $(HANDOFF_WORK)/psw_$(1)_tool.lib $(HANDOFF_WORK)/p
 	@echo "wrote $$@"
 
 $(HANDOFF_WORK)/port_timing_$(1).tsv: $(HANDOFF_DIR)/psw_$(3).spef $(HANDOFF_WORK)/psw_$(2)_model.sdc $(HANDOFF_DB) \
-                                      flow/handoff_session.tcl flow/port_timing.tcl
+                                      flow/handoff_session.tcl signoff/checks/timing_inputs.tcl flow/port_timing.tcl
 	$$(call view_run,$$(call session,$(3),$$<,$(HANDOFF_WORK)/psw_$(2)_model.sdc) OUTPUT=$$@,flow/port_timing.tcl)
 endef
 

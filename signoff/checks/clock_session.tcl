@@ -1,20 +1,13 @@
 # ============================================================================
 # clock_session.tcl  Clock tree of a database timed at one corner
 # ============================================================================
+source [file join [file dirname [info script]] timing_inputs.tcl]
+
 # Libraries of one corner
 set corner $::env(CORNER)
-foreach vt {LVT SLVT RVT} {
-    foreach library [lsort [glob $::env(LIB_DIR)/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
-        read_liberty $library
-    }
-}
-foreach macro $::env(MACROS) {
-    read_liberty $::env(LIB_DIR)/$macro.lib
-}
+read_corner_libraries $corner
 read_db $::env(STAGE_DB)
-foreach sdc $::env(SDC) {
-    read_sdc $sdc
-}
+read_constraints
 
 # A clock port that still drives register pins itself has no tree yet
 set block  [ord::get_db_block]
@@ -32,12 +25,5 @@ if {$direct > 0} {
 # ============================================================================
 # Parasitics
 # ============================================================================
-# Extracted parasitics of the routed layout, else an estimate
-if {$::env(SPEF) ne ""} {
-    read_spef $::env(SPEF)
-} else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
-    puts "parasitics estimated from the placement"
-}
+read_parasitics
 set_propagated_clock [all_clocks]

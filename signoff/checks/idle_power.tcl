@@ -1,37 +1,20 @@
 # ============================================================================
 # idle_power.tcl  Idle to full-load standard-cell power ratio
 # ============================================================================
+source [file join [file dirname [info script]] timing_inputs.tcl]
+
 # Typical corner, and SS at 100 C where leakage is several times larger
 set corners {TT SS}
-define_corners {*}$corners
-foreach corner $corners {
-    foreach vt {LVT SLVT RVT} {
-        foreach library [lsort [glob $::env(LIB_DIR)/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
-            read_liberty -corner $corner $library
-        }
-    }
-    foreach macro $::env(MACROS) {
-        read_liberty -corner $corner $::env(LIB_DIR)/$macro.lib
-    }
-}
+read_corner_libraries $corners
 read_db $::env(STAGE_DB)
-foreach sdc $::env(SDC) {
-    read_sdc $sdc
-}
+read_constraints
 if {![info exists psw_grade]} {
     error "no speed grade in $::env(SDC)"
 }
 set period [get_property [get_clocks clk] period]
 puts "grade $psw_grade, clk period $period ps"
 
-# Extracted parasitics of the routed layout, else an estimate
-if {$::env(SPEF) ne ""} {
-    read_spef $::env(SPEF)
-} else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
-    puts "parasitics estimated from the placement"
-}
+read_parasitics
 set_propagated_clock [all_clocks]
 
 # ============================================================================

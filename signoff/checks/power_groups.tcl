@@ -1,30 +1,14 @@
 # ============================================================================
 # power_groups.tcl  Standard-cell power by clock and logic group
 # ============================================================================
-set corners {TT SS}
-define_corners {*}$corners
-foreach corner $corners {
-    foreach vt {LVT SLVT RVT} {
-        foreach library [lsort [glob $::env(LIB_DIR)/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
-            read_liberty -corner $corner $library
-        }
-    }
-    foreach macro $::env(MACROS) {
-        read_liberty -corner $corner $::env(LIB_DIR)/$macro.lib
-    }
-}
-read_db $::env(STAGE_DB)
-foreach sdc $::env(SDC) {
-    read_sdc $sdc
-}
+source [file join [file dirname [info script]] timing_inputs.tcl]
 
-if {$::env(SPEF) ne ""} {
-    read_spef $::env(SPEF)
-} else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
-    puts "parasitics estimated from the placement"
-}
+set corners {TT SS}
+read_corner_libraries $corners
+read_db $::env(STAGE_DB)
+read_constraints
+
+read_parasitics
 set_propagated_clock [all_clocks]
 
 # ============================================================================
