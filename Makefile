@@ -276,6 +276,22 @@ clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(ORFS_WORK)
 
 # ============================================================================
+# Verdict of a logged check
+# ============================================================================
+# Follows the check's command in the same shell, with the check's name, its
+# log, and what to show of the log on a failure. The check passes only on a
+# clean exit and its own PASS line.
+define exit_verdict
+	 status=$$?; \
+	 line=$$(grep -h "^CHECK $(1) " $(2) | tail -1); \
+	 case "$$status $$line" in \
+	    "0 CHECK $(1) PASS "*) echo "$$line";; \
+	    *) $(3) \
+	       echo "$${line:-CHECK $(1) FAIL none, exit status $$status}"; exit 1;; \
+	 esac
+endef
+
+# ============================================================================
 # Model and equivalence
 # ============================================================================
 include model/model.mk

@@ -31,13 +31,7 @@ check-abstract: $(ABSTRACT_CHECK_LEF)
 	 $(ABSTRACT_PLATFORM) ABSTRACT_LEF=$(abspath $<) TOP_DIR=$(ABSTRACT_TOP_DIR) \
 	 TOP_MARGIN_UM=$(ABSTRACT_MARGIN_UM) $(if $(ABSTRACT_EDIT),TOP_EDIT=$(abspath $(ABSTRACT_EDIT))) \
 	    $(ABSTRACT_RUN) $(PNR_CMD) flow/check_abstract.tcl > $$log 2>&1; \
-	 status=$$?; \
-	 line=$$(grep -h "^CHECK abstract " $$log | tail -1); \
-	 case "$$status $$line" in \
-	    "0 CHECK abstract PASS "*) echo "$$line";; \
-	    *) [ -n "$$line" ] || tail -8 $$log; \
-	       echo "$${line:-CHECK abstract FAIL none, exit status $$status}"; exit 1;; \
-	 esac
+	 $(call exit_verdict,abstract,$$log,[ -n "$$line" ] || tail -8 $$log;)
 
 # ============================================================================
 # Bad inputs
@@ -105,13 +99,7 @@ check-abstract-layout: $(ABSTRACT_CHECK_LEF) $(HANDOFF_DB)
 	@log=$(ABSTRACT_LAYOUT_DIR)/$(notdir $(basename $<)).log; \
 	 STAGE_DB=$(HANDOFF_DB) ABSTRACT_LEF=$(abspath $<) DESIGN_NAME=$(DESIGN_NAME) \
 	    $(ABSTRACT_RUN) $(PNR_CMD) flow/check_abstract_layout.tcl > $$log 2>&1; \
-	 status=$$?; \
-	 line=$$(grep -h "^CHECK abstract_layout " $$log | tail -1); \
-	 case "$$status $$line" in \
-	    "0 CHECK abstract_layout PASS "*) echo "$$line";; \
-	    *) [ -n "$$line" ] || tail -8 $$log; grep -h "^exposed " $$log | head -5; \
-	       echo "$${line:-CHECK abstract_layout FAIL none, exit status $$status}"; exit 1;; \
-	 esac
+	 $(call exit_verdict,abstract_layout,$$log,[ -n "$$line" ] || tail -8 $$log; grep -h "^exposed " $$log | head -5;)
 
 # The case drops the obstructions over block metal beside the pins from a
 # copy of the written abstract, and passes only when the check passes on

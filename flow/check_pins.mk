@@ -37,13 +37,7 @@ check-pins:
 	@log=$(PINS_DIR)/check_pins.log; \
 	 $(PYTHON) flow/pin_list.py check $(PINS_DEF) $(PINS_DIR)/pins.txt --release $(PINS_RELEASE_LIST) \
 	    --target check-pins > $$log 2>&1; \
-	 status=$$?; \
-	 line=$$(grep -h "^CHECK pins " $$log | tail -1); \
-	 case "$$status $$line" in \
-	    "0 CHECK pins PASS "*) echo "$$line";; \
-	    *) grep -v "^CHECK pins " $$log | tail -12; \
-	       echo "$${line:-CHECK pins FAIL none, exit status $$status}"; exit 1;; \
-	 esac
+	 $(call exit_verdict,pins,$$log,grep -v "^CHECK pins " $$log | tail -12;)
 
 # ============================================================================
 # Bad input
