@@ -394,5 +394,19 @@ After release 2.0, the scan chain order view, one shared script and make
 block that read the libraries, and an extraction comparison at both
 grades were added. The layout, the constraints and the limits are
 unchanged, so sign-off was not run again, and the figures of release 2.0
-stay those of r15 and commit ``b234ab4``. [Slot for the record of these
-additions, r16, and its figures.]
+stay those of r15 and commit ``b234ab4``. Record r16 rebuilt the layout
+from commit ``1e19245``, whose flow inputs equal those of ``b234ab4``,
+with the final DEF of r15, and read every figure below on that layout.
+
+- ``make handoff`` writes ``psw_scan_chains.txt``, the order and polarity
+  of the 16 chains (16,762 flops), and the scan shift check reads it back
+  flop by flop. A copy with two flops exchanged and one with a flipped
+  polarity fail it (Hollandite-PSW Integration Notes, section 5).
+- The timing sessions of the clock report, idle power, power groups,
+  hand-off and extraction comparison share one script that reads their
+  libraries, constraints and parasitics. Every figure and verdict, and
+  every hand-off view, equals that of r15.
+- ``make compare-extraction`` compares both grades. Sign-off's extraction
+  reads up to 14.8 ps less setup and 11.8 ps less hold than the flow's,
+  at ends with over 85 ps of slack, and no end within 38 ps of zero
+  differs by more than 9.8 ps of setup or 8.6 ps of hold.

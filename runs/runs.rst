@@ -41,6 +41,7 @@ r12  22fb4ad    ECO         +34.2      0.0        +9.4       n/a       0      13
 r13  ffee33d    clock tree  n/a        n/a        n/a        n/a       n/a    n/a        ``r13_free_tree.rst``
 r14  n/a        sign-off    +15.3      0.0        +7.2       5         0      13,747     ``r14_1600_trials.rst``
 r15  b234ab4    sign-off    +16.0      0.0        +7.6       5         0      13,747     ``r15_release.rst``
+r16  1e19245    GDS         n/a        n/a        n/a        5         0      13,747     ``r16_handoff_views.rst``
 ===  =========  ==========  =========  =========  =========  ========  =====  =========  ==========================
 
 The r04 row is the tree of the slow corner with a routed setup margin of
@@ -69,7 +70,10 @@ run of both. r13 traces the tree ahead of the unit gates of release 1.3
 on fixed placements. From r14 on, WNS is setup at the 1.6 GHz grade
 (625 ps). r14 is the best trial at 625 ps (trial T6, sign-off's slack
 check alone), and r15 the release 2.0 layout, signed off at both grades
-(+63.3 ps of setup at 690 ps).
+(+63.3 ps of setup at 690 ps). r16 rebuilt the layout of r15 from
+commit ``1e19245``, with the same final DEF, and was not signed off. It
+holds the scan chain order view, the shared timing inputs and the
+extraction comparison at both grades, read on that layout.
 
 2. CI Time
 ==========

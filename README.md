@@ -35,7 +35,7 @@ columns. Record r15 gives those of release 1.3 (r11) beside them.
 | Idle power | at most 15% of full-load cell power | 2.51% at TT, 6.28% at SS, 100 C | 2.56% at TT, 6.71% at SS | own check, r15 |
 | Full-load cell power | none | 40.99 mW TT, 34.62 mW SS | 37.15 mW TT, 31.49 mW SS | own check, r15 |
 | IR drop | at most 3% per rail | 1.23% (8.63 mV, VDD; VSS 1.16%), static | 1.12% (7.87 mV, VDD; VSS 1.09%) | sign-off, r15 |
-| Scan | 16 chains | 16 chains, shift passes | same layout | own check, r15 |
+| Scan | 16 chains | 16 chains of 1,047 to 1,048 flops, each flop at its position and polarity of the chain order view | same layout | own check, r15, r16 |
 
 ## Releases
 
@@ -53,10 +53,12 @@ open items of each.
 | 1.4 | `ffee33d` | r12, an ECO on r11 | `psw_eco` | lane masks that are not contiguous, by a metal-only ECO on release 1.3 |
 | 2.0 | `b234ab4` | r15 | `psw_1600` (625 ps), `psw` (690 ps) | 1.6 GHz grade in the outline and pins of release 1.3, beside 1.45 GHz |
 
-`make handoff` writes the views of the release and reads them back
-(Hollandite-PSW Integration Notes, section 7). `make clock-report` writes
-the clock report, with every SRAM clock pin at SS, FF and TT and the
-largest clock-path slews.
+After release 2.0, record r16 added the scan chain order to the hand-off
+views, one shared script for the timing sessions' inputs and an
+extraction comparison at both grades. The layout, constraints and limits
+are unchanged, so sign-off was not run again, and release 2.0's figures
+stay those of r15 and commit `b234ab4`. `make handoff` writes the views
+and reads them back (Hollandite-PSW Integration Notes, sections 5 and 7).
 
 ## Open items
 
@@ -103,28 +105,17 @@ tools named in `tools/README.rst`.
 
 | Command | Result |
 |---|---|
-| `make synth`, `make place`, `make final` | synthesized netlist in `build/synth/`, floorplan and placement in `build/orfs/`, then clock tree, routing, timing ECO, threshold swap, extraction and GDS |
-| `make signoff` | every result to the GDS, then the sign-off command on both speed grades, every bench run, the own checks with their cases, the pin check and the hand-off views |
-| `make early` | early sign-off of the placed DEF on both speed grades |
-| `make bench` | all thirteen bench runs on the RTL, sign-off's twelve and the second random seed |
-| `make check-floorplan`, `make check-route` | floorplan, outline, scan and spare targets of the placed design, and the routed-layout gate |
-| `make check-pins` | the die and every pin of the final layout against release 1.3's list |
-| `make eco`, `make eco-check` | a metal-only ECO on the final layout from patches in `eco/` (Hollandite-PSW Specification, section 15.4), with its report and targets, stopping without a patch |
-| `make spare-report` | spares by type, share and reach on the final layout |
-| `make checks` | the own checks on the final layout |
-| `make handoff` | the hand-off views in `build/handoff/`, read back by the pin-order, abstract, model and reset checks with their bad inputs |
-| `make scan-chains`, `make check-scan-shift-case` | the order and polarity of every scan chain, `build/handoff/psw_scan_chains.txt`, from the hand-off netlist, and the scan shift check on two bad copies of it |
-| `make clock-report` | the clock report, copied to `runs/psw_clock_report.txt` |
-| `make compare-extraction` | every endpoint timed with the flow's and sign-off's parasitics |
-| `make check-unit-gates` | the bench runs with the unit clock gates as designed and forced open, compared at the ports, and the gates' open share at idle |
-| `make check-lost-edges` | lost-edge monitors on every clock gate and on the flops behind the unit gates, over the bench runs and the unit gate cases, on RTL and netlist |
-| `make power-groups` | standard-cell power by clock and logic group, on the idle-power check's activity |
-| `make check-abstract`, `make check-abstract-layout` | a top routed to every signal pin of the LEF abstract, from the abstract alone, and the abstract against every shape of the routed block |
-| `make check-reset-constraint` | the reset constraint of the integration notes at a top that holds the model |
-| `make equivalence` | equivalence of the routed netlist with the RTL |
-| `make model-test`, `make model-throughput` | reference model tests, throughput table |
-| `make routed-picture` | the layout picture `runs/psw_routed.png` |
-| `make check-floorplan-cases`, `make check-route-cases`, `make check-pins-case`, `make check-clock-cases`, `make check-unit-gates-case`, `make check-lost-edges-case`, `make compare-extraction-case`, `make check-pin-order-case`, `make check-abstract-case`, `make check-abstract-layout-case`, `make check-model-case`, `make check-reset-constraint-case`, `make eco-check-case`, `make eco-base-case` | the bad inputs of the checks, which the Hollandite-PSW Check Cases list |
+| `make synth`, `make place`, `make final` | netlist, floorplan and placement, then tree, routing, timing ECO, threshold swap, extraction and GDS in `build/` |
+| `make signoff` | all of the above, sign-off at both grades, the bench, own checks and cases, pin check and hand-off views |
+| `make early`, `make bench` | early sign-off of the placed DEF at both grades; the thirteen bench runs (sign-off's twelve and a second seed) |
+| `make checks`, `make check-floorplan`, `make check-route`, `make check-pins` | own checks of the final layout, floorplan targets, the routed-layout gate, the die and pins against release 1.3 |
+| `make check-unit-gates`, `make check-lost-edges` | unit gates as designed against forced open, and lost-edge monitors on every clock gate, on RTL and netlist |
+| `make handoff`, `make scan-chains` | hand-off views in `build/handoff/`, the chain order among them, read back by the pin-order, abstract, model, reset and scan checks |
+| `make check-abstract`, `make check-abstract-layout`, `make check-reset-constraint` | a top routed to every pin from the abstract alone, the abstract against the block's metal, the reset constraint at a top |
+| `make clock-report`, `make power-groups`, `make compare-extraction`, `make spare-report` | clock report with every SRAM clock pin and the largest slews (copied to `runs/`), power by group, every end with both extractions at both grades, spares |
+| `make equivalence`, `make eco`, `make eco-check` | routed netlist against the RTL; a metal-only ECO from patches in `eco/`, which stops without one (specification, section 15.4) |
+| `make model-test`, `make model-throughput`, `make routed-picture` | reference model tests, throughput table, `runs/psw_routed.png` |
+| `make check-floorplan-cases`, `check-route-cases`, `check-pins-case`, `check-clock-cases`, `check-unit-gates-case`, `check-lost-edges-case`, `check-scan-shift-case`, `compare-extraction-case`, `check-pin-order-case`, `check-abstract-case`, `check-abstract-layout-case`, `check-model-case`, `check-reset-constraint-case`, `eco-check-case`, `eco-base-case` | the bad inputs of the checks (Hollandite-PSW Check Cases) |
 | `bash .ci/run` | the CI steps in order (19.5 minutes from a fresh clone, `runs/runs.rst`) |
 
 A stage is redone only when the content of its inputs changes. `build/`
