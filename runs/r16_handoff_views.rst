@@ -29,6 +29,11 @@ check-pins-case`` and ``make compare-extraction
 compare-extraction-case``, at 4 threads. Each exited with status 0.
 Their lines are in ``runs/excerpts/r16_handoff.txt``.
 
+CI (``.ci/run``) ran on commit ``2325a7f``, which holds every script of
+this record, from a fresh clone with an empty ``HOME``. Its fifteen
+steps passed in 1,105 s, the new scan step among them (32 s), and its
+flow step built the same final DEF (``2040dfb0...``) from that commit.
+
 Sign-off was not run again, because the layout, the constraints and the
 limits are those of r15. Release 2.0's sign-off figures stay those of
 r15 and commit ``b234ab4``.

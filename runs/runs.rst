@@ -88,29 +88,32 @@ grades. A first run of the same steps on ``c4b23b2`` failed the
 floorplan check (64.1% placed against 62% +-2) and the routed-slack
 case, which no longer found the period on ``create_clock``; ``0e95536``
 and ``ab1b123`` mend them. The steps took the times below, beside those
-of commit ``ffee33d`` (releases 1.3 and 1.4, 1,337 s) and ``cb6d446``
-(release 1.2, 1,093 s for twelve steps).
+of commit ``2325a7f`` (the hand-off additions of record r16, fifteen
+steps with the scan step, 1,105 s on an otherwise idle machine, whose
+flow rebuilt the final DEF of r15), ``ffee33d`` (releases 1.3 and 1.4,
+1,337 s) and ``cb6d446`` (release 1.2, 1,093 s for twelve steps).
 
-================  ==========================================================  ========  ========  ========
-Step              Command                                                     2.0 (s)   1.4 (s)   1.2 (s)
-================  ==========================================================  ========  ========  ========
-model             ``make model-test``                                         0         0         1
-model-cases       ``make model-cases``                                        1         1         0
-function          sign-off of lock, design, bench, coverage and mutants       200       173       185
-bench             ``make bench``, all thirteen bench runs                     1         n/a       n/a
-unit-gates        ``make check-unit-gates check-unit-gates-case``             22        21        29
-flow              ``make final``, synthesis to GDS                            350       391       392
-lost-edges        ``make check-lost-edges check-lost-edges-case``             137       131       138
-early             ``make early``, both grades from release 2.0                251       152       145
-floorplan         ``make check-floorplan check-floorplan-cases``              10        12        2
-route             ``make check-route``                                        10        11        10
-route-cases       ``make check-route-cases``                                  79        77        86
-abstract          the abstract at a top and against the layout, with cases    87        96        86
-equivalence       ``make equivalence``                                        18        17        19
-pins              ``make check-pins check-pins-case``                         4         n/a       n/a
-eco               ``make eco eco-check eco-check-case eco-base-case``         n/a       178       n/a
-eco-bench         sign-off of design and bench on the ECO configuration       n/a       77        n/a
-================  ==========================================================  ========  ========  ========
+================  ==========================================================  ========  ========  ========  ========
+Step              Command                                                     r16 (s)   2.0 (s)   1.4 (s)   1.2 (s)
+================  ==========================================================  ========  ========  ========  ========
+model             ``make model-test``                                         0         0         0         1
+model-cases       ``make model-cases``                                        0         1         1         0
+function          sign-off of lock, design, bench, coverage and mutants       198       200       173       185
+bench             ``make bench``, all thirteen bench runs                     1         1         n/a       n/a
+unit-gates        ``make check-unit-gates check-unit-gates-case``             21        22        21        29
+flow              ``make final``, synthesis to GDS                            290       350       391       392
+scan              ``make check-scan-shift check-scan-shift-case``             32        n/a       n/a       n/a
+lost-edges        ``make check-lost-edges check-lost-edges-case``             129       137       131       138
+early             ``make early``, both grades from release 2.0                237       251       152       145
+floorplan         ``make check-floorplan check-floorplan-cases``              10        10        12        2
+route             ``make check-route``                                        10        10        11        10
+route-cases       ``make check-route-cases``                                  74        79        77        86
+abstract          the abstract at a top and against the layout, with cases    83        87        96        86
+equivalence       ``make equivalence``                                        16        18        17        19
+pins              ``make check-pins check-pins-case``                         4         4         n/a       n/a
+eco               ``make eco eco-check eco-check-case eco-base-case``         n/a       n/a       178       n/a
+eco-bench         sign-off of design and bench on the ECO configuration       n/a       n/a       77        n/a
+================  ==========================================================  ========  ========  ========  ========
 
 An earlier timing of commit ``1ab372e``, whose abstract step held only
 the top check and its cases (37 s), passed in 952 s on an idle machine.
