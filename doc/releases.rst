@@ -393,10 +393,12 @@ The items below stayed open in release 2.0.
 After release 2.0, the scan chain order view, one shared script and make
 block that read the libraries, and an extraction comparison at both
 grades were added. The layout, the constraints and the limits are
-unchanged, so sign-off was not run again, and the figures of release 2.0
+unchanged, so no sign-off was planned, and the figures of release 2.0
 stay those of r15 and commit ``b234ab4``. Record r16 rebuilt the layout
 from commit ``1e19245``, whose flow inputs equal those of ``b234ab4``,
 with the final DEF of r15, and read every figure below on that layout.
+One sign-off run of ``psw_1600`` on that layout, started by mistake, gave
+SIGNOFF PASS with the figures of r15 (record r16).
 
 - ``make handoff`` writes ``psw_scan_chains.txt``, the order and polarity
   of the 16 chains (16,762 flops), and the scan shift check reads it back

@@ -34,9 +34,19 @@ this record, from a fresh clone with an empty ``HOME``. Its fifteen
 steps passed in 1,105 s, the new scan step among them (32 s), and its
 flow step built the same final DEF (``2040dfb0...``) from that commit.
 
-Sign-off was not run again, because the layout, the constraints and the
+No sign-off was planned, because the layout, the constraints and the
 limits are those of r15. Release 2.0's sign-off figures stay those of
-r15 and commit ``b234ab4``.
+r15 and commit ``b234ab4``. One sign-off run was made by mistake: a dry
+run of ``make signoff`` (``make -n``) executes its recipe, which calls
+make, so it ran ``signoff/psw_1600.toml`` on the build of r15 with the
+scripts of commit ``1fcd199``, without ``--record`` or the release bars.
+It gave SIGNOFF PASS with 29 checks passed (lock and record among them) and
+the figures of r15 (setup +16.0 ps at SS, hold +7.6 ps at FF, IR drop
+1.23%, 171.64 mW), and its record check found every recorded figure
+within its tolerance. The run of ``signoff/psw.toml`` that followed was
+stopped in its first minutes, so that build's output of that
+configuration was lost, after the extraction comparison had read its
+parasitics.
 
 2. Scan Chain Order
 ===================
@@ -154,7 +164,8 @@ seen to work once with a margin of 5 ps, which named 146 hold ends.
 5. Not Run
 ==========
 
-Sign-off, the release run and ``make signoff`` were not run. No chip top
+The release run and ``make signoff`` were not run, nor sign-off of
+``signoff/psw.toml`` (section 1 gives the one run of ``psw_1600``). No chip top
 was timed with the views or read the chain file. The scan shift check
 simulates at zero delay, so it shows the order and polarity of the
 chains, not their shift timing, which sign-off's ``shift`` mode times.

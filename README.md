@@ -56,8 +56,9 @@ open items of each.
 After release 2.0, record r16 added the scan chain order to the hand-off
 views, one shared script for the timing sessions' inputs and an
 extraction comparison at both grades. The layout, constraints and limits
-are unchanged, so sign-off was not run again, and release 2.0's figures
-stay those of r15 and commit `b234ab4`. `make handoff` writes the views
+are unchanged, so no sign-off was planned, and release 2.0's figures
+stay those of r15 and commit `b234ab4`. One `psw_1600` run, started by
+mistake on the layout of r15, gave SIGNOFF PASS with the same figures. `make handoff` writes the views
 and reads them back (Hollandite-PSW Integration Notes, sections 5 and 7).
 
 ## Open items
