@@ -120,4 +120,5 @@ tools named in `tools/README.rst`.
 | `bash .ci/run` | the CI steps in order (18.4 minutes from a fresh clone of the code of record r16, `runs/runs.rst`) |
 
 A stage is redone only when the content of its inputs changes. `build/`
-may be a link to a folder elsewhere.
+may be a link to a folder elsewhere. A dry run (`make -n signoff`) runs
+sign-off all the same, because that recipe calls make.
