@@ -33,6 +33,9 @@ CI (``.ci/run``) ran on commit ``2325a7f``, which holds every script of
 this record, from a fresh clone with an empty ``HOME``. Its fifteen
 steps passed in 1,105 s, the new scan step among them (32 s), and its
 flow step built the same final DEF (``2040dfb0...``) from that commit.
+CI of commit ``7bc20ce``, which adds the scan cases to ``make signoff``
+and the documents, passed the same steps in 1,106 s with the same final
+DEF.
 
 No sign-off was planned, because the layout, the constraints and the
 limits are those of r15. Release 2.0's sign-off figures stay those of
