@@ -683,8 +683,8 @@ module psw_tb;
     endfunction
 
     function automatic void push_mesh(int count, int width, bit tiled, bit with_config = 1'b1,
-                                      int extra = 0);
-        mesh.build(count, width, tiled, 32'(random.next()));
+                                      int extra = 0, int split = 0);
+        mesh.build(count, width, tiled, 32'(random.next()), split);
         if (with_config) begin
             push_config(extra);
         end
@@ -778,9 +778,42 @@ module psw_tb;
     // Runs
     // ========================================================================
 
-    // Sustained mesh traffic with ready outputs
+    // Rate of the draws just pushed, in vertices per lane per cycle, from the
+    // vertex at which `warm` of them were accepted to the last, so that the
+    // queues' fill from empty does not count
+    task automatic measure_rate(string name, int warm, inout real lowest);
+        int  start;
+        int  start_count;
+        int  start_cycle;
+        real rate;
+        start = vertices_accepted;
+        while (vertices_accepted < start + warm) begin
+            @(negedge clk);
+        end
+        start_count = vertices_accepted;
+        start_cycle = last_vertex_cycle;
+        wait_for_driver();
+        rate = real'(vertices_accepted - start_count) / (4.0 * real'(last_vertex_cycle - start_cycle));
+        $display("workload %s: %0.3f vertices per lane per cycle", name, rate);
+        if (rate < lowest) begin
+            lowest = rate;
+        end
+    endtask
+
+    // Draws of one mesh width back to back, each at its own base, with a
+    // configuration before the first only
+    function automatic void push_series(int draws, int count, int width, bit tiled, int split);
+        push_mesh(count, width, tiled, 1'b1, 0, split);
+        for (int draw = 1; draw < draws; draw++) begin
+            push_mesh(count, width, tiled, 1'b0, 0, split);
+        end
+    endfunction
+
+    // Sustained mesh traffic with ready outputs. The first part sets the power
+    // window. The lowest rate over every part is the throughput.
     task automatic run_workload();
         real throughput;
+        real lowest;
         style_clean();
         push_mesh(384,   9,   1'b0);
         push_mesh(1536,  17,  1'b1);
@@ -790,12 +823,43 @@ module psw_tb;
         push_mesh(1536,  257, 1'b0);
         push_mesh(384,   65,  1'b0);
         push_mesh(1536,  9,   1'b1);
-        drain();
+        wait_for_driver();
         throughput = real'(vertices_accepted) / (4.0 * real'(last_vertex_cycle - first_vertex_cycle + 1));
-        $display("FIGURE lane_throughput %0.3f", throughput);
+        $display("workload draws after a configuration each: %0.3f vertices per lane per cycle", throughput);
         $display("FIGURE workload_start_ns %0.0f", first_vertex_ns);
         $display("FIGURE workload_end_ns %0.0f", last_vertex_ns);
         $display("FIGURE cycles %0d", last_vertex_cycle - first_vertex_cycle + 1);
+        lowest = throughput;
+
+        // Draws back to back with no configuration between them, measured
+        // after the first six
+        push_series(16, 384, 9, 1'b0, 0);
+        measure_rate("rows of width 9, split 0, 16 draws of 384 back to back", 6 * 384, lowest);
+        push_series(16, 384, 12, 1'b1, 2);
+        measure_rate("tiles of width 12, split 2, 16 draws of 384 back to back", 6 * 384, lowest);
+        push_series(16, 384, 5, 1'b0, 0);
+        measure_rate("rows of width 5, split 0, 16 draws of 384 back to back", 6 * 384, lowest);
+
+        // Widths at which two vertices of a quad share a bank, quads split
+        // along either diagonal
+        push_mesh(1024, 15, 1'b0, 1'b1, 0, 2);
+        measure_rate("rows of width 15, split 2", 256, lowest);
+        push_mesh(1024, 15, 1'b1, 1'b1, 0, 2);
+        measure_rate("tiles of width 15, split 2", 256, lowest);
+        push_mesh(1024, 16, 1'b0, 1'b1, 0, 1);
+        measure_rate("rows of width 16, split 1", 256, lowest);
+        push_mesh(1024, 16, 1'b1, 1'b1, 0, 1);
+        measure_rate("tiles of width 16, split 1", 256, lowest);
+        push_mesh(1024, 17, 1'b0, 1'b1, 0, 3);
+        measure_rate("rows of width 17, split 3", 256, lowest);
+        push_mesh(1024, 18, 1'b0, 1'b1, 0, 0);
+        measure_rate("rows of width 18, split 0", 256, lowest);
+        push_mesh(1024, 32, 1'b1, 1'b1, 0, 1);
+        measure_rate("tiles of width 32, split 1", 256, lowest);
+        push_mesh(1024, 64, 1'b0, 1'b1, 0, 1);
+        measure_rate("rows of width 64, split 1", 256, lowest);
+        drain();
+        $display("FIGURE lane_throughput %0.3f", lowest);
     endtask
 
     // Clock running with no vertices

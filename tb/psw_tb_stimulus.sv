@@ -262,7 +262,7 @@ package psw_tb_stimulus;
         endfunction
 
         // Triangle list over a width x height grid, index = base + y * width + x
-        function void build(int count, int width, bit tiled, int unsigned base);
+        function void build(int count, int width, bit tiled, int unsigned base, int split = 0);
             int     quads_per_row;
             int     rows;
             int     spacing;
@@ -298,7 +298,7 @@ package psw_tb_stimulus;
                     for (int tile_x = 0; tile_x < quads_per_row; tile_x += 8) begin
                         for (int y = tile_y; y < tile_y + 8 && y < rows; y++) begin
                             for (int x = tile_x; x < tile_x + 8 && x < quads_per_row; x++) begin
-                                quad(base, width, x, y);
+                                quad(base, width, x, y, split);
                             end
                         end
                     end
@@ -306,7 +306,7 @@ package psw_tb_stimulus;
             end else begin
                 for (int y = 0; y < rows; y++) begin
                     for (int x = 0; x < quads_per_row; x++) begin
-                        quad(base, width, x, y);
+                        quad(base, width, x, y, split);
                     end
                 end
             end
@@ -315,15 +315,51 @@ package psw_tb_stimulus;
             end
         endfunction
 
-        function void quad(int unsigned base, int width, int x, int y);
+        // Two triangles of one quad, split along either diagonal in one of
+        // four vertex orders
+        function void quad(int unsigned base, int width, int x, int y, int split);
             int unsigned corner;
+            int unsigned right;
+            int unsigned below;
+            int unsigned across;
             corner = base + y * width + x;
-            stream.push_back(corner);
-            stream.push_back(corner + width);
-            stream.push_back(corner + 1);
-            stream.push_back(corner + 1);
-            stream.push_back(corner + width);
-            stream.push_back(corner + width + 1);
+            right  = corner + 1;
+            below  = corner + width;
+            across = corner + width + 1;
+            case (split)
+                1: begin
+                    stream.push_back(corner);
+                    stream.push_back(right);
+                    stream.push_back(across);
+                    stream.push_back(corner);
+                    stream.push_back(across);
+                    stream.push_back(below);
+                end
+                2: begin
+                    stream.push_back(corner);
+                    stream.push_back(right);
+                    stream.push_back(below);
+                    stream.push_back(right);
+                    stream.push_back(across);
+                    stream.push_back(below);
+                end
+                3: begin
+                    stream.push_back(corner);
+                    stream.push_back(right);
+                    stream.push_back(below);
+                    stream.push_back(below);
+                    stream.push_back(right);
+                    stream.push_back(across);
+                end
+                default: begin
+                    stream.push_back(corner);
+                    stream.push_back(below);
+                    stream.push_back(right);
+                    stream.push_back(right);
+                    stream.push_back(below);
+                    stream.push_back(across);
+                end
+            endcase
         endfunction
 
         // Smallest exponent whose 16-bit grid covers the span, plus a random step

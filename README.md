@@ -22,7 +22,7 @@ columns. Record r15 gives those of release 1.3 (r11) beside them.
 
 | Target | Limit | 1.6 GHz (625 ps) | 1.45 GHz (690 ps) | Run |
 |---|---|---|---|---|
-| Throughput, mesh-ordered | at least 0.875 vertices per lane per cycle | 0.995 (bench `workload`) | 0.995 | sign-off, r15 |
+| Throughput, mesh-ordered | at least 0.875 vertices per lane per cycle | 0.738, not met (lowest part of the bench `workload`: tiles of width 32, quads split along the other diagonal) | 0.738, not met | bench `workload` on the RTL in the simulator; pending in `signoff/pending` |
 | Outline and pins | die at most 47,216 um2, pins of release 1.3 | 237.60 x 198.72 um, 956 pins equal to release 1.3's | same layout | sign-off goal, `make check-pins`, r15 |
 | Clock | the grade's period at SS, 100 C, 5% OCV | setup +16.0 ps (SS), hold +7.6 ps (FF), both modes | setup +63.3 ps, hold +7.6 ps | sign-off, r15 |
 | Cells | about 80,000 (ceiling 160,000) | 71,577 standard cells and 36 SRAMs synthesized, 89,379 routed, of them 1,280 spares and 5,289 hold cells | same layout | r15 |
