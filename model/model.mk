@@ -29,7 +29,8 @@ model-cases: model-test
 # ============================================================================
 # Every run of the testbench on the RTL, sign-off's twelve and the second
 # random seed, four at a time with one thread each. A run passes only on a
-# last BENCH line of PASS.
+# last BENCH line of PASS and an exit status of 0, which a failed assertion
+# in the RTL or a time-out does not give.
 BENCH_DIR   := $(BUILD_DIR)/bench
 BENCH_RUNS  := workload idle index_stall packed_stall config segment repeat reset random random_seed2 \
                cases masks masks_random
@@ -44,14 +45,16 @@ bench:
 	       *_seed*) echo "$$run +test=$${run%_seed*} +seed=$${run##*_seed}";; \
 	       *)       echo "$$run +test=$$run";; \
 	    esac; \
-	 done | xargs -P $(BENCH_JOBS) -L 1 sh -c 'timeout 1800 $(BENCH_RUN) "$$@" > $(BENCH_DIR)/$$0.log 2>&1; true'
+	 done | xargs -P $(BENCH_JOBS) -L 1 sh -c 'timeout 1800 $(BENCH_RUN) "$$@" > $(BENCH_DIR)/$$0.log 2>&1; echo $$? > $(BENCH_DIR)/$$0.status'
 	@failed=""; \
 	 for run in $(BENCH_RUNS); do \
 	    log=$(BENCH_DIR)/$$run.log; \
-	    if [ "$$(grep "^BENCH " $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" $$log; then \
+	    if [ "$$(grep "^BENCH " $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" $$log \
+	       && [ "$$(cat $(BENCH_DIR)/$$run.status 2>/dev/null)" = 0 ]; then \
 	        echo "bench: $$run PASS"; \
 	    else \
-	        grep -m 3 "^BENCH FAIL" $$log; echo "bench: $$run FAIL"; failed="$$failed $$run"; \
+	        grep -m 3 -i "^BENCH FAIL\|error" $$log; echo "bench: $$run FAIL (exit $$(cat $(BENCH_DIR)/$$run.status 2>/dev/null))"; \
+	        failed="$$failed $$run"; \
 	    fi; \
 	 done; \
 	 if [ -n "$$failed" ]; then echo "bench: FAIL:$$failed"; exit 1; fi; \
