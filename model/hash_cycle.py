@@ -58,12 +58,12 @@ class HashUnit:
         self.queue_depth = queue_depth
         self.queue = []
         self.issues = {}
-        self.reserved = {}
         self.sram = {}
         self.valid = set()
         self.current_tag = None
         self.miss_count = 0
         self.pending_writes = {}
+        self.parked = set()
         self.captures = {}
         self.stats = {"conversions": 0, "filter_alias": 0, "followers": 0,
                       "stop_bank": 0, "stop_reserved": 0, "stop_segment": 0,
@@ -117,10 +117,12 @@ class HashUnit:
             self.stats["stop_empty"] += 1
             return []
 
-        read_edge = cycle + 1
-        write_edge = cycle + 4
-        busy_read = self.reserved.get(read_edge, ())
-        busy_write = self.reserved.get(write_edge, ())
+        # A bank whose write register may still be full when a write may
+        # arrive at the read edge is reserved. Any reader of an issue may
+        # write, since its outcome is not known in time.
+        writers_now = self.readers(cycle - 4)
+        writers_next = self.readers(cycle - 3)
+        busy = {bank for bank in writers_next if bank in self.parked or bank in writers_now}
         banks = set()
         granted = []
         stop = None
@@ -139,7 +141,7 @@ class HashUnit:
                 if vertex.bank in banks:
                     stop = "stop_bank"
                     break
-                if vertex.bank in busy_read or vertex.bank in busy_write:
+                if vertex.bank in busy:
                     stop = "stop_reserved"
                     break
                 banks.add(vertex.bank)
@@ -153,9 +155,10 @@ class HashUnit:
 
         if granted:
             self.issues[cycle] = granted
-            self.reserved.setdefault(read_edge, set()).update(banks)
-            self.reserved.setdefault(write_edge, set()).update(banks)
         return granted
+
+    def readers(self, cycle):
+        return {vertex.bank for vertex in self.issues.get(cycle, ()) if not vertex.follower}
 
     # Follower whose leader leaves the window becomes a reader
     def convert(self, cycle):
@@ -216,6 +219,8 @@ class HashUnit:
         return None
 
     # Clock edge at the end of the cycle
+    # The table holds what was written, parked or not, since a read of a set
+    # whose write is parked takes the parked entry.
     def edge(self, cycle):
         write_banks = set()
         for vertex in self.pending_writes.pop(cycle, ()):
@@ -227,6 +232,18 @@ class HashUnit:
 
         # Issue of the previous cycle enters H3 at this edge
         entering = self.issues.get(cycle - 1, ())
+
+        # A write that meets a read waits in the bank's write register, and a
+        # parked write goes to the macro in the next cycle without a read.
+        read_banks = {vertex.bank for vertex in entering if not vertex.follower}
+        parked = set()
+        for bank in self.parked | write_banks:
+            if bank in read_banks:
+                assert not (bank in self.parked and bank in write_banks), "write register overflow"
+                parked.add(bank)
+            elif bank in self.parked and bank in write_banks:
+                parked.add(bank)
+        self.parked = parked
         if entering and entering[0].segment_start:
             self.valid.clear()
             self.current_tag = entering[0].segment & SEGMENT_TAG_MASK
@@ -234,16 +251,14 @@ class HashUnit:
         for vertex in entering:
             if vertex.follower:
                 continue
-            assert vertex.bank not in write_banks, "read meets write in one bank"
             key = (vertex.bank, vertex.set_number)
             tag, slot = self.sram.get(key, (None, None))
             self.captures[vertex.number] = (key in self.valid, tag, slot)
 
-        self.reserved.pop(cycle, None)
         self.issues.pop(cycle - 8, None)
 
     def busy(self):
-        return bool(self.queue or self.issues or self.pending_writes)
+        return bool(self.queue or self.issues or self.pending_writes or self.parked)
 
 
 # ----------------------------------------------------------------------------

@@ -17,10 +17,35 @@ SEGMENT_LENGTH = 16384
 # Hash table
 # ----------------------------------------------------------------------------
 
+# Bank offset of each set, from a fixed xorshift sequence. Consecutive sets
+# never take equal or complementary offsets, so that indices 1 or 16 apart
+# always lie in distinct banks.
+def bank_table(seed=0x2545F491):
+    state = seed
+    table = []
+    while len(table) < 256:
+        state ^= (state << 13) & 0xFFFFFFFF
+        state ^= state >> 17
+        state ^= (state << 5) & 0xFFFFFFFF
+        offset = state >> 28
+        if table and (table[-1] ^ offset) in (0, 15):
+            continue
+        table.append(offset)
+    return table
+
+
+BANK_TABLE = bank_table()
+
+
+def bank_table_literal():
+    """The table as a SystemVerilog constant, entry 0 in the lowest nibble."""
+    return "1024'h" + "".join("%x" % offset for offset in reversed(BANK_TABLE))
+
+
 def fold(index):
     folded = (index & 0xFFF) ^ ((index >> 12) & 0xFFF) ^ ((index >> 24) & 0xFF)
-    bank = folded & 0xF
     set_number = folded >> 4
+    bank = (folded & 0xF) ^ BANK_TABLE[set_number]
     tag = index >> 12
     return bank, set_number, tag
 
@@ -544,8 +569,14 @@ def write_cases(directory):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--cases", metavar="DIRECTORY", required=True)
+    parser.add_argument("--cases", metavar="DIRECTORY")
+    parser.add_argument("--bank-table", action="store_true")
     arguments = parser.parse_args()
+    if arguments.bank_table:
+        print(bank_table_literal())
+        return 0
+    if arguments.cases is None:
+        parser.error("--cases or --bank-table is needed")
     counts = write_cases(arguments.cases)
     print("%d input beats, %d index beats, %d packed words" % counts)
     return 0

@@ -20,7 +20,24 @@ class Fold(unittest.TestCase):
 
     def test_fold(self):
         # 0x678 ^ 0x345 ^ 0x012 = 0x52F
-        self.assertEqual(psw_model.fold(0x12345678), (0xF, 0x52, 0x12345))
+        bank = 0xF ^ psw_model.BANK_TABLE[0x52]
+        self.assertEqual(psw_model.fold(0x12345678), (bank, 0x52, 0x12345))
+
+    def test_bank_table(self):
+        table = psw_model.BANK_TABLE
+        self.assertEqual(len(table), 256)
+        for number in range(255):
+            self.assertNotIn(table[number] ^ table[number + 1], (0, 15))
+        # Indices 1 or 16 apart lie in distinct banks
+        for first in range(4096 - 16):
+            for step in (1, 16):
+                self.assertNotEqual(psw_model.fold(first)[0], psw_model.fold(first + step)[0])
+
+    def test_bank_table_in_rtl(self):
+        path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "psw_hash.sv")
+        with open(path) as handle:
+            text = handle.read()
+        self.assertIn("BANK_TABLE = " + psw_model.bank_table_literal() + ";", text)
 
     def test_replaced_set(self):
         first = 0x00000123

@@ -54,6 +54,10 @@ module psw_hash #(
     localparam int OUTCOME_DEPTH = 32;
     localparam int BEAT_DEPTH    = 16;
 
+    // Bank offset of each set, entry 0 in the lowest nibble, as printed by
+    // the reference model (psw_model.py --bank-table)
+    localparam logic [1023:0] BANK_TABLE = 1024'ha6f6a290657191af10c25952a18d42abae21521a64f4947c7f7df40e393e953216a2fc8d0bdf5685e08feb1f243ea294f95cdf52ce92fc275fc64dbcf3286385cd6fbd5162f3d1b91ba29f1bf384a3d89e0bcebf5474fd4fb61a0c4a4ca1dfdc2651ae25640b74c51f2593a63ef84ad50e257d150e0683fa14e298914918068e;
+
     function automatic logic [2:0] lane_count(input logic [LANES-1:0] mask);
         lane_count = '0;
         for (int lane = 0; lane < LANES; lane++) begin
@@ -141,11 +145,17 @@ module psw_hash #(
     logic [13:0]      h5_slot [LANES];
     logic [1:0]       h5_segment;
 
-    // Banks read by the issues now in H2 and H3. The issue in H3 writes its
-    // banks at the edge at which a read granted next cycle would capture, so
-    // those banks are reserved for that grant.
+    // Banks read by the issues now in H2, H3 and H4, and the banks whose
+    // write register is full in the next cycle. A reader granted next cycle
+    // captures at the edge at which the issue now in H3 writes. Its bank is
+    // reserved when the write register may still be full then, so that the
+    // register never overflows.
     logic [BANKS-1:0] read_h2;
     logic [BANKS-1:0] read_h3;
+    logic [BANKS-1:0] read_h4;
+    logic [BANKS-1:0] bank_parked;
+    logic [BANKS-1:0] bank_parked_next;
+    logic [BANKS-1:0] reserve_next;
 
     // Outcome queue, indexed by sequence number
     logic        outcome_hit  [OUTCOME_DEPTH];
@@ -204,7 +214,7 @@ module psw_hash #(
     always_ff @(posedge stage_clock) begin
         in_valid <= issue_mask;
         for (int lane = 0; lane < LANES; lane++) begin
-            in_bank[lane]  <= issue_fold[lane][3:0];
+            in_bank[lane]  <= issue_fold[lane][3:0] ^ BANK_TABLE[4*issue_fold[lane][11:4] +: 4];
             in_set[lane]   <= issue_fold[lane][11:4];
             in_tag[lane]   <= issue_lane[lane][31:12];
             in_start[lane] <= issue_mask[lane] & issue_segment_start[lane];
@@ -427,7 +437,7 @@ module psw_hash #(
         // Bank reserved in the next cycle, and bank equality with each of the
         // entries just ahead; both stay true as the queue shifts.
         for (int entry = 0; entry < EXTENDED; entry++) begin
-            extended_busy[entry] = read_h3[extended_bank[entry]];
+            extended_busy[entry] = reserve_next[extended_bank[entry]];
             for (int distance = 1; distance < LANES; distance++) begin
                 if (entry >= distance) begin
                     extended_same_bank[entry][distance] = extended_bank[entry] == extended_bank[entry-distance];
@@ -644,14 +654,20 @@ module psw_hash #(
             h4_valid <= '0;
             read_h2  <= '0;
             read_h3  <= '0;
+            read_h4  <= '0;
         end else begin
             h2_valid <= granted;
             h3_valid <= h2_valid;
             h4_valid <= h3_valid;
             read_h2  <= read_request;
             read_h3  <= read_h2;
+            read_h4  <= read_h3;
         end
     end
+
+    // The issue now in H4 may write in the next cycle, and the one in H3 in
+    // the cycle in which the next grant reads.
+    assign reserve_next = (bank_parked_next | read_h4) & read_h3;
 
     // ========================================================================
     // Banks
@@ -699,6 +715,8 @@ module psw_hash #(
             .insert_set   (insert_set),
             .insert_tag   (insert_tag),
             .insert_slot  (insert_slot),
+            .parked       (bank_parked[bank]),
+            .parked_next  (bank_parked_next[bank]),
             .hit          (bank_hit[bank]),
             .slot         (bank_slot[bank])
         );
@@ -962,6 +980,8 @@ module psw_hash #(
                     | (|h5_insert)
                     | (|read_h2)
                     | (|read_h3)
+                    | (|read_h4)
+                    | (|bank_parked)
                     | (outcome_avail != 6'd0)
                     | (outcome_reserved != 6'd0)
                     | (beat_count != 5'd0)

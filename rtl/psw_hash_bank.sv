@@ -26,6 +26,10 @@ module psw_hash_bank #(
     input  logic [20*LANES-1:0] insert_tag,
     input  logic [14*LANES-1:0] insert_slot,
 
+    // Write register, now and at the next edge
+    output logic                parked,
+    output logic                parked_next,
+
     // H3 result
     output logic                hit,
     output logic [13:0]         slot
@@ -89,24 +93,63 @@ module psw_hash_bank #(
     assign write = |write_select;
 
     // ========================================================================
+    // Write register
+    // ========================================================================
+    // A read takes the port. A write that meets one waits here and goes to
+    // the macro in the next cycle without a read, ahead of any newer write.
+    // The grant keeps a read away while this register may be full and a
+    // write may arrive, so it never overflows.
+    logic        park_load;
+    logic        park_clock;
+    logic [7:0]  parked_set;
+    logic [19:0] parked_tag;
+    logic [13:0] parked_slot;
+
+    assign park_load   = write & (read_h2 | parked);
+    assign parked_next = park_load | (parked & read_h2);
+
+    always_ff @(posedge clk) begin
+        if (logic_reset) begin
+            parked <= 1'b0;
+        end else begin
+            parked <= parked_next;
+        end
+    end
+
+    psw_clock_gate u_gate_park (
+        .clk         (clk),
+        .enable      (park_load),
+        .test_enable (scan_en),
+        .gated_clock (park_clock)
+    );
+
+    always_ff @(posedge park_clock) begin
+        parked_set  <= write_set;
+        parked_tag  <= write_tag;
+        parked_slot <= write_slot;
+    end
+
+    // ========================================================================
     // Table SRAM
     // ========================================================================
     logic        table_enable;
+    logic        table_write;
     logic [7:0]  table_address;
+    logic [33:0] table_data;
     logic [33:0] table_read;
 
-    // The grant reserves this bank for both captures, so a read and a write
-    // never fall in the same cycle.
-    assign table_enable  = read_h2 | write;
-    assign table_address = write ? write_set : h2_set;
+    assign table_write   = ~read_h2 & (parked | write);
+    assign table_enable  = read_h2 | parked | write;
+    assign table_address = read_h2 ? h2_set : (parked ? parked_set : write_set);
+    assign table_data    = parked ? {parked_tag, parked_slot} : {write_tag, write_slot};
 
     psw_sram_256x34 u_table (
         .clk          (memory_clock),
         .scan_en      (scan_en),
         .enable       (table_enable),
-        .write_enable (write),
+        .write_enable (table_write),
         .address      (table_address),
-        .write_data   ({write_tag, write_slot}),
+        .write_data   (table_data),
         .read_data    (table_read)
     );
 
@@ -149,12 +192,25 @@ module psw_hash_bank #(
     // ========================================================================
     // H3 register
     // ========================================================================
-    // The valid bit is sampled at the edge that captures the SRAM read. A
-    // write to this bank at that edge is excluded by the reservation, and a
-    // clear at that edge belongs to the issue being read.
+    // The valid bit is sampled at the edge that captures the SRAM read, with
+    // a write at that edge included. A clear at that edge belongs to the
+    // issue being read. A write arriving now or waiting in the write
+    // register is newer than the macro, so it stands in for the read.
     logic        lookup_clock;
+    logic        forward_new;
+    logic        forward_parked;
+    logic [19:0] forward_tag;
+    logic [13:0] forward_slot;
     logic        h3_valid_bit;
+    logic        h3_forward;
+    logic        h3_forward_match;
+    logic [13:0] h3_forward_slot;
     logic [19:0] h3_tag;
+
+    assign forward_new    = write & (write_set == h2_set);
+    assign forward_parked = parked & (parked_set == h2_set);
+    assign forward_tag    = forward_new ? write_tag  : parked_tag;
+    assign forward_slot   = forward_new ? write_slot : parked_slot;
 
     psw_clock_gate u_gate_lookup (
         .clk         (clk),
@@ -164,8 +220,11 @@ module psw_hash_bank #(
     );
 
     always_ff @(posedge lookup_clock) begin
-        h3_valid_bit <= valid_bits[h2_set] & ~clear;
-        h3_tag       <= h2_tag;
+        h3_valid_bit     <= (valid_bits[h2_set] | forward_new) & ~clear;
+        h3_forward       <= forward_new | forward_parked;
+        h3_forward_match <= forward_tag == h2_tag;
+        h3_forward_slot  <= forward_slot;
+        h3_tag           <= h2_tag;
     end
 
     // ========================================================================
@@ -181,11 +240,11 @@ module psw_hash_bank #(
     );
 
     always_ff @(posedge result_clock) begin
-        hit  <= h3_valid_bit & (table_read[33:14] == h3_tag);
-        slot <= table_read[13:0];
+        hit  <= h3_valid_bit & (h3_forward ? h3_forward_match : table_read[33:14] == h3_tag);
+        slot <= h3_forward ? h3_forward_slot : table_read[13:0];
     end
 
     // Checked only once the reset has acted, since the pipeline starts unknown
-    assert property (@(posedge clk) disable iff (logic_reset !== 1'b0) ~(read_h2 & write));
+    assert property (@(posedge clk) disable iff (logic_reset !== 1'b0) ~(read_h2 & parked & write));
 
 endmodule
