@@ -6,7 +6,7 @@ PYTHON      ?= python3
 MODEL_BUILD := build/model
 MODEL_CASES := tests/cases/model
 
-.PHONY: model-test model-throughput model-cases bench
+.PHONY: model-test model-throughput model-cases bench rate-sweep
 
 model-test:
 	$(PYTHON) -B -m unittest discover -s model -p 'test_*.py'
@@ -59,3 +59,25 @@ bench:
 	 done; \
 	 if [ -n "$$failed" ]; then echo "bench: FAIL:$$failed"; exit 1; fi; \
 	 echo "bench: PASS $(words $(BENCH_RUNS)) runs"
+
+# ============================================================================
+# Rate sweep
+# ============================================================================
+# Every case of the rate testbench in one run of about 750,000 cycles. The
+# run passes only with a zero exit and a last line of SWEEP PASS, so a run
+# that is stopped or killed fails. RATE_SWEEP_ARGS adds plusargs, such as
+# +case=NAME or +hold_packed.
+SWEEP_DIR       := $(BUILD_DIR)/rate_sweep
+SWEEP_LOG       := $(SWEEP_DIR)/rate_sweep.log
+SWEEP_RUN        = $(SIM_CMD) $(SIM_TOP) psw_rate_tb tb/psw_rate_tb.sv $(RTL) tb/macros/*.sv tb/cells/*.sv
+RATE_SWEEP_ARGS ?=
+
+rate-sweep: private NUM_CORES = 1
+rate-sweep:
+	@rm -rf $(SWEEP_DIR) && mkdir -p $(SWEEP_DIR)
+	@status=0; timeout 900 $(SWEEP_RUN) $(RATE_SWEEP_ARGS) > $(SWEEP_LOG) 2>&1 || status=$$?; \
+	 grep -E "^(ERROR|TIMEOUT|FIGURE|SWEEP)" $(SWEEP_LOG) | head -40; \
+	 if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(SWEEP_LOG))" != "SWEEP PASS" ]; then \
+	     echo "rate-sweep: FAIL (exit $$status, log $(SWEEP_LOG))"; exit 1; \
+	 fi; \
+	 echo "rate-sweep: PASS"
