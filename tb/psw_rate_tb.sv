@@ -392,9 +392,9 @@ module psw_rate_tb;
     endfunction
 
     task automatic time_out(string name);
-        $display({"TIMEOUT %s: no transfer for %0d cycles, %0d beats unsent, ",
-                  "%0d index beats and %0d headers expected"},
-                 name, STALL_LIMIT, drive_queue.size(), index_expected.size(), header_expected.size());
+        $display("TIMEOUT %s: %s", name,
+                 $sformatf("no transfer for %0d cycles, %0d beats unsent, %0d index beats and %0d headers expected",
+                           STALL_LIMIT, drive_queue.size(), index_expected.size(), header_expected.size()));
         verdict();
         $finish;
     endtask
