@@ -60,25 +60,23 @@ module psw_index_builder #(
     // ------------------------------------------------------------------------
     // The assembly register is written as a ring from the fill point, so the
     // references that overflow a completed beat land in its low slots. A
-    // draw that ends on a full beat, or past one, leaves a second beat to
-    // send, which is done in the next cycles with the result input held.
-    // Bit 15 of a reference is 0 for hits and new vertices, so it is not
-    // stored.
+    // draw that ends on a full beat, or past one, leaves a second beat
+    // (those references and pads, or eight pads), and both beats are pushed
+    // in the same cycle. Bit 15 of a reference is 0 for hits and new
+    // vertices, so it is not stored.
     logic [14:0]  assembly [8];
     logic [2:0]   fill;
-    logic         pending_flush;
-    logic         pending_pad;
-    logic         pending;
+    logic [2:0]   fill_next;
     logic [3:0]   total;
     logic [14:0]  ring [8];
     logic [7:0]   written;
     logic [127:0] completed;
+    logic [127:0] overflow;
     logic         push;
-    logic         buffer_room;
+    logic         push_second;
     logic         assembly_clock;
 
-    assign pending = pending_flush | pending_pad;
-    assign total   = {1'b0, fill} + (pending ? 4'd0 : arriving);
+    assign total = {1'b0, fill} + arriving;
 
     always_comb begin
         logic [2:0] slot_offset;
@@ -87,7 +85,7 @@ module psw_index_builder #(
             ring[slot] = assembly[slot];
             written[slot] = 1'b0;
             for (int lane = 0; lane < LANES; lane++) begin
-                if (slot_offset == 3'(lane) && result_mask[lane] && !pending) begin
+                if (slot_offset == 3'(lane) && result_mask[lane]) begin
                     ring[slot] = reference[lane];
                     written[slot] = 1'b1;
                 end
@@ -99,11 +97,16 @@ module psw_index_builder #(
             end else begin
                 completed[16*slot +: 16] = PAD;
             end
+            if (3'(slot) < total[2:0]) begin
+                overflow[16*slot +: 16] = {1'b0, ring[slot]};
+            end else begin
+                overflow[16*slot +: 16] = PAD;
+            end
         end
     end
 
-    assign result_ready = ~pending & buffer_room;
-    assign push = (result_valid & (total[3] | result_last)) | (pending & buffer_room);
+    assign push        = result_valid & (total[3] | result_last);
+    assign push_second = result_valid & total[3] & result_last;
 
     psw_clock_gate u_gate_assembly (
         .clk         (unit_clock),
@@ -118,23 +121,18 @@ module psw_index_builder #(
         end
     end
 
+    always_comb begin
+        fill_next = fill;
+        if (result_valid) begin
+            fill_next = result_last ? 3'd0 : total[2:0];
+        end
+    end
+
     always_ff @(posedge unit_clock) begin
         if (logic_reset) begin
-            fill          <= 3'd0;
-            pending_flush <= 1'b0;
-            pending_pad   <= 1'b0;
-        end else if (result_valid) begin
-            if (result_last) begin
-                fill          <= total[3] ? total[2:0] : 3'd0;
-                pending_flush <= total > 4'd8;
-                pending_pad   <= total == 4'd8;
-            end else begin
-                fill <= total[2:0];
-            end
-        end else if (pending & buffer_room) begin
-            fill          <= 3'd0;
-            pending_flush <= 1'b0;
-            pending_pad   <= 1'b0;
+            fill <= 3'd0;
+        end else begin
+            fill <= fill_next;
         end
     end
 
@@ -144,27 +142,33 @@ module psw_index_builder #(
     logic [127:0] buffer_beat [2];
     logic [1:0]   buffer_write;
     logic [1:0]   buffer_read;
+    logic [1:0]   buffer_write_next;
+    logic [1:0]   buffer_read_next;
     logic         buffer_nonempty;
     logic         buffer_pop;
     logic [127:0] buffer_head;
 
-    assign buffer_room     = (buffer_write - buffer_read) != 2'd2;
-    assign buffer_nonempty = buffer_write != buffer_read;
-    assign buffer_head     = buffer_beat[buffer_read[0]];
+    assign buffer_nonempty   = buffer_write != buffer_read;
+    assign buffer_head       = buffer_beat[buffer_read[0]];
+    assign buffer_write_next = buffer_write + {1'b0, push} + {1'b0, push_second};
+    assign buffer_read_next  = buffer_read + {1'b0, buffer_pop};
 
     for (genvar entry = 0; entry < 2; entry++) begin : g_buffer
         logic         entry_clock;
+        logic         entry_first;
         logic [127:0] entry_beat;
+
+        assign entry_first = buffer_write[0] == 1'(entry);
 
         psw_clock_gate u_gate_entry (
             .clk         (unit_clock),
-            .enable      (push & (buffer_write[0] == 1'(entry))),
+            .enable      (entry_first ? push : push_second),
             .test_enable (scan_en),
             .gated_clock (entry_clock)
         );
 
         always_ff @(posedge entry_clock) begin
-            entry_beat <= completed;
+            entry_beat <= entry_first ? completed : overflow;
         end
 
         assign buffer_beat[entry] = entry_beat;
@@ -175,12 +179,8 @@ module psw_index_builder #(
             buffer_write <= 2'd0;
             buffer_read  <= 2'd0;
         end else begin
-            if (push) begin
-                buffer_write <= buffer_write + 2'd1;
-            end
-            if (buffer_pop) begin
-                buffer_read <= buffer_read + 2'd1;
-            end
+            buffer_write <= buffer_write_next;
+            buffer_read  <= buffer_read_next;
         end
     end
 
@@ -194,6 +194,7 @@ module psw_index_builder #(
     logic [8:0]   store_read;
     logic         store_empty;
     logic         store_full;
+    logic         store_full_next;
     logic         bypass;
     logic         memory_write;
     logic         read_issue;
@@ -203,12 +204,23 @@ module psw_index_builder #(
     logic [7:0]   memory_address;
     logic [127:0] memory_read_data;
 
+    // A bypass or a write takes the buffer head in every cycle unless the
+    // SRAMs are full. store_full is a register, which keeps the SRAM enables
+    // short.
     assign store_empty  = store_write == store_read;
-    assign store_full   = store_write == {~store_read[8], store_read[7:0]};
     assign bypass       = buffer_nonempty & store_empty & ~landing & queue_room;
     assign memory_write = buffer_nonempty & ~bypass & ~store_full;
     assign read_issue   = ~memory_write & ~store_empty & queue_room;
-    assign buffer_pop   = bypass | memory_write;
+    assign buffer_pop   = buffer_nonempty & ~store_full;
+
+    always_comb begin
+        store_full_next = store_full;
+        if (memory_write) begin
+            store_full_next = (store_write - store_read) == 9'd255;
+        end else if (read_issue) begin
+            store_full_next = 1'b0;
+        end
+    end
 
     assign memory_enable  = memory_write | read_issue;
     assign memory_address = memory_write ? store_write[7:0] : store_read[7:0];
@@ -229,6 +241,7 @@ module psw_index_builder #(
         if (logic_reset) begin
             store_write <= 9'd0;
             store_read  <= 9'd0;
+            store_full  <= 1'b0;
             landing     <= 1'b0;
         end else begin
             if (memory_write) begin
@@ -237,7 +250,35 @@ module psw_index_builder #(
             if (read_issue) begin
                 store_read <= store_read + 9'd1;
             end
-            landing <= read_issue;
+            store_full <= store_full_next;
+            landing    <= read_issue;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Result handshake
+    // ------------------------------------------------------------------------
+    // A draw end pushes two beats only from a fill of 8 - LANES or more,
+    // and every push leaves a fill below that, so two pushes in a row never
+    // add three beats. result_ready therefore asks for two free entries
+    // only at such a fill, and falls only when the index output is backed
+    // up. It is a register loaded from the state after each edge, because
+    // it feeds the hash unit's result handshake.
+    logic next_nonempty;
+    logic next_two;
+    logic next_double_possible;
+
+    assign next_nonempty        = buffer_write_next != buffer_read_next;
+    assign next_two             = buffer_write_next == {~buffer_read_next[1], buffer_read_next[0]};
+    assign next_double_possible = fill_next >= 3'(8 - LANES);
+
+    // Room for two beats, or for one beat where no draw end can need two
+    always_ff @(posedge unit_clock) begin
+        if (logic_reset) begin
+            result_ready <= 1'b1;
+        end else begin
+            result_ready <= (~next_two & (~next_nonempty | ~store_full_next))
+                          | (~next_double_possible & (~next_two | ~store_full_next));
         end
     end
 
@@ -336,8 +377,7 @@ module psw_index_builder #(
     // ------------------------------------------------------------------------
     // Occupancy
     // ------------------------------------------------------------------------
-    assign occupied = pending
-                    | buffer_nonempty
+    assign occupied = buffer_nonempty
                     | ~store_empty
                     | landing
                     | (queue_fill != queue_out)
