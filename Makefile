@@ -250,6 +250,7 @@ signoff: $(FINAL_GDS)
 	    signoff run $$config -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	 done; \
 	 $(MAKE) --no-print-directory bench || status=1; \
+	 $(MAKE) --no-print-directory rate-sweep model-throughput || status=1; \
 	 $(MAKE) --no-print-directory checks || status=1; \
 	 $(MAKE) --no-print-directory check-clock-cases || status=1; \
 	 $(MAKE) --no-print-directory check-scan-shift-case || status=1; \

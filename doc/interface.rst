@@ -50,7 +50,9 @@ place on a rising edge of ``clk`` at which valid and ready are both 1. Once
 the block asserts ``index_valid`` or ``packed_valid`` it holds the valid and
 the data unchanged until the transfer. The block may lower
 ``vertex_ready`` in any cycle, and does not look at ``vertex_data`` or
-``vertex_side`` unless ``vertex_valid`` is 1.
+``vertex_side`` unless ``vertex_valid`` is 1. The source may lower
+``vertex_valid`` or change the beat before it transfers. The block takes
+the beat present at the transfer edge.
 
 3. Vertex Input
 ===============
@@ -149,9 +151,33 @@ The index is folded into a bank, a set and a tag:
 ::
 
    h    = index[11:0] ^ index[23:12] ^ {4'b0000, index[31:24]}
-   bank = h[3:0]
    set  = h[11:4]
+   bank = h[3:0] ^ T[set]
    tag  = index[31:12]
+
+T is a fixed table of 256 four-bit bank offsets, listed below with the
+offsets of sets 16r to 16r + 15 in row r. Bank and set together give h
+back, so which indices share an entry depends on h alone, and T only
+spreads neighbouring vertices of a mesh over the banks.
+
+::
+
+     0- 15  e 8 6 0 8 1 9 4 1 9 8 9 2 e 4 1
+    16- 31  a f 3 8 6 0 e 0 5 1 d 7 5 2 e 0
+    32- 47  5 d a 4 8 f e 3 6 a 3 9 5 2 f 1
+    48- 63  5 c 4 7 b 0 4 6 5 2 e a 1 5 6 2
+    64- 79  c d f d 1 a c 4 a 4 c 0 a 1 6 b
+    80- 95  f 4 d f 4 7 4 5 f b e c b 0 e 9
+    96-111  8 d 3 a 4 8 3 f b 1 f 9 2 a b 1
+   112-127  9 b 1 d 3 f 2 6 1 5 d b f 6 d c
+   128-143  5 8 3 6 8 2 3 f c b d 4 6 c f 5
+   144-159  7 2 c f 2 9 e c 2 5 f d c 5 9 f
+   160-175  4 9 2 a e 3 4 2 f 1 b e f 8 0 e
+   176-191  5 8 6 5 f d b 0 d 8 c f 2 a 6 1
+   192-207  2 3 5 9 e 3 9 3 e 0 4 f d 7 f 7
+   208-223  c 7 4 9 4 f 4 6 a 1 2 5 1 2 e a
+   224-239  b a 2 4 d 8 1 a 2 5 9 5 2 c 0 1
+   240-255  f a 1 9 1 7 5 6 0 9 2 a 6 f 6 a
 
 The table has 16 banks of 256 sets. Each entry holds a tag, a 14-bit slot
 and a valid bit. The procedure for one vertex is:
@@ -273,8 +299,9 @@ Bits         Field             Description
 [255:216]    reserved          0
 ===========  ================  ===========================================
 
-The draw number of a draw is the draw number of the last configuration
-beat plus the number of draws that started since it, modulo 2^16.
+The first draw after a configuration beat takes the beat's draw number,
+and each later draw one more, modulo 2^16. After reset the first draw is
+number 0.
 
 6.3 Record
 ----------
@@ -328,20 +355,27 @@ A segment start in mid-beat                    The vertices after it use the new
 A configuration beat with a draw in the        Earlier vertices keep the old configuration
 pipeline
 A configuration beat inside an open draw       Ends that draw first
-``index_ready`` low, ``packed_ready`` high     The packed stream continues until the index
-                                               buffer (2,048 references) and the internal
-                                               queues are full, then ``vertex_ready`` falls
-``packed_ready`` low, ``index_ready`` high     The index stream continues until the staging
-                                               buffer (512 words) and the internal queues
-                                               are full, then ``vertex_ready`` falls
+``index_ready`` low, ``packed_ready`` high     The packed stream continues while fewer
+                                               than 2,048 references (256 index beats,
+                                               pads included) wait on the index stream
+``packed_ready`` low, ``index_ready`` high     The index stream continues while fewer than
+                                               512 words, or fewer than 20 short draws,
+                                               wait on the packed stream
 =============================================  ===========================================
 
-The staging buffer marks at most 16 header words and the header queue
-holds four more draws, so with ``packed_ready`` low and many short draws
-the input stalls after about 20 draws, before the staging buffer is
-full. No reference, record or word is ever
-lost, repeated or reordered by a stall. The order between the two output streams is free: a reference may
-leave before or after the record of its vertex.
+Beyond those amounts ``vertex_ready`` may fall. The staging buffer marks
+at most 16 header words and the header queue holds four more draws, so
+with ``packed_ready`` low and many short draws the input can stall after
+20 draws, before the staging buffer is full. In the testbench's stall
+runs the input stalled with 2,144 references (268 index beats) and 532
+packed words undelivered. Either stream can hold the other once its buffer is
+full, so neither consumer may wait for the other stream to advance.
+
+No reference, record or word is ever lost, repeated or reordered by a
+stall. The order between the two output streams is free: a reference may
+leave before or after the record of its vertex. No latency is specified.
+An index beat leaves once its eight references are known or its draw has
+ended, and a packed word once it is full or its draw has ended.
 
 9. Reset
 ========
@@ -362,7 +396,8 @@ Edge       Effect
 =========  ===============================================================
 
 No transfer completes at edge 4 or later while the reset is held. A beat
-accepted at edges 1 to 3 is discarded. Release follows the same count from
+accepted at edges 1 to 3 is discarded. An output word transferred at edges
+1 to 3 is the stream's next word, as without the reset. Release follows the same count from
 the first edge at which ``rst_n`` is sampled high: the logic takes its last
 reset at edge 3, ``vertex_ready`` is 1 after edge 3, and the first input
 beat can transfer at edge 4.
@@ -381,3 +416,5 @@ In scan shift ``scan_en`` is 1 and the 16 chains shift from ``scan_in[i]``
 to ``scan_out[i]`` on each rising edge of ``clk``. The chains are inserted
 after synthesis, so ``scan_out`` is 0 in the RTL. Every register clock gate
 is open during shift, and every SRAM clock and enable is held off.
+Shift overwrites every register, so a reset must follow before functional
+use.

@@ -109,37 +109,36 @@ Line                                  Meaning
 ``SWEEP PASS``, ``SWEEP FAIL: TEXT``  Verdict, the last line of a complete run
 ====================================  ========================================================
 
-5. Results of Release 2.0
-=========================
+5. Results
+==========
 
-The sweep was run on the RTL of release 2.0 with seeds 1 and 2. Both runs
-fail, seed 1 with 149 of 832 cases below 0.875 and a lowest rate of 0.716,
-seed 2 with 152 and 0.712. A run takes about 5 s for 753,107 cycles on one
-thread. The groups of seed 1 are given in the table below.
+The sweep passes on the RTL with seeds 1 and 2, with no case below 0.875.
+A run takes about 5 s for 705,000 cycles on one thread. The groups are
+given in the table below.
 
-===============  =====  =====  =======  ============================
-Group            Cases  Below  Lowest   Lowest case
-===============  =====  =====  =======  ============================
-Single, rows     320    44     0.748    ``rows_w15_s2``
-Single, tiles    320    45     0.738    ``tiles_w48_s1``
-Series of 384    48     23     0.746    ``series384_tiles_w16_s1``
-Series of 544    48     19     0.737    ``series544_tiles_w16_s1``
-Series of 100    48     10     0.718    ``series100_tiles_w16_s1``
-Series of 99     48     8      0.716    ``series99_rows_w16_s1``
-===============  =====  =====  =======  ============================
+===============  =====  ===================  ===================  =====================
+Group            Cases  Lowest, seed 1       Lowest, seed 2       Mean, seeds 1 and 2
+===============  =====  ===================  ===================  =====================
+Single, rows     320    0.943 (w513, s3)     0.943 (w512, s1)     0.993, 0.993
+Single, tiles    320    0.955 (w56, s1)      0.932 (w512, s1)     0.989, 0.988
+Series of 384    48     0.971 (tiles w33)    0.970 (rows w33)     0.990, 0.990
+Series of 544    48     0.973 (rows w33)     0.956 (rows w33)     0.990, 0.990
+Series of 100    48     0.955 (rows w9)      0.953 (tiles w33)    0.981, 0.981
+Series of 99     48     0.958 (rows w5)      0.953 (tiles w17)    0.974, 0.974
+===============  =====  ===================  ===================  =====================
 
-Every single draw below 0.875 has a width from 16n - 1 to 16n + 2, except
-``tiles_w55_s2`` at 0.857. In rows 38 of the 44 give 0.748 to 0.750, and
-the four of width 16n + 2 with split 2 give 0.845 to 0.866. In tiles the
-rates spread from 0.738 to 0.857. Series of widths 5, 9 and 12, which share no bank
-within a quad, still fall to 0.802 to 0.870 in 30 of their 48 cases of 384
-and 544 indices, because of the draw boundaries.
-
-The check was seen to fail on each of the bad inputs below.
+The check was seen to fail on each of the bad inputs below. The RTL of
+release 2.0 is among them: its hash banks took the low four bits of the
+fold, so the two new vertices of a quad shared a bank at widths from
+16n - 1 to 16n + 2, and a draw that ended on a full index beat held the
+result input for a cycle, which left a backlog behind a busy input.
 
 ========================================  =================================================
 Input                                     Result
 ========================================  =================================================
+RTL of release 2.0, seed 1                149 of 832 cases below 0.875, lowest 0.716
+                                          (``series99_rows_w16_s1``), ``SWEEP FAIL``
+RTL of release 2.0, seed 2                152 cases below, lowest 0.712, ``SWEEP FAIL``
 ``+hold_packed``                          ``TIMEOUT rows_w3_s0``, 1 header word expected,
                                           0 of 832 cases measured, ``SWEEP FAIL``
 ``+hold_packed`` with                     ``TIMEOUT``, 836 beats unsent, the input stopped,

@@ -29,7 +29,13 @@ Modes                                  ``func`` (690 ps), ``shift`` (10 ns)
 Input delay, vertex input              280 ps
 Output delay, index stream             310 ps
 Output delay, packed stream            380 ps
-Throughput                             0.875 vertices per lane per cycle, sustained
+Throughput                             0.875 vertices per lane per cycle, sustained,
+                                       on mesh-ordered index streams (triangle
+                                       lists of grid meshes of any width, quads
+                                       in rows or tiles, split along either
+                                       diagonal in any vertex order, draws of any
+                                       length back to back), one full beat
+                                       offered each cycle and both outputs ready
 SLVT share                             at most 35% of cells
 Clock insertion                        at most 380 ps
 Clock skew                             at most 60 ps, flops and SRAM clock pins
@@ -146,7 +152,8 @@ H1       central   grant of the longest in-order prefix of the window; crossbar
 H2       bank      crossbar register beside the bank; the SRAM captures the read
 H3       bank      SRAM read (218 ps), valid bit, tag compare; hit and slot registered
 H4       central   return, forwarding, followers, slot assignment
-H5       bank      conditional insert of {tag, slot} and its valid bit
+H5       bank      conditional insert of {tag, slot} and its valid bit, into the
+                   SRAM or, while a read holds the port, the write register
 =======  ========  ==============================================================
 
 3.2 Issue rules
@@ -164,8 +171,9 @@ history at once.
 
 The issue queue holds 12 vertices. Its ready is computed from the
 occupancy at the start of the cycle, so the grant count stays out of the
-input handshake. The cycle model of these rules gives 0.919 vertices per
-lane per cycle or more on meshes (section 8), and 0.741 with 8 entries.
+input handshake. The cycle model of these rules gives 0.944 vertices per
+lane per cycle or more on every mesh of section 8, and 0.919 with 8
+entries.
 
 A vertex that is not a follower is a *reader*. H1 grants the longest
 prefix of the window in which:
@@ -176,9 +184,25 @@ prefix of the window in which:
 - every follower's leader issued at most four cycles before, or issues in
   the same cycle.
 
-A reader reserves its bank for its read capture (end of H2) and for the
-write capture three cycles later (end of H5), hit or miss, so a write
-never meets a read in one bank.
+A read takes its bank's port at the end of H2 and an insert at the end of
+H5. An insert that meets a read waits in the bank's one-entry write
+register and goes to the SRAM in the next cycle without a read, ahead of
+any newer insert, and a read of its set takes the waiting entry in place
+of the SRAM's. A bank is reserved for the next grant when the issue in H3
+may insert there at that grant's read edge while the write register may
+still be full, that is when the register is full in the next cycle or the
+issue in H4 may insert there too. Every reader counts as a possible
+insert, since hit or miss is known only in H4. The rule keeps the write
+register from overflowing, which an assertion in the bank checks in
+simulation.
+
+The bank of a vertex is the low four bits of the fold XOR a fixed offset
+of its set (Hollandite-PSW Interface, section 4.2). With the low four bits
+alone, the two readers of every quad of a mesh 16n wide, or of some
+vertex orders at widths 16n - 1, 16n + 1 and 16n + 2, share a bank and
+need a second issue. The offsets spread them over the banks, and
+consecutive sets never take equal or complementary offsets, so that
+indices 1 or 16 apart always lie in distinct banks.
 
 A follower whose leader issued more than four cycles ago has lost the
 forwarding window. It is turned into a reader one cycle before it would be
@@ -224,7 +248,11 @@ The following points refine the stages above without changing any
 outcome.
 
 - Each bank samples the valid bit of the read set at the edge that
-  captures the SRAM read, masked by a clear at that same edge.
+  captures the SRAM read, with an insert at that edge included and masked
+  by a clear at that same edge.
+- An insert from before a segment start may still wait in a write
+  register after the clear. It reaches the SRAM but sets no valid bit, so
+  no later read can hit it.
 - A reader that matches the bank and set of an insert from the two older
   issues of its segment is new without a tag compare, because a matching
   index would have made it a follower.
@@ -264,8 +292,28 @@ register hold 12 beats. The 256-row credit counter therefore never stops
 the input, and a 128-row macro holds at most 9 unread entries. The bench's
 fill monitor measured 17 rows in the ``repeat`` run, 13 in the stall runs
 and 6 in ``workload``, the same in every lane (testbench commit
-``6ad357e``). The buffers are sized for the plan's 256 rows and are used
+``6ad357e``). The monitor counts one output register a bank, so with the
+two-entry output stage of each bank it reads up to two rows a bank low,
+and it was not rerun. The buffers are sized for the plan's 256 rows and are used
 to about 7% of them, which the rest of the design cannot change.
+
+At full rate each bank of a position buffer writes one row and gives one
+row every two cycles, at every fill. A bank reads its next row ahead into
+the macro output and captures it into a two-entry output stage, which
+takes a row only when it has room before the cycle's pop. A prefetch from
+the following address can start in the cycle of a capture, and a row
+that arrives while the macro is empty goes to the output stage from the
+holding register or straight from the quantizer. The macro's enable,
+address and data therefore depend on registers and the arriving row
+alone, and the pop reaches only the output stage's read pointer and
+flags.
+
+The index builder pushes both beats of a draw that ends on a full beat or
+past one (the overflow references with pads, or eight pads) into its
+two-entry beat buffer in one cycle. Its ``result_ready`` is a register
+that asks for two free entries only at a fill of four references or
+more, the only fill from which a draw end can need two, so it falls only
+when the index output is backed up.
 
 5. Clocks, Reset and Test
 =========================
@@ -338,7 +386,7 @@ hash                 ``stage_valid``, queue count not 0, H2 to H4    input occup
                      valids, H5 new and insert flags, bank read
                      stages, outcome counts not 0, beat count not
                      0, ``result_valid``
-index builder        pending flush or pad, beat buffer, index SRAM   hash occupied                 A result transfer needs ``result_valid``,
+index builder        beat buffer, index SRAM                         hash occupied                 A result transfer needs ``result_valid``,
                      and output queue pointer pairs not equal,                                     which the hash unit loads from its beat
                      ``landing``, ``index_valid``                                                  and outcome queues one edge earlier.
 emitter and delta    ``emit_valid``, ``code_valid``,                 hash occupied                 As for the index builder.
@@ -515,7 +563,9 @@ of the hash issue rules gives the throughput on meshes before the RTL.
 The top-level testbench is self-checking against its own model of the
 interface document, reads the reference model's cases, and measures the
 throughput in its ``workload`` run, which also gives the activity for
-power. The runs are listed in the testbench's own document.
+power. The runs are listed in the testbench's own document. A second
+testbench measures the throughput on 832 mesh-ordered streams, single
+draws and draws back to back (Hollandite-PSW Rate Sweep).
 
 The unit gates add a hazard that the port streams may hide: a unit whose
 gate is closed at an edge at which it has work loses that edge. The own
@@ -568,22 +618,44 @@ known weakness of the bench, within sign-off's allowance of survivors.
 ======================
 
 The cycle model of section 3 was run with one full beat offered each
-cycle and both outputs always ready. The table below gives vertices per
-lane per cycle, the lowest over draws of 384, 1,536, 4,100 and 24,576
-indices.
+cycle and both outputs always ready. The first table gives vertices per
+lane per cycle over draws of 384, 1,536, 4,100 and 24,576 indices, with
+the model's own quad order (x, y), (x + 1, y), (x, y + 1), (x + 1, y),
+(x + 1, y + 1), (x, y + 1).
 
 ==============  =======  =====================  ==================
 Order           Widths   With repeat filter     Without the filter
 ==============  =======  =====================  ==================
-row             9        1.000                  0.750
-row             17-257   0.956 to 0.997         0.215 to 0.217
-tiled 8 x 8     9        1.000                  0.750
-tiled 8 x 8     17-257   0.919 to 0.924         0.215 to 0.217
+row             9        0.994 to 0.995         0.623 to 0.624
+row             17-257   0.995 to 0.998         0.546 to 0.647
+tiled 8 x 8     9        0.994 to 0.995         0.623 to 0.624
+tiled 8 x 8     17-257   0.988 to 0.997         0.544 to 0.638
 ==============  =======  =====================  ==================
 
-Nearly every shortened issue stops at a second reader on one bank. For
-widths of 16n + 1 the vertices (x + 1, y) and (x, y + 1) of every quad
-fall into one bank.
+The second table gives the lowest and the mean rate over one draw of
+4,096 indices for each width from 3 to 70, 127 to 129, 255 to 257, 511 to
+513 and 1,023 to 1,025, with two random bases a width and the bench's four
+quad vertex orders (split 0 to 3), 1,280 cases in all.
+
+======  =====  ======  ========  ======
+Order   Split  Lowest  At width  Mean
+======  =====  ======  ========  ======
+row     0      0.989   27        0.996
+row     1      0.954   64        0.988
+row     2      0.991   22        0.996
+row     3      0.962   1025      0.988
+tiled   0      0.983   255       0.990
+tiled   1      0.944   1024      0.984
+tiled   2      0.981   48        0.991
+tiled   3      0.965   57        0.986
+======  =====  ======  ========  ======
+
+Nearly every shortened issue stops at a second reader on one bank, now at
+random, where the bank of the low fold bits alone put the two new
+vertices of every quad into one bank at some widths and gave 0.750 there.
+The model covers the hash unit alone. Draws back to back and the rest of
+the block are measured on the RTL by the testbench's ``workload`` run and
+by the rate sweep of section 7, whose lowest case gives 0.932.
 
 9. Floorplan
 ============
