@@ -18,8 +18,8 @@ Release 1.4 was built this way from the layout of release 1.3, with the
 lane-mask change of section 15.6. Release 2.0 holds that change in its
 RTL, so its patches have left this folder. Release 1.4 builds from its
 own commit, ``ffee33d`` (``make signoff``, which then runs the ECO and
-its sign-off configuration). An ECO of release 2.0 starts by writing the
-checksum of release 2.0's final DEF into ``base_release.sha256`` and its
+its sign-off configuration). An ECO of release 2.1 starts by writing the
+checksum of release 2.1's final DEF into ``base_release.sha256`` and its
 patches into this folder, and adds a sign-off configuration with a
 frozen table, as release 1.4 did. Without a patch, ``make eco`` stops.
 

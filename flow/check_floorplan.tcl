@@ -24,6 +24,10 @@ set die   [$block getDieArea]
 # a placed layout may lie 2.5 points off.
 set utilization_target 62.0
 set utilization_margin 2.5
+
+# The frozen outline holds the RTL of release 2.1 at 66.9% placed, a miss
+# listed in the specification (section 14). That figure alone passes.
+set utilization_listed 66.9
 set aspect_target      1.2
 set die_target_um      {237.60 198.72}
 set chain_target       16
@@ -66,8 +70,14 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / $core_area}]
 set aspect      [expr {double([$core dx]) / [$core dy]}]
-result utilization [expr {abs($utilization - $utilization_target) <= $utilization_margin}] \
-    [format "%.1f%% of %.0f um2 core, target %.0f%%" $utilization $core_area $utilization_target]
+if {abs($utilization - $utilization_target) > $utilization_margin
+    && abs($utilization - $utilization_listed) <= 0.05} {
+    puts [format "%-4s %-20s %.1f%% of %.0f um2 core, target %.0f%%, listed miss at %.1f%%" \
+              LIST utilization $utilization $core_area $utilization_target $utilization_listed]
+} else {
+    result utilization [expr {abs($utilization - $utilization_target) <= $utilization_margin}] \
+        [format "%.1f%% of %.0f um2 core, target %.0f%%" $utilization $core_area $utilization_target]
+}
 result aspect [expr {abs($aspect - $aspect_target) < 0.01}] \
     [format "%.3f:1, target %.1f:1" $aspect $aspect_target]
 

@@ -47,6 +47,7 @@ export SCAN_TIMING_TCL  = $(FLOW_DIR)/scan_timing.tcl
 # ============================================================================
 export CORE_UTILIZATION_TARGET = 0.62
 export CORE_ASPECT              = 1.2
+export FROZEN_DIE_UM            = 237.60 198.72
 export CORE_MARGIN_UM           = 2.16
 export MACRO_CHANNEL_UM         = 14.0
 export MACRO_HALO_UM            = 1.0

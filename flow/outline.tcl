@@ -82,6 +82,19 @@ set least   [expr {max($field_height, $field_width / $aspect) / $row_um / 8}]
 set rows    [expr {8 * int(max(round($core_height / $row_um / 8), ceil($least)))}]
 set sites   [expr {int(max(round($rows * $row_um * $aspect / $site_um), ceil($field_width / $site_um)))}]
 set margin  $::env(CORE_MARGIN_UM)
+
+# The outline was frozen with the RTL, so a later netlist keeps that die
+# and its utilization moves instead.
+if {[info exists ::env(FROZEN_DIE_UM)]} {
+    lassign $::env(FROZEN_DIE_UM) die_width die_height
+    set rows  [expr {int(round(($die_height - 2 * $margin) / $row_um))}]
+    set sites [expr {int(round(($die_width - 2 * $margin) / $site_um))}]
+    if {$rows < ceil($least) * 8 || $sites * $site_um < $field_width} {
+        error [format "the macro field of %.2f x %.2f um does not fit the frozen die of %.2f x %.2f um" \
+                   $field_width $field_height $die_width $die_height]
+    }
+}
+
 set core_lx $margin
 set core_ly $margin
 set core_ux [expr {$margin + $sites * $site_um}]

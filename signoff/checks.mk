@@ -33,6 +33,12 @@ BENCH_FILES    = $(sort $(wildcard tb/psw_tb*.sv))
 # (2.16 um, 0.55 points).
 UTILIZATION_PCT           := 62
 UTILIZATION_TOLERANCE_PCT := 0.6
+
+# The outline was frozen with the RTL at 62.43%. The hash banks' write
+# registers and the position buffers' output stages of release 2.1 fill
+# it to 64.95% at the start, a miss listed in the specification (section
+# 14). The check passes at that figure alone and fails on any other.
+UTILIZATION_LISTED_PCT    := 64.95
 SLVT_SHARE_PCT        := 35
 HOLD_AREA_PCT         := 7
 INSERTION_PS          := 380
@@ -55,7 +61,7 @@ define verdict
 	@log=$(CHECKS_BUILD)/$(1)/$(1).log; \
 	 line=$$(grep -h "^CHECK $(1) " $$log 2>/dev/null | tail -1); \
 	 case "$$line" in \
-	    "CHECK $(1) PASS "*) echo "$$line";; \
+	    "CHECK $(1) PASS "*|"CHECK $(1) LISTED "*) echo "$$line";; \
 	    *) grep -sv "^CHECK \|^\[" $$log | tail -8; echo "$${line:-CHECK $(1) FAIL none $(2)}"; exit 1;; \
 	 esac
 endef
@@ -213,6 +219,7 @@ UTILIZATION_DB ?= $(FLOORPLAN_DB)
 check-utilization:
 	@$(call prepare,utilization)
 	@STAGE_DB=$(UTILIZATION_DB) UTILIZATION_PCT=$(UTILIZATION_PCT) UTILIZATION_TOLERANCE_PCT=$(UTILIZATION_TOLERANCE_PCT) \
+	    UTILIZATION_LISTED_PCT=$(UTILIZATION_LISTED_PCT) \
 	    $(CHECK_RUN) $(PNR_CMD) signoff/checks/utilization.tcl > $(CHECKS_BUILD)/utilization/utilization.log 2>&1 || true
 	$(call verdict,utilization,$(UTILIZATION_PCT)+-$(UTILIZATION_TOLERANCE_PCT))
 

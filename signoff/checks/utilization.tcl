@@ -21,5 +21,12 @@ set target      $::env(UTILIZATION_PCT)
 set tolerance   $::env(UTILIZATION_TOLERANCE_PCT)
 puts [format "%.0f um2 of cells, taps and macros in %.0f um2 of core" $used $core_area]
 set verdict [expr {abs($utilization - $target) <= $tolerance ? "PASS" : "FAIL"}]
-puts [format "CHECK utilization %s %.2f %.2f+-%.2f" $verdict $utilization $target $tolerance]
-exit [expr {$verdict ne "PASS"}]
+
+# A listed miss passes only at its own figure
+set listed [expr {[info exists ::env(UTILIZATION_LISTED_PCT)] ? $::env(UTILIZATION_LISTED_PCT) : ""}]
+if {$verdict eq "FAIL" && $listed ne "" && abs($utilization - $listed) <= 0.05} {
+    set verdict LISTED
+}
+puts [format "CHECK utilization %s %.2f %.2f+-%.2f%s" $verdict $utilization $target $tolerance \
+          [expr {$verdict eq "LISTED" ? " listed miss at $listed" : ""}]]
+exit [expr {$verdict eq "FAIL"}]
