@@ -253,7 +253,7 @@ signoff: $(FINAL_GDS)
 	 $(MAKE) --no-print-directory rate-sweep model-throughput || status=1; \
 	 $(MAKE) --no-print-directory checks || status=1; \
 	 $(MAKE) --no-print-directory check-clock-cases || status=1; \
-	 $(MAKE) --no-print-directory check-scan-shift-case || status=1; \
+	 $(MAKE) --no-print-directory check-scan-shift-case check-buffer-schedule-case || status=1; \
 	 $(MAKE) --no-print-directory check-floorplan-cases || status=1; \
 	 $(MAKE) --no-print-directory check-pins check-pins-case || status=1; \
 	 $(MAKE) --no-print-directory handoff || status=1; \

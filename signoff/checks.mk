@@ -4,7 +4,7 @@
 include tools/checks_tools.mk
 
 CHECKS        := x_after_reset scan_shift clock_report utilization slvt_share hold_buffers idle_power \
-                 lost_edges unit_gates
+                 lost_edges unit_gates buffer_schedule
 CHECKS_BUILD  := $(BUILD_DIR)/checks
 CHECK_TIMEOUT ?= 1800
 CHECK_RUN      = timeout $(CHECK_TIMEOUT)
@@ -463,3 +463,53 @@ check-lost-edges-case: $(LOST_CASE_RTL)
 	    "CHECK lost_edges FAIL 0 "*|"") echo "CASE $(LOST_CASE) not caught: $${line:-no verdict}"; exit 1;; \
 	    *) echo "CASE $(LOST_CASE) caught: $$line";; \
 	 esac
+
+# ============================================================================
+# Buffer schedules
+# ============================================================================
+# Every bench run on the RTL with monitors bound into the hash banks and the
+# position buffers, which flag a write register that holds an insert with
+# the port free, a lane whose held row is not readable, and a macro write
+# that the output stage had room for. These faults change only the rate,
+# so no output check sees them. A run fails on any flagged cycle, a
+# nonzero exit or a missing BENCH PASS.
+SCHEDULE_DIR     = $(CHECKS_BUILD)/buffer_schedule
+SCHEDULE_RTL_DIR ?= rtl
+SCHEDULE_MONITOR := signoff/checks/buffer_schedule.sv
+SCHEDULE_RUNS    := workload idle index_stall packed_stall config segment repeat reset random cases masks masks_random
+SCHEDULE_CASES   := schedule_parked_held schedule_drain_off
+
+.PHONY: check-buffer-schedule check-buffer-schedule-case
+check-buffer-schedule: private NUM_CORES = 1
+check-buffer-schedule:
+	@rm -rf $(SCHEDULE_DIR) && mkdir -p $(SCHEDULE_DIR)
+	@flagged=0; failed=""; \
+	 for run in $(SCHEDULE_RUNS); do \
+	    log=$(SCHEDULE_DIR)/$$run.log; \
+	    $(CHECK_RUN) $(SIM_CMD) $(SIM_TOP) psw_tb $(BENCH_FILES) $(sort $(wildcard $(SCHEDULE_RTL_DIR)/*.sv)) \
+	        $(MACRO_MODELS) tb/cells/*.sv $(SCHEDULE_MONITOR) +test=$$run > $$log 2>&1; status=$$?; \
+	    count=$$(grep -c "^SCHEDULE " $$log); flagged=$$((flagged + count)); \
+	    if [ $$status -ne 0 ] || [ $$count -ne 0 ] || [ "$$(grep "^BENCH " $$log | tail -1)" != "BENCH PASS" ]; then \
+	        failed="$$failed $$run"; grep -m 2 "^SCHEDULE \|^BENCH FAIL" $$log; \
+	    fi; \
+	 done; \
+	 if [ -n "$$failed" ]; then \
+	    echo "CHECK buffer_schedule FAIL $$flagged 0, runs failed:$$failed"; exit 1; \
+	 fi; \
+	 echo "CHECK buffer_schedule PASS 0 0 ($(words $(SCHEDULE_RUNS)) runs)"
+
+# Each case patches a copy of the RTL and counts as caught when the check
+# fails on it
+check-buffer-schedule-case:
+	@failed=0; \
+	 for case in $(SCHEDULE_CASES); do \
+	    dir=$(CHECKS_BUILD)/cases/$$case; rm -rf $$dir && mkdir -p $$dir && cp $(RTL) $$dir && \
+	    patch -s -d $$dir -p1 < tests/cases/checks/$$case.patch || { echo "CASE $$case not applied"; failed=1; continue; }; \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-buffer-schedule \
+	           SCHEDULE_RTL_DIR=$$dir SCHEDULE_RUNS="workload repeat" CHECKS_BUILD=$$dir/checks > $$dir/check.log 2>&1; then \
+	        echo "CASE $$case missed: $$(grep '^CHECK' $$dir/check.log)"; failed=1; \
+	    else \
+	        echo "CASE $$case caught: $$(grep '^CHECK' $$dir/check.log)"; \
+	    fi; \
+	 done; \
+	 exit $$failed
