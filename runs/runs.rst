@@ -42,6 +42,7 @@ r13  ffee33d    clock tree  n/a        n/a        n/a        n/a       n/a    n/
 r14  n/a        sign-off    +15.3      0.0        +7.2       5         0      13,747     ``r14_1600_trials.rst``
 r15  b234ab4    sign-off    +16.0      0.0        +7.6       5         0      13,747     ``r15_release.rst``
 r16  1e19245    GDS         n/a        n/a        n/a        5         0      13,747     ``r16_handoff_views.rst``
+r17  8765ce1    sign-off    +2.1       0.0        +7.2       14        0      14,892     ``r17_throughput_release.rst``
 ===  =========  ==========  =========  =========  =========  ========  =====  =========  ==========================
 
 The r04 row is the tree of the slow corner with a routed setup margin of
@@ -73,7 +74,11 @@ check alone), and r15 the release 2.0 layout, signed off at both grades
 (+63.3 ps of setup at 690 ps). r16 rebuilt the layout of r15 from
 commit ``1e19245``, with the same final DEF, and was not signed off. It
 holds the scan chain order view, the shared timing inputs and the
-extraction comparison at both grades, read on that layout.
+extraction comparison at both grades, read on that layout. r17 is
+release 2.1, the throughput repair of the RTL laid out in the frozen die
+and signed off at both grades in the project's build. A first layout of
+the same RTL, whose die the outline script had grown, failed the die
+goal and is in the record.
 
 2. CI Time
 ==========
@@ -88,32 +93,36 @@ grades. A first run of the same steps on ``c4b23b2`` failed the
 floorplan check (64.1% placed against 62% +-2) and the routed-slack
 case, which no longer found the period on ``create_clock``; ``0e95536``
 and ``ab1b123`` mend them. The steps took the times below, beside those
-of commit ``2325a7f`` (the hand-off additions of record r16, fifteen
+of commit ``8765ce1`` (release 2.1, record r17: sixteen steps with the
+throughput step, 1,559 s at the lowest priority beside the sign-off
+run of ``psw_1600``, whose flow built the same final DEF as the
+project's build), of commit ``2325a7f`` (the hand-off additions of record r16, fifteen
 steps with the scan step, 1,105 s on an otherwise idle machine, whose
 flow rebuilt the final DEF of r15), ``ffee33d`` (releases 1.3 and 1.4,
 1,337 s) and ``cb6d446`` (release 1.2, 1,093 s for twelve steps).
 
-================  ==========================================================  ========  ========  ========  ========
-Step              Command                                                     r16 (s)   2.0 (s)   1.4 (s)   1.2 (s)
-================  ==========================================================  ========  ========  ========  ========
-model             ``make model-test``                                         0         0         0         1
-model-cases       ``make model-cases``                                        0         1         1         0
-function          sign-off of lock, design, bench, coverage and mutants       198       200       173       185
-bench             ``make bench``, all thirteen bench runs                     1         1         n/a       n/a
-unit-gates        ``make check-unit-gates check-unit-gates-case``             21        22        21        29
-flow              ``make final``, synthesis to GDS                            290       350       391       392
-scan              ``make check-scan-shift check-scan-shift-case``             32        n/a       n/a       n/a
-lost-edges        ``make check-lost-edges check-lost-edges-case``             129       137       131       138
-early             ``make early``, both grades from release 2.0                237       251       152       145
-floorplan         ``make check-floorplan check-floorplan-cases``              10        10        12        2
-route             ``make check-route``                                        10        10        11        10
-route-cases       ``make check-route-cases``                                  74        79        77        86
-abstract          the abstract at a top and against the layout, with cases    83        87        96        86
-equivalence       ``make equivalence``                                        16        18        17        19
-pins              ``make check-pins check-pins-case``                         4         4         n/a       n/a
-eco               ``make eco eco-check eco-check-case eco-base-case``         n/a       n/a       178       n/a
-eco-bench         sign-off of design and bench on the ECO configuration       n/a       n/a       77        n/a
-================  ==========================================================  ========  ========  ========  ========
+================  ==========================================================  ========  ========  ========  ========  ========
+Step              Command                                                     r17 (s)   r16 (s)   2.0 (s)   1.4 (s)   1.2 (s)
+================  ==========================================================  ========  ========  ========  ========  ========
+model             ``make model-test``                                         1         0         0         0         1
+model-cases       ``make model-cases``                                        0         0         1         1         0
+function          sign-off of lock, design, bench, coverage and mutants       323       198       200       173       185
+bench             ``make bench``, all thirteen bench runs                     2         1         1         n/a       n/a
+throughput        ``make rate-sweep model-throughput``                        19        n/a       n/a       n/a       n/a
+unit-gates        ``make check-unit-gates check-unit-gates-case``             30        21        22        21        29
+flow              ``make final``, synthesis to GDS                            398       290       350       391       392
+scan              ``make check-scan-shift check-scan-shift-case``             44        32        n/a       n/a       n/a
+lost-edges        ``make check-lost-edges check-lost-edges-case``             176       129       137       131       138
+early             ``make early``, both grades from release 2.0                318       237       251       152       145
+floorplan         ``make check-floorplan check-floorplan-cases``              13        10        10        12        2
+route             ``make check-route``                                        15        10        10        11        10
+route-cases       ``make check-route-cases``                                  99        74        79        77        86
+abstract          the abstract at a top and against the layout, with cases    90        83        87        96        86
+equivalence       ``make equivalence``                                        26        16        18        17        19
+pins              ``make check-pins check-pins-case``                         5         4         4         n/a       n/a
+eco               ``make eco eco-check eco-check-case eco-base-case``         n/a       n/a       n/a       178       n/a
+eco-bench         sign-off of design and bench on the ECO configuration       n/a       n/a       n/a       77        n/a
+================  ==========================================================  ========  ========  ========  ========  ========
 
 An earlier timing of commit ``1ab372e``, whose abstract step held only
 the top check and its cases (37 s), passed in 952 s on an idle machine.
