@@ -53,7 +53,7 @@ south    35      M5
 inside it, and the Liberty views give the insertion delay of each
 registered port, so the top's tree should balance to the block's clock
 pin with that latency. There is no asynchronous clock. The insertion
-delays of release 2.0 (r15) are listed below. The chip-level tree should
+delays of release 2.1 (r17) are listed below. The chip-level tree should
 treat the ``clk`` pin as a sink with the mean flop insertion as its
 latency, so that the block's registers meet the top's at the same time.
 The tree does not depend on the speed grade.
@@ -61,14 +61,14 @@ The tree does not depend on the speed grade.
 ==========================  ==========  ==========  ================
 Insertion from ``clk``      SS (ps)     FF (ps)     SS, release 1.3
 ==========================  ==========  ==========  ================
-flops, least                282.7       171.6       275.3
-flops, mean                 317.5       190.2       300.5
-flops, most                 339.8       203.1       319.7
-skew with the SRAM pins     57.1        33.1        44.5
+flops, least                301.5       182.5       275.3
+flops, mean                 328.2       201.5       300.5
+flops, most                 350.7       217.2       319.7
+skew with the SRAM pins     49.2        34.7        44.5
 ==========================  ==========  ==========  ================
 
 Against release 1.3 the mean latency that the top gives the block's
-clock pin grows by 17.0 ps at SS. The latest flops are those of the
+clock pin grows by 27.7 ps at SS. The latest flops are those of the
 packed output register, which is clocked about 20 ps behind the mean on
 purpose (Hollandite-PSW Specification, section 16.3).
 
@@ -118,14 +118,14 @@ with each layout and is handed off with it in ``psw_scan_chains.txt``.
 
 The scan flops (``SDFHx*``) have only an inverting output, ``QN``.
 Buffers, hold buffers and pairs of inverters stand on some links, and in
-release 2.0 every link holds an even number of inverters, so a chain of
-odd length inverts. The chains of release 2.0 (r15) are listed below.
+release 2.1 every link holds an even number of inverters, so a chain of
+odd length inverts. The chains of release 2.1 (r17) are listed below.
 
 ==================================  ======  ======================
 Chains                              Flops   Polarity at scan_out
 ==================================  ======  ======================
-0, 2, 5, 8, 10, 13                  1,047   inverted
-1, 3, 4, 6, 7, 9, 11, 12, 14, 15    1,048   true
+0 to 6, 8 to 14                     1,137   inverted
+7, 15                               1,138   true
 ==================================  ======  ======================
 
 5.1 Chain File
@@ -166,9 +166,8 @@ each ``QN``. It writes no file when a ``QN`` reaches two scan inputs,
 when a chain does not reach its own ``scan_out``, when a scan flop is on
 no chain or on two, when it meets a cell type or a one-input cell that it
 does not know or a netlist statement that it cannot read, and when the
-block does not have 16 chains. On release 2.0 it read 16,762 flops and
-2,399 buffers and inverters on the chains in 4.7 s, and wrote 16,800
-lines (1.2 MB).
+block does not have 16 chains. On release 2.1 it read 18,194 flops and
+wrote 18,232 lines (1.3 MB).
 
 5.2 Shift Check
 ---------------
@@ -196,8 +195,7 @@ at every ``scan_out`` with its chain's length and polarity, and each
 chain's length with the stitch report of placement, whose lengths the
 stitch after the tree keeps. A line that it cannot read, a missing file,
 a simulation that does not finish or a flop missing from the simulation
-fails it. On release 2.0 the check passed with no fault, and its
-simulation of 3,176 cycles took 1.5 s on 4 threads. ``make
+fails it. On release 2.1 the check passed with no fault. ``make
 check-scan-shift-case`` runs the whole check on a copy of the file with
 two flops of one chain exchanged and on a copy with one flop's polarity
 flipped, and the check failed on each with 2 order faults and 1 polarity
@@ -210,12 +208,11 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Its grid has
 M1 and M2 rails, straps on the middle layers and a mesh on M8 and M9, on
 which the top connects. For IR analysis each SRAM counts as 2 mW on top
 of its own Liberty power, as an estimate. At 1.6 GHz sign-off reads
-171.6 mW for the whole block on the ``workload`` run at TT, SRAMs
-included, and a static drop of 1.23% (8.6 mV) on the worst rail, of the
-3% limit (r15), so the top keeps the rest of the limit for its own grid.
-The standard cells take 41.0 mW at full load and 1.03 mW at idle at TT,
-against 37.2 mW and 0.95 mW at 1.45 GHz (Hollandite-PSW Specification,
-section 13).
+169.9 mW for the whole block on the ``workload`` run at TT, SRAMs
+included, and a static drop of 1.45% (10.1 mV) on the worst rail, of the
+3% limit (r17), so the top keeps the rest of the limit for its own grid.
+The standard cells take 43.1 mW at full load and 1.34 mW at idle at TT,
+against 39.1 mW and 1.24 mW at 1.45 GHz (record r17).
 
 Signals are routed on M1 to M7 and the supply mesh fills M8 and M9, so
 the top routes nothing over the block. The core lies 2.16 um inside the
@@ -244,12 +241,12 @@ into ``build/handoff/``, and ``make signoff`` builds them after the GDS.
 Each timing view is written in a session of its own, which loads the
 LVT, SLVT and RVT libraries of one corner, the SRAM macros' Liberty and
 the constraints of one mode. The views are listed below, with their
-sizes in release 2.0 (r15).
+sizes in release 2.1 (r17).
 
 =========================  =========  ===========  ===================================  ========  ===================================
 File                       Corner     Mode         Made by                              Size      Leaves out
 =========================  =========  ===========  ===================================  ========  ===================================
-``psw.gds``                all        all          copy of the flow's merged GDS        131.3 MB  nothing
+``psw.gds``                all        all          copy of the flow's merged GDS        141.5 MB  nothing
 ``psw.lef``                all        all          abstract of the routed database,     191 kB    every shape inside the block
                                                    with an obstruction cut back
                                                    around each pin
@@ -260,12 +257,12 @@ File                       Corner     Mode         Made by                      
 ``psw_shift_SS.lib``       SS         ``shift``    as ``psw_SS.lib``, with ``scan_en``  2.6 MB    as ``psw_SS.lib``
                                                    free
 ``psw_shift_FF.lib``       FF         ``shift``    as ``psw_shift_SS.lib``              2.6 MB    as ``psw_SS.lib``
-``psw.v``                  all        all          netlist of the routed database       11.7 MB   taps, fill, decap and supplies
-``psw_physical.v``         all        all          netlist with every cell and the      21.8 MB   nothing
+``psw.v``                  all        all          netlist of the routed database       12.8 MB   taps, fill, decap and supplies
+``psw_physical.v``         all        all          netlist with every cell and the      23.3 MB   nothing
                                                    supply connections
-``psw_scan_chains.txt``    all        ``shift``    order and polarity of every scan     1.2 MB    the buffers and inverters on the
+``psw_scan_chains.txt``    all        ``shift``    order and polarity of every scan     1.3 MB    the buffers and inverters on the
                                                    chain, traced in ``psw.v``                     links
-``psw_SS.spef``,           SS, TT,    all          extraction of the routed layout      128.6 MB  nothing
+``psw_SS.spef``,           SS, TT,    all          extraction of the routed layout      143.0 MB  nothing
 ``psw_TT.spef``,           FF                                                           each
 ``psw_FF.spef``
 ``psw_func.sdc``,          SS         ``func``,    constraints of the mode, written     0.5 MB    nothing

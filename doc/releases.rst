@@ -31,11 +31,14 @@ Release  Commit     Layout  Configurations      Change
                                                 metal-only ECO on release 1.3
 2.0      b234ab4    r15     ``psw_1600``,       1.6 GHz grade in the outline and pins of
                             ``psw``             release 1.3, beside the 1.45 GHz grade
+2.1      8765ce1    r17     ``psw_1600``,       throughput on every mesh-ordered stream, in
+                            ``psw``             the frozen outline
 =======  =========  ======  ==================  ==================================================
 
-A release is built by one ``make signoff SIGNOFF_ARGS="-j 8 --release"``
-from a fresh clone of its commit beside the project's locked limits, with
-an empty ``build/`` and an empty ``HOME``. The release bars compare the
+Releases 1.0 to 2.0 were built by one ``make signoff SIGNOFF_ARGS="-j 8
+--release"`` from a fresh clone of their commit beside the project's
+locked limits, with an empty ``build/`` and an empty ``HOME``. Release
+2.1 was signed off in the project's build folder (section 8). The release bars compare the
 sign-off figures with the committed record and refuse to write it in the
 same run, so a run with ``--record`` writes the record first. Release 1.0
 was built with ``--record`` in their place (section 2). Releases 1.0 to
@@ -49,20 +52,20 @@ report's at SS, over every flop and SRAM clock pin. The idle ratio is the
 own check's at TT and SS, 100 C, and it and the static drop are at
 1.45 GHz. Release 1.4 is given in section 6.
 
-===============================  ===============  ===============  ===============  ===============
-Figure                           r05 (1.0)        r09 (1.1, 1.2)   r11 (1.3)        r15 (2.0)
-===============================  ===============  ===============  ===============  ===============
-setup at 690 ps                  +30.4 ps         +38.1 ps         +34.2 ps         +63.3 ps
-setup at 625 ps                  not signed off   not signed off   not signed off   +16.0 ps
-hold                             +8.1 ps          +9.4 ps          +9.6 ps          +7.6 ps
-clock insertion                  297.9 ps         322.4 ps         319.7 ps         339.8 ps
-clock skew                       35.2 ps          43.2 ps          44.5 ps          57.1 ps
-hold cells, share of cell area   4.34%            2.98%            2.54%            2.97%
-SLVT share of cells              7.48%            9.31%            9.09%            15.05%
-idle ratio, TT and SS            10.08%, 12.75%   2.75%, 5.76%     3.06%, 6.02%     2.56%, 6.71%
-static drop, worst rail          1.42% (VSS)      1.21% (VSS)      1.47% (VSS)      1.12% (VDD)
-cells, synthesized and routed    71,339, 89,237   70,212, 85,190   70,212, 85,774   71,577, 89,379
-===============================  ===============  ===============  ===============  ===============
+===============================  ===============  ===============  ===============  ===============  ===============
+Figure                           r05 (1.0)        r09 (1.1, 1.2)   r11 (1.3)        r15 (2.0)        r17 (2.1)
+===============================  ===============  ===============  ===============  ===============  ===============
+setup at 690 ps                  +30.4 ps         +38.1 ps         +34.2 ps         +63.3 ps         +67.1 ps
+setup at 625 ps                  not signed off   not signed off   not signed off   +16.0 ps         +2.1 ps
+hold                             +8.1 ps          +9.4 ps          +9.6 ps          +7.6 ps          +7.2 ps
+clock insertion                  297.9 ps         322.4 ps         319.7 ps         339.8 ps         350.7 ps
+clock skew                       35.2 ps          43.2 ps          44.5 ps          57.1 ps          49.2 ps
+hold cells, share of cell area   4.34%            2.98%            2.54%            2.97%            2.35%
+SLVT share of cells              7.48%            9.31%            9.09%            15.05%           16.59%
+idle ratio, TT and SS            10.08%, 12.75%   2.75%, 5.76%     3.06%, 6.02%     2.56%, 6.71%     3.16%, 7.60%
+static drop, worst rail          1.42% (VSS)      1.21% (VSS)      1.47% (VSS)      1.12% (VDD)      1.32% (VSS)
+cells, synthesized and routed    71,339, 89,237   70,212, 85,190   70,212, 85,774   71,577, 89,379   79,149, 97,491
+===============================  ===============  ===============  ===============  ===============  ===============
 
 2. Release 1.0
 ==============
@@ -412,3 +415,63 @@ SIGNOFF PASS with the figures of r15 (record r16).
   reads up to 14.8 ps less setup and 11.8 ps less hold than the flow's,
   at ends with over 85 ps of slack, and no end within 38 ps of zero
   differs by more than 9.8 ps of setup or 8.6 ps of hold.
+
+8. Release 2.1
+==============
+
+Release 2.1 repairs the throughput on mesh-ordered streams, which release
+2.0 missed in two ways. Meshes whose quads put two new vertices into one
+hash bank (widths such as 15, 16, 31, 32 and 64) took three input beats
+in four, and draws back to back settled at seven beats in eight, because
+a draw that ended on a full index beat held the result input for a cycle
+and left a backlog that the position buffers could not drain at a row a
+cycle. The widened ``workload`` run of the testbench gave 0.738 vertices
+per lane per cycle on release 2.0.
+
+The RTL changes in three units, with no change of ports or of any
+output stream.
+
+- The hash unit picks a bank as ``h[3:0]`` XOR a fixed offset of the set
+  (Hollandite-PSW Interface, section 4.2), a one-to-one map of the fold,
+  so which indices replace which is unchanged. Each bank has a one-entry
+  write register, and a bank is reserved only when that register may
+  overflow (Hollandite-PSW Specification, section 3.2).
+- Each bank of a position buffer has a two-entry output stage and
+  decides every macro access from registers, so it gives a row a cycle
+  at every fill (section 4).
+- The index builder pushes both beats of a draw end in one cycle, and
+  its ``result_ready`` falls only when the index output is backed up.
+
+The netlist grew to 79,149 cells with 18,194 flops, and the flow
+now keeps the frozen die of release 1.3 (237.60 x 198.72 um) in place of
+sizing the core from the netlist, which had grown it by a group of rows
+and failed the die goal. The utilization at the floorplan is 64.95%
+against the 62% start, a listed miss. The layout is record r17.
+
+The layout was signed off with ``--record`` on ``psw_1600`` (SIGNOFF PASS, 28 checks,
+35 minutes) and on ``psw`` (SIGNOFF PASS, 28 checks, 36 minutes) in the
+project's build folder, and ``make signoff`` ran the bench, the rate
+sweep, the cycle model, the own checks, the cases, the pin check and
+the hand-off views on the same build (exit status 0, all thirteen bench
+runs, ten own checks with the utilization as its listed miss, 21 cases
+caught, and every view check). No release run
+from a fresh clone was made. CI passed its sixteen steps on commit
+``8765ce1`` in 1,559 s, and its flow step built the same final
+DEF.
+
+The items below stay open in release 2.1.
+
+- The floorplan utilization of the frozen die is 64.95% (66.9% placed,
+  67.9% routed) against the 62% start.
+- Setup at 625 ps is +2.1 ps at SS, less than release 2.0's
+  +16.0 ps, on the ``packed_ready`` path into the packed output register.
+- Mutants 11 (the position buffer's direct drain from the holding
+  register held off) and 97 (a bank's write register held full) survive
+  sign-off's mutant run, since neither changes an output. ``make
+  check-buffer-schedule`` catches both, and ``make bench`` catches
+  survivor 28 (one bank's write-register term left out of the
+  reservation) on the bank's overflow assertion.
+- The locked testbench's directed cases of four lanes on one bank use
+  indices 16 apart (``first``, ``first + 0x10``), which the bank table
+  now places in different banks, so those cases no longer meet on one
+  bank. The fill monitor counts one output register a bank.

@@ -601,6 +601,12 @@ Every output of the cases is compared with the testbench's model of the
 interface document. The check fails on any lost edge, on any failed run,
 and when the design has no ``u_gate_unit``.
 
+The own check ``make check-buffer-schedule`` runs the testbench runs on
+the RTL with monitors bound into every hash bank and position buffer. It
+fails when a write register holds an insert while the port is free, when
+a lane holds a row that is not readable, and when a bank writes its empty
+macro while its output stage has room. Such faults change only the rate.
+
 A second own check, ``make check-unit-gates``, runs every testbench run
 on the RTL twice, once as designed and once with the enable of every
 unit gate forced to 1, and compares every output port at every edge. The
@@ -665,8 +671,10 @@ cells (every flop at the size of its scan twin), taps and macros over the
 core. The floorplan script derives the core from the synthesized netlist's
 area and from the macro field, whichever is larger, and rounds the rows to
 groups of eight (2.16 um), so that the core edges lie on the M4 track
-pitch. The outline was fixed at RTL freeze (section 11). Its figures, from
-the frozen netlist, are below.
+pitch. The outline was fixed at RTL freeze (section 11), and from
+release 2.1 the script keeps that die (``FROZEN_DIE_UM``) and stops when
+the macro field does not fit it. Its figures, from the frozen netlist,
+are below.
 
 ==========================  ==========================
 Item                        Value
@@ -678,6 +686,10 @@ Utilization, placed         63.4%
 Utilization, routed         65.1%
 Macro area                  15,913 um2
 ==========================  ==========================
+
+The netlist of release 2.1 (18,194 flops) fills the same core to 64.95%
+at the floorplan, 66.9% placed and 67.9% routed (record r17), a miss
+against the 62% start that section 14 lists.
 
 The macros stand west to east in the order of the data flow. Every macro
 has its pins on its left edge on M4 and faces a channel of at least 14 um,
@@ -753,8 +765,11 @@ the design review. Release 1.4 changes the lane-mask rule of the
 interface by a patch that a metal-only ECO built into the layout of
 release 1.3 (section 15). Release 2.0 holds that change in its RTL, and
 changes the load select of the packed output register for the 1.6 GHz
-grade (section 16.3). The outline stayed as it was, and the utilization
-at the floorplan is 62.03% (r09).
+grade (section 16.3). Release 2.1 changes the hash unit, the position
+buffers and the index builder for the throughput on every mesh-ordered
+stream (sections 3.2 and 4). The outline stayed as it was through every
+release. The utilization at the floorplan was 62.03% in release 1.1 (r09)
+and is 64.95% in release 2.1 (r17).
 
 The outline is fixed with the RTL at a die of 237.60 x 198.72 um
 (47,215.9 um2), sized for 62% utilization of the frozen netlist as
@@ -985,6 +1000,29 @@ test that measured it.
   hand in a copy of the RTL passed the ``masks`` and ``workload`` runs,
   and ``make check-unit-gates`` catches a gate held awake (case
   ``unit_gates_always_awake``).
+
+- The frozen outline holds the netlist of release 2.1 at 64.95% at the
+  floorplan, 66.9% placed and 67.9% routed, against the 62% start
+  (section 9). The own utilization checks accept those listed figures
+  alone (r17).
+- Setup at 625 ps is +2.1 ps at SS on release 2.1's layout, against
+  +16.0 ps on release 2.0's, at ``packed_ready`` into the packed output
+  register's header pointer (r17).
+- Mutants 11, 28 and 97 of sign-off's draw on release 2.1's RTL survive
+  sign-off's bench. Mutant 11 holds off a position buffer bank's direct
+  drain from its holding register, so rows take the path through the
+  macro, and mutant 97 holds one hash bank's write register full, so
+  that bank is reserved more often. Neither changes an output. Planted
+  in every bank of a copy, mutant 97 took the rate sweep's lowest case
+  from 0.943 to 0.875 and mutant 11 changed no rate. The own check ``make
+  check-buffer-schedule`` binds schedule monitors into the banks and
+  fails on both (cases ``schedule_parked_held`` and
+  ``schedule_drain_off``). Mutant 28, one bank's write-register term left
+  out of the reservation, fails ``make bench``, whose ``repeat`` run trips
+  the bank's overflow assertion (simulator exit 1).
+- The testbench's directed cases of four lanes on one bank use indices
+  16 apart, which the bank table places in different banks, so only
+  their aliases of one fold still meet on one bank.
 
 15. Spare Cells and ECOs
 ========================
