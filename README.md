@@ -118,7 +118,7 @@ tools named in `tools/README.rst`.
 | `make equivalence`, `make eco`, `make eco-check` | routed netlist against the RTL; a metal-only ECO from patches in `eco/`, which stops without one (specification, section 15.4) |
 | `make model-test`, `make model-throughput`, `make routed-picture` | reference model tests, throughput table, `runs/psw_routed.png` |
 | `make check-floorplan-cases`, `check-route-cases`, `check-pins-case`, `check-clock-cases`, `check-unit-gates-case`, `check-lost-edges-case`, `check-buffer-schedule-case`, `check-scan-shift-case`, `compare-extraction-case`, `check-pin-order-case`, `check-abstract-case`, `check-abstract-layout-case`, `check-model-case`, `check-reset-constraint-case`, `eco-check-case`, `eco-base-case` | the bad inputs of the checks (Hollandite-PSW Check Cases) |
-| `bash .ci/run` | the CI steps in order (26 minutes from a fresh clone of the code of record r17, beside a sign-off run; `runs/runs.rst`) |
+| `bash .ci/run` | the CI steps in order (26 minutes from a fresh clone of the code of record r17, `runs/runs.rst`) |
 
 A stage is redone only when the content of its inputs changes. `build/`
 may be a link to a folder elsewhere. A dry run (`make -n signoff`) runs
