@@ -840,8 +840,8 @@ module psw_tb;
         push_series(16, 384, 5, 1'b0, 0);
         measure_rate("rows of width 5, split 0, 16 draws of 384 back to back", 6 * 384, lowest);
 
-        // Widths at which two vertices of a quad share a bank, quads split
-        // along either diagonal
+        // Widths at which the low four fold bits alone put two vertices of
+        // a quad in one bank, quads split along either diagonal
         push_mesh(1024, 15, 1'b0, 1'b1, 0, 2);
         measure_rate("rows of width 15, split 2", 256, lowest);
         push_mesh(1024, 15, 1'b1, 1'b1, 0, 2);
@@ -1276,8 +1276,8 @@ module psw_tb;
         // Four lanes on one bank, on one set and on one index
         for (int round = 0; round < 8; round++) begin
             first = 32'(random.next());
-            group = '{first, first + 32'h10, first + 32'h20, first + 32'h30,
-                      first, first + 32'h10, fold_alias(first, 20'h1), first,
+            group = '{first, bank_mate(first, 1), bank_mate(first, 2), bank_mate(first, 3),
+                      first, bank_mate(first, 1), fold_alias(first, 20'h1), first,
                       first, first, first, first};
             push_group(group, 4, -1);
         end
@@ -1406,7 +1406,7 @@ module psw_tb;
             end else if (choice < 80) begin
                 first = 32'(random.next());
                 indices = '{first, fold_alias(first, 20'(random.next())), first,
-                            first + 32'h10, first};
+                            bank_mate(first, 1), first};
                 lanes = random.range(1, 4);
                 gap   = random.range(-1, 6);
                 push_group(indices, lanes, gap);

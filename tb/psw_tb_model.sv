@@ -21,9 +21,29 @@ package psw_tb_model;
         return index[11:0] ^ index[23:12] ^ {4'b0000, index[31:24]};
     endfunction
 
+    // Bank offset of each set, sets 16r to 16r + 15 in row r
+    localparam bit [3:0] BANK_OFFSET [256] = '{
+        4'he, 4'h8, 4'h6, 4'h0, 4'h8, 4'h1, 4'h9, 4'h4, 4'h1, 4'h9, 4'h8, 4'h9, 4'h2, 4'he, 4'h4, 4'h1,
+        4'ha, 4'hf, 4'h3, 4'h8, 4'h6, 4'h0, 4'he, 4'h0, 4'h5, 4'h1, 4'hd, 4'h7, 4'h5, 4'h2, 4'he, 4'h0,
+        4'h5, 4'hd, 4'ha, 4'h4, 4'h8, 4'hf, 4'he, 4'h3, 4'h6, 4'ha, 4'h3, 4'h9, 4'h5, 4'h2, 4'hf, 4'h1,
+        4'h5, 4'hc, 4'h4, 4'h7, 4'hb, 4'h0, 4'h4, 4'h6, 4'h5, 4'h2, 4'he, 4'ha, 4'h1, 4'h5, 4'h6, 4'h2,
+        4'hc, 4'hd, 4'hf, 4'hd, 4'h1, 4'ha, 4'hc, 4'h4, 4'ha, 4'h4, 4'hc, 4'h0, 4'ha, 4'h1, 4'h6, 4'hb,
+        4'hf, 4'h4, 4'hd, 4'hf, 4'h4, 4'h7, 4'h4, 4'h5, 4'hf, 4'hb, 4'he, 4'hc, 4'hb, 4'h0, 4'he, 4'h9,
+        4'h8, 4'hd, 4'h3, 4'ha, 4'h4, 4'h8, 4'h3, 4'hf, 4'hb, 4'h1, 4'hf, 4'h9, 4'h2, 4'ha, 4'hb, 4'h1,
+        4'h9, 4'hb, 4'h1, 4'hd, 4'h3, 4'hf, 4'h2, 4'h6, 4'h1, 4'h5, 4'hd, 4'hb, 4'hf, 4'h6, 4'hd, 4'hc,
+        4'h5, 4'h8, 4'h3, 4'h6, 4'h8, 4'h2, 4'h3, 4'hf, 4'hc, 4'hb, 4'hd, 4'h4, 4'h6, 4'hc, 4'hf, 4'h5,
+        4'h7, 4'h2, 4'hc, 4'hf, 4'h2, 4'h9, 4'he, 4'hc, 4'h2, 4'h5, 4'hf, 4'hd, 4'hc, 4'h5, 4'h9, 4'hf,
+        4'h4, 4'h9, 4'h2, 4'ha, 4'he, 4'h3, 4'h4, 4'h2, 4'hf, 4'h1, 4'hb, 4'he, 4'hf, 4'h8, 4'h0, 4'he,
+        4'h5, 4'h8, 4'h6, 4'h5, 4'hf, 4'hd, 4'hb, 4'h0, 4'hd, 4'h8, 4'hc, 4'hf, 4'h2, 4'ha, 4'h6, 4'h1,
+        4'h2, 4'h3, 4'h5, 4'h9, 4'he, 4'h3, 4'h9, 4'h3, 4'he, 4'h0, 4'h4, 4'hf, 4'hd, 4'h7, 4'hf, 4'h7,
+        4'hc, 4'h7, 4'h4, 4'h9, 4'h4, 4'hf, 4'h4, 4'h6, 4'ha, 4'h1, 4'h2, 4'h5, 4'h1, 4'h2, 4'he, 4'ha,
+        4'hb, 4'ha, 4'h2, 4'h4, 4'hd, 4'h8, 4'h1, 4'ha, 4'h2, 4'h5, 4'h9, 4'h5, 4'h2, 4'hc, 4'h0, 4'h1,
+        4'hf, 4'ha, 4'h1, 4'h9, 4'h1, 4'h7, 4'h5, 4'h6, 4'h0, 4'h9, 4'h2, 4'ha, 4'h6, 4'hf, 4'h6, 4'ha
+    };
+
     function automatic int fold_bank(bit [31:0] index);
         bit [11:0] hash = fold_hash(index);
-        return int'(hash[3:0]);
+        return int'(hash[3:0] ^ BANK_OFFSET[hash[11:4]]);
     endfunction
 
     function automatic int fold_set(bit [31:0] index);
@@ -37,6 +57,18 @@ package psw_tb_model;
         result[31:12] = index[31:12] ^ tag_change;
         result[11:0]  = index[11:0] ^ tag_change[11:0] ^ {4'b0000, tag_change[19:12]};
         return result;
+    endfunction
+
+    // Another index with the same tag and bank, in the set `step` further on
+    function automatic bit [31:0] bank_mate(bit [31:0] index, int step);
+        bit [11:0] hash;
+        bit [7:0]  set;
+        bit [3:0]  bank;
+        hash = fold_hash(index);
+        set  = hash[11:4] + 8'(step);
+        bank = hash[3:0] ^ BANK_OFFSET[hash[11:4]];
+        hash = {set, bank ^ BANK_OFFSET[set]};
+        return {index[31:12], hash ^ index[23:12] ^ {4'b0000, index[31:24]}};
     endfunction
 
     // ------------------------------------------------------------------------

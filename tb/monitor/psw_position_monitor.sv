@@ -13,17 +13,20 @@ module psw_position_monitor;
 
     // Rows of a lane
     // A row is held from its write until the emitter pops it. It sits in a
-    // bank's holding register, its output register or its macro, where the
-    // unread entries are those between the read and write pointers.
+    // bank's holding register, one of the two entries of its output stage
+    // or its macro, where the unread entries are those between the read and
+    // write pointers.
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         wire [7:0] stored_even = psw_tb.dut.g_lane[lane].u_position_buffer.g_bank[0].write_pointer
                                - psw_tb.dut.g_lane[lane].u_position_buffer.g_bank[0].read_pointer;
         wire [7:0] stored_odd  = psw_tb.dut.g_lane[lane].u_position_buffer.g_bank[1].write_pointer
                                - psw_tb.dut.g_lane[lane].u_position_buffer.g_bank[1].read_pointer;
         wire [1:0] held_even   = 2'(psw_tb.dut.g_lane[lane].u_position_buffer.g_bank[0].hold_valid)
-                               + 2'(psw_tb.dut.g_lane[lane].u_position_buffer.g_bank[0].output_valid);
+                               + 2'(psw_tb.dut.g_lane[lane].u_position_buffer.g_bank[0].output_valid)
+                               + 2'(psw_tb.dut.g_lane[lane].u_position_buffer.g_bank[0].output_full);
         wire [1:0] held_odd    = 2'(psw_tb.dut.g_lane[lane].u_position_buffer.g_bank[1].hold_valid)
-                               + 2'(psw_tb.dut.g_lane[lane].u_position_buffer.g_bank[1].output_valid);
+                               + 2'(psw_tb.dut.g_lane[lane].u_position_buffer.g_bank[1].output_valid)
+                               + 2'(psw_tb.dut.g_lane[lane].u_position_buffer.g_bank[1].output_full);
 
         initial begin
             lane_rows_max[lane]  = 0;
