@@ -18,8 +18,8 @@ SEGMENT_LENGTH = 16384
 # ----------------------------------------------------------------------------
 
 # Bank offset of each set, from a fixed xorshift sequence. Consecutive sets
-# never take equal or complementary offsets, so that indices 1 or 16 apart
-# always lie in distinct banks.
+# never take equal or complementary offsets, so that indices below 65,536
+# that are 1 or 16 apart lie in distinct banks.
 def bank_table(seed=0x2545F491):
     state = seed
     table = []

@@ -28,8 +28,8 @@ class Fold(unittest.TestCase):
         self.assertEqual(len(table), 256)
         for number in range(255):
             self.assertNotIn(table[number] ^ table[number + 1], (0, 15))
-        # Indices 1 or 16 apart lie in distinct banks
-        for first in range(4096 - 16):
+        # Indices below 65,536 that are 1 or 16 apart lie in distinct banks
+        for first in range(65536 - 16):
             for step in (1, 16):
                 self.assertNotEqual(psw_model.fold(first)[0], psw_model.fold(first + step)[0])
 
