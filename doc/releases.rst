@@ -471,7 +471,3 @@ The items below stay open in release 2.1.
   check-buffer-schedule`` catches both, and ``make bench`` catches
   survivor 28 (one bank's write-register term left out of the
   reservation) on the bank's overflow assertion.
-- The locked testbench's directed cases of four lanes on one bank use
-  indices 16 apart (``first``, ``first + 0x10``), which the bank table
-  now places in different banks, so those cases no longer meet on one
-  bank. The fill monitor counts one output register a bank.

@@ -202,7 +202,7 @@ alone, the two readers of every quad of a mesh 16n wide, or of some
 vertex orders at widths 16n - 1, 16n + 1 and 16n + 2, share a bank and
 need a second issue. The offsets spread them over the banks, and
 consecutive sets never take equal or complementary offsets, so that
-indices 1 or 16 apart always lie in distinct banks.
+indices below 65,536 that are 1 or 16 apart lie in distinct banks.
 
 A follower whose leader issued more than four cycles ago has lost the
 forwarding window. It is turned into a reader one cycle before it would be
@@ -289,13 +289,12 @@ is bounded by the hash unit's 16-beat queue and its result register, 17
 rows. With full four-vertex beats the input stops at 13 rows, once the
 32-vertex outcome queue, the 12-vertex issue queue and the staging
 register hold 12 beats. The 256-row credit counter therefore never stops
-the input, and a 128-row macro holds at most 9 unread entries. The bench's
-fill monitor measured 17 rows in the ``repeat`` run, 13 in the stall runs
-and 6 in ``workload``, the same in every lane (testbench commit
-``6ad357e``). The monitor counts one output register a bank, so with the
-two-entry output stage of each bank it reads up to two rows a bank low,
-and it was not rerun. The buffers are sized for the plan's 256 rows and are used
-to about 7% of them, which the rest of the design cannot change.
+the input, and a 128-row macro holds at most 9 unread entries. On release
+2.1's RTL the bench's fill monitor measured 17 rows in the ``repeat`` run,
+15 in ``index_stall``, 13 in ``packed_stall`` and 6 in ``workload``, the
+same in every lane (testbench commit ``10678e7``). The buffers are sized
+for the plan's 256 rows and are used to about 7% of them, which the rest
+of the design cannot change.
 
 At full rate each bank of a position buffer writes one row and gives one
 row every two cycles, at every fill. A bank reads its next row ahead into
@@ -930,7 +929,7 @@ test that measured it.
   unknown at the first reset edge. Every wake flag takes ``port_reset``,
   which is known from the third edge.
 - The position buffers use at most 17 of their 256 rows (section 4,
-  testbench fill monitor at commit ``6ad357e``).
+  testbench fill monitor at commit ``10678e7``).
 - The flow's extraction differed from sign-off's by up to 10.9 ps of
   setup and 10.9 ps of hold at single endpoints of release 1.x's layouts
   (section 12), more than the 10 ps hold margin, though at endpoints with
@@ -980,9 +979,9 @@ test that measured it.
   select and ``vertex_valid`` into the enables of the input entry gates
   are closed against sign-off only, not against the routed margin of
   38 ps (section 16, findings 33 and 34).
-- The skew of release 2.0 is 57.1 ps of the 60 ps allowed at SS, because
-  the packed output register is clocked about 20 ps late on purpose
-  (r15).
+- The skew is 49.2 ps of the 60 ps allowed at SS. The packed output
+  register is clocked about 21 ps late on purpose and is the latest
+  sink, 1.7 ps after the next (section 16.8, r17).
 - At 625 ps sign-off read up to 17.8 ps less setup than the flow at
   single ends of trial T4b (finding 36), and 14.8 ps on the release
   layout, more than the 10.9 ps of release 1.3's layouts, and 11.8 ps
@@ -1020,9 +1019,6 @@ test that measured it.
   ``schedule_drain_off``). Mutant 28, one bank's write-register term left
   out of the reservation, fails ``make bench``, whose ``repeat`` run trips
   the bank's overflow assertion (simulator exit 1).
-- The testbench's directed cases of four lanes on one bank use indices
-  16 apart, which the bank table places in different banks, so only
-  their aliases of one fold still meet on one bank.
 
 15. Spare Cells and ECOs
 ========================
@@ -1469,16 +1465,24 @@ insert paths, and the only failing paths lie at the packed pins.
 16.8 Status
 -----------
 
-The release layout of release 2.0 (r15) is the flow of trial T6 with the
-swap's tolerance at 2 ps. It gives SIGNOFF PASS at 1.6 GHz with +16.0 ps
-of setup and +7.6 ps of hold, and at 1.45 GHz with +63.3 ps and
-+7.6 ps. Its own checks at the two grades are given in the README and
-in record r15. The items below stay open at 1.6 GHz.
+Release 2.1's layout (r17) is the flow of release 2.0, trial T6 with the
+swap's tolerance at 2 ps, in the frozen die of section 9. It gives
+SIGNOFF PASS at 1.6 GHz with +2.1 ps of setup and +7.2 ps of hold, and at
+1.45 GHz with +67.1 ps and +7.2 ps. Its own checks at the two grades are
+given in the README and in record r17. The items below stay open at
+1.6 GHz.
 
-- The ``packed_ready`` loads and the ``vertex_valid`` gate enables are
-  closed against sign-off, not against the routed margin of 38 ps
-  (findings 33 and 34).
-- The skew is 57.1 ps of the 60 ps allowed at SS, since the packed
-  output register is clocked about 20 ps behind the flop mean.
-- The routed repair ends short of its margin at several path groups, so
-  the swap keeps those ends where they start (section 16.4).
+- The worst setup end is ``packed_ready`` into the packed output
+  register's header pointer (``u_stage_buffer.header_read[2]``) at
+  +2.1 ps. The ``packed_ready`` loads and the ``vertex_valid`` gate
+  enables (+26.5 ps) are closed against sign-off, not against the routed
+  margin of 38 ps (findings 33 and 34).
+- The skew is 49.2 ps of the 60 ps allowed at SS, from the reset
+  synchronizer's last flop (301.5 ps) to the packed output register's
+  data flops (350.7 ps), which are clocked 21.1 ps behind the flop mean
+  on purpose. The latest other sink, a hash bank's write register, is
+  reached at 349.0 ps, so the late clock adds 1.7 ps to the skew. The
+  register's header pointer is clocked 4.6 ps behind the mean.
+- The routed repair ends short of its margin at several path groups (the
+  flow's ECO closed at +7.7 ps of setup), so the swap keeps those ends
+  where they start (section 16.4).

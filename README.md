@@ -76,7 +76,7 @@ Notes give release 1.4's in section 6.
 | The threshold swap still bisects some batches, since ends off the swapped cells' paths lose up to 1.6 ps; the cause was not traced. | 25 bisections | flow log, r17 |
 | Mutant 15 (`u_index_builder.port_reset` stuck at 1) survives sign-off's mutant run, since it only holds every unit gate awake; `make check-unit-gates` catches it. Mutant 16 (an address bit of a position buffer macro) survives, since no input fills a macro past 9 entries. Mutants 11 (a position buffer's direct drain from its holding register held off) and 97 (a hash bank's write register held full) survive, since neither changes an output; `make check-buffer-schedule` catches both. Mutant 28 fails `make bench` on the bank's overflow assertion. | survivors 11, 15, 16, 28, 97 | sign-off, r17 |
 | The unit gates' wake terms rest on simulation with lost-edge monitors, not on a proof. | 0 lost edges | `make check-lost-edges`, r17 |
-| The position buffers hold at most 17 of their 256 rows, because the hash unit's queue stops the input first. | 17 rows (`repeat`) | bench, commit `6ad357e` |
+| The position buffers hold at most 17 of their 256 rows, because the hash unit's queue stops the input first. | 17 rows (`repeat`) | bench fill monitor, commit `10678e7` |
 | The clock network at full load misses release 1.1's aim of 15% less power than release 1.0. | -8.5% | r08, r09 |
 | No chip top has timed the Liberty models beyond the reset path, or routed to the LEF abstract beyond one wire a pin. The three SPEF views hold the same parasitics (integration notes, section 7). | models within 1 ps of flat timing | `make handoff`, r17 |
 | SRAM timing and power rest on typical-only views, so every figure that involves them is an estimate. | | |
