@@ -43,6 +43,7 @@ r14  n/a        sign-off    +15.3      0.0        +7.2       5         0      13
 r15  b234ab4    sign-off    +16.0      0.0        +7.6       5         0      13,747     ``r15_release.rst``
 r16  1e19245    GDS         n/a        n/a        n/a        5         0      13,747     ``r16_handoff_views.rst``
 r17  8765ce1    sign-off    +2.1       0.0        +7.2       14        0      14,892     ``r17_throughput_release.rst``
+r18  f91cd77    sign-off    +2.1       0.0        +7.2       14        0      14,892     ``r18_locked_bench.rst``
 ===  =========  ==========  =========  =========  =========  ========  =====  =========  ==========================
 
 The r04 row is the tree of the slow corner with a routed setup margin of
@@ -78,7 +79,9 @@ extraction comparison at both grades, read on that layout. r17 is
 release 2.1, the throughput repair of the RTL laid out in the frozen die
 and signed off at both grades in the project's build. A first layout of
 the same RTL, whose die the outline script had grown, failed the die
-goal and is in the record.
+goal and is in the record. r18 signs off the layout of r17, rebuilt with
+the same final DEF, with the locked testbench that follows the bank
+table, at both grades and without ``--record``.
 
 2. CI Time
 ==========

@@ -60,7 +60,9 @@ Record r16 added the scan chain order to the hand-off views, one shared
 script for the timing sessions' inputs and an extraction comparison at
 both grades, on the layout of release 2.0. `make handoff` writes the
 views and reads them back (Hollandite-PSW Integration Notes, sections 5
-and 7).
+and 7). Record r18 signed off release 2.1's layout again at both grades
+with the locked testbench whose directed cases follow the bank table
+(commit `10678e7`), with the figures of r17.
 
 ## Open items
 
