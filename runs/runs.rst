@@ -101,7 +101,9 @@ throughput step, 1,559 s at the lowest priority beside the sign-off
 run of ``psw_1600``, whose flow built the same final DEF as the
 project's build; CI of commit ``2b7a1e3``, which adds the schedule step
 and the documents, passed seventeen steps in 1,530 s on an otherwise
-idle machine), of commit ``2325a7f`` (the hand-off additions of record r16, fifteen
+idle machine, and CI of commit ``f91cd77`` with the copied locked
+testbench of record r18 passed them in 1,606 s, with the same final
+DEF), of commit ``2325a7f`` (the hand-off additions of record r16, fifteen
 steps with the scan step, 1,105 s on an otherwise idle machine, whose
 flow rebuilt the final DEF of r15), ``ffee33d`` (releases 1.3 and 1.4,
 1,337 s) and ``cb6d446`` (release 1.2, 1,093 s for twelve steps).
