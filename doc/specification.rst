@@ -290,11 +290,11 @@ rows. With full four-vertex beats the input stops at 13 rows, once the
 32-vertex outcome queue, the 12-vertex issue queue and the staging
 register hold 12 beats. The 256-row credit counter therefore never stops
 the input, and a 128-row macro holds at most 9 unread entries. On release
-2.1's RTL the bench's fill monitor measured 17 rows in the ``repeat`` run,
-15 in ``index_stall``, 13 in ``packed_stall`` and 6 in ``workload``, the
-same in every lane (testbench commit ``10678e7``). The buffers are sized
-for the plan's 256 rows and are used to about 7% of them, which the rest
-of the design cannot change.
+2.1's RTL the bench's fill monitor measured at most 17 rows, in the
+``repeat`` run, the same in every lane (testbench commit ``10678e7``);
+Hollandite-PSW Testbench, section 6, gives each run's figures. The
+buffers are sized for the plan's 256 rows and are used to about 7% of
+them, which the rest of the design cannot change.
 
 At full rate each bank of a position buffer writes one row and gives one
 row every two cycles, at every fill. A bank reads its next row ahead into
